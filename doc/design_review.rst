@@ -1,0 +1,65 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers who had no part in it, and again later on the clocking and reset rules. Each row gives a case that failed on the plan as it then stood, the fix now in the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it. Bench runs are named by their plusargs (``test=hazards``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - With STORE as a command of its own, every swap of a double-buffered program costs one cycle without a MAC, so 16-slice drains give at most 128 x 16 / 17 = 120.5 MACs per cycle.
+     - Serious
+     - The combined MAC with STORE command drains one accumulator tile in the same cycle as the next accumulation into the other. The rate is measured over whole swap periods.
+     - Bench run ``test=workload`` (``FIGURE macs_per_cycle`` over four swap periods) and the locked goal ``sustained_rate_ratio`` = 1.
+   * - A STORE that read at edge 3 while MACs wrote at edge 5 was held 2 cycles at every swap, which gave 108 MACs per cycle. A LOAD after a MAC to its tile was held the same way.
+     - Serious
+     - MAC update, LOAD write and STORE capture all happen at edge 5 in issue order. The store port is driven at edge 7 + b.
+     - Bench run ``test=hazards``: STORE and LOAD in the cycle after the last MAC to the same tile, checked for no hold and for the updated values.
+   * - STORE A of 16 slices followed one cycle later by STORE B shared no element, so the element rule admitted B and beats of both were ORed onto ``st_data``.
+     - Serious
+     - The scoreboard holds every STORE, plain or combined, until the running stream has captured its last beat.
+     - Bench run ``test=hazards``: back-to-back and overlapping STOREs of both tiles and of one tile, every beat and the beat count checked.
+   * - STORE A of 16 slices, then a MAC to A one cycle later: the MAC waits in the issue queue and updates 18 cycles after its operands were captured, past the 8-cycle bound.
+     - Serious
+     - Partly fixed. A command is held only when a program reuses a tile that is still draining or asks for more than the store port's bandwidth, which the issue rule requires. A double-buffered program is never held. The interface gives the exact wait of each held command. A drain register in each tile (4,096 flops in all) was not added, because the second accumulator tile serves that purpose and a store queue would still have to hold once the port's bandwidth is exceeded.
+     - Bench run ``test=workload`` asserts that ``cmd_ready`` never falls and that every beat arrives at its predicted edge. Bench run ``test=hazards`` checks the issue edge of each held command against the interface's bounds.
+   * - ``cmd_ready`` as a synchronously reset register stays high for up to a cycle after ``rst_n`` falls, so the core retires a command at the edge that clears the issue queue.
+     - Serious
+     - Superseded by the row on asynchronous outputs below. ``cmd_ready`` falls one edge before the core domain is reset, so a command taken at that edge was accepted while the logic ran and is discarded with the rest of the pipeline, as the interface states.
+     - Bench run ``test=reset_core``: ``rst_n`` asserted at several phases in mid-traffic, with no handshake after the reset reaches ``cmd_ready`` and no store beat valid.
+   * - With a synchronizer on ``hresetn``, an AHB write in the first cycle after release is answered OKAY and ignored.
+     - Serious
+     - The ``hclk`` logic takes ``hresetn`` directly as a timed synchronous reset and holds ``hreadyout`` high and ``hresp`` OKAY while it is low.
+     - Bench run ``test=reset_fabric``: a write and read back in the first cycle after ``hresetn`` rises, alone and while ``rst_n`` is low.
+   * - Two undefined commands read back the same as one, because only a sticky flag recorded them.
+     - Minor
+     - ``DROP_COUNT`` counts dropped commands and is read through the same handshake as the other counters.
+     - Bench run ``test=drops``.
+   * - The column group was written as 64C bits wide, which would put 768 bits on each tile row.
+     - Minor
+     - A column group holds C columns of 16 bits (16C bits).
+     - First global route of the top, use of M6 tracks over each tile row (runs/).
+   * - The north tile row is shifted west to the die edge, so the west-edge ports, which span the lower three rows, had no place at its height.
+     - Minor
+     - Group 3's pins sit at the north end of the span, and its bus rises through the channel below the north row.
+     - Floorplan check in CI (pin sides), first global route of the top.
+   * - An idle core is held in reset with ``rst_n`` low while software reads a counter. The request crosses to ``clk``, where the handshake is held in reset, and the read waits with ``hreadyout`` low for as long as ``rst_n`` stays low. An AHB-Lite master cannot abandon the transfer.
+     - Serious
+     - The ``hclk`` side sees ``rst_n`` through a synchronizer (``STATUS.CORE_RESET``). While it is set, accesses to core-domain registers complete within 3 ``hclk`` cycles, reads with 0, and the handshake restarts cleanly afterwards.
+     - Bench run ``test=reset_core``: a counter read while ``rst_n`` is held low for a long time, checked for its bound and value.
+   * - ``rst_n`` falls about 500 ps before a ``clk`` edge and the synchronizer's asynchronous clear pulls ``cmd_ready`` and ``st_valid`` low in the setup window of the core's flops, so one flop sees a transfer and another none. Static timing does not cover the path from an asynchronous clear.
+     - Serious
+     - The assertion of ``rst_n`` is synchronized too. ``cmd_ready`` and ``st_valid`` are cleared at a ``clk`` edge, and the rest of the core domain is reset one edge later, with synchronous resets only.
+     - Bench run ``test=reset_core``: ``rst_n`` falls at several phases within a cycle, and both outputs are checked to change only at ``clk`` edges.
+   * - The tile's supply pins are whole M5 straps. If the tile's IR analysis feeds them along their length and the top's analysis ends at the same pins, the drop along M5 between the M8 connections is counted at neither level (0.9% + 0.4% + 1.9% = 3.2% while both levels pass).
+     - Serious
+     - The M8 straps of the top cross every tile at the same tile-relative points, which are fixed before the tile is hardened. The tile's IR analysis is fed only at those points, so its 1.0% share includes the M5 straps.
+     - Not run yet: the tile's sign-off IR check with ``[power] sources`` at the generated feed points.
+   * - The plan did not say what a disabled engine does. If ``hresetn`` alone clears ``ENABLE`` while the core streams MACs, commands are either lost or held for an unbounded time.
+     - Serious
+     - ``ENABLE`` resets to 1, and ``ENABLE`` = 0 only lowers ``cmd_ready``. Accepted commands and running STOREs complete, also when ``hresetn`` clears the bit.
+     - Bench runs ``test=reset_fabric`` (``hresetn`` alone in a stream of MACs) and ``test=ahb`` (``ENABLE`` cleared and set).
