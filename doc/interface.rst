@@ -1,7 +1,7 @@
 Beaulor-MXE interface
 =====================
 
-Beaulor-MXE accumulates the outer product of an 8-element row vector and a 16-element column vector of signed 16-bit operands into one of two accumulator tiles of 8 x 16 elements of 32 bits. It takes one command per cycle of the core clock ``clk`` on a valid/ready port, loads and stores slices of the accumulator tiles over 256-bit ports, and has an AHB-Lite register block on the fabric clock ``hclk``. This document gives what is seen at the macro's ports and registers. The figures below hold for the built array, ``COLS_PER_TILE`` = 4 (C in formulas). A design with another C follows the formulas.
+Beaulor-MXE accumulates the outer product of an 8-element row vector and a 24-element column vector of signed 16-bit operands into one of two accumulator tiles of 8 x 24 elements of 32 bits. It takes one command per cycle of the core clock ``clk`` on a valid/ready port, loads and stores slices of the accumulator tiles over 256-bit ports, and has an AHB-Lite register block on the fabric clock ``hclk``. This document gives what is seen at the macro's ports and registers. The figures below hold for the built array, ``COLS_PER_TILE`` = 6 (C in formulas). A design with another C follows the formulas.
 
 Ports
 -----
@@ -48,7 +48,7 @@ Every input is sampled on the rising edge of its clock. Every output comes from 
      - Row vector, element i in bits [16i+15:16i]
    * - ``op_col``
      - in
-     - 256 (64C)
+     - 384 (64C)
      - clk
      - Column vector, element j in bits [16j+15:16j]
    * - ``ld_data``
@@ -103,14 +103,14 @@ Every input is sampled on the rising edge of its clock. Every output comes from 
      - Scan test mode, 0 in functional mode
    * - ``scan_in``
      - in
-     - 40
+     - 56
      -
-     - Scan chain inputs
+     - Scan chain inputs (56)
    * - ``scan_out``
      - out
-     - 40
+     - 56
      -
-     - Scan chain outputs
+     - Scan chain outputs (56)
 
 In functional mode ``scan_en`` and ``scan_mode`` must be 0 and ``scan_out`` carries no information.
 
@@ -150,7 +150,7 @@ A LOAD or STORE moves one slice of 8 words. Slices are numbered 0 to 4C-1 in eac
      - Slice s
      - Word w (0 to 7)
    * - Row (dir = 0)
-     - row i = s / (C/2), part h = s mod (C/2); at C = 4, i = s >> 1 and h = s[0]
+     - row i = s / (C/2), part h = s mod (C/2); at C = 6, i = s / 3 and h = s mod 3
      - element (i, 8h + w)
    * - Column (dir = 1)
      - column j = s
@@ -305,7 +305,7 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D580104
+     - 0x4D580106
      - Part 0x4D58, revision 0x01, C in bits [7:0]
    * - 0x004
      - ``CTRL``
@@ -375,4 +375,4 @@ Both resets may be asserted together, in any order and overlap.
 Scan
 ----
 
-Scan chains 2t and 2t+1 run through tile t = 4m + k (see the plan), chains 32 to 38 through the top's ``clk`` registers and chain 39 through its ``hclk`` registers. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. ``scan_mode`` also makes ``rst_n`` reset the core domain directly, without its synchronizer, so a tester controls it.
+Scan chains 3t, 3t+1 and 3t+2 run through tile t = 4m + k (see the plan), chains 48 to 54 through the top's ``clk`` registers and chain 55 through its ``hclk`` registers. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. ``scan_mode`` also makes ``rst_n`` reset the core domain directly, without its synchronizer, so a tester controls it.

@@ -3,7 +3,7 @@
 package mxe_pkg;
 
   // array size
-  localparam int COLS_PER_TILE = 4;
+  localparam int COLS_PER_TILE = 6;
   localparam int TILE_ROWS = 2;
   localparam int ARRAY_TILE_ROWS = 4;
   localparam int ARRAY_TILE_COLS = 4;
@@ -54,7 +54,7 @@ package mxe_pkg;
   localparam int UPDATE_TO_PORT = EDGE_STORE_PORT - EDGE_UPDATE;
 
   // scan chains
-  localparam int TILE_SCAN_CHAINS = 2;
+  localparam int TILE_SCAN_CHAINS = 3;
   localparam int TOP_CLK_SCAN_CHAINS = 7;
   localparam int TOP_HCLK_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_CLK_SCAN_CHAINS + TOP_HCLK_SCAN_CHAINS;
