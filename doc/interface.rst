@@ -225,7 +225,7 @@ Edges are rising edges of ``clk``, counted from the edge that accepts a command 
 
 * A MAC or LOAD writes its elements at edge I + 4.
 * Beat b of a STORE (b = 0 to count-1) captures its slice at edge I + 4 + b. The capture reads the values held before that edge.
-* Beat b is driven at the store port from edge I + 6 + b: ``st_valid`` is high in the cycle that follows that edge, with ``st_addr`` and ``st_data``. ``st_valid`` is low in every cycle that carries no beat.
+* Beat b is driven at the store port from edge I + 6 + b: ``st_valid`` is high in the cycle that follows that edge, with ``st_addr`` and ``st_data``. ``st_valid`` is low in every cycle that carries no beat, and ``st_addr`` and ``st_data`` then carry no information.
 
 Because every access to the accumulators happens at edge I + 4 and commands are issued in order, every command sees the effect of every command accepted before it. A LOAD or STORE that follows a MAC to the same tile, even in the next cycle, is never held and sees the MAC's update.
 
@@ -350,7 +350,7 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
 
 ``ID``, ``CTRL`` and ``STATUS`` are held on ``hclk`` and answer with no wait state. The registers from 0x010 to 0x024 are held on ``clk``. An access to them is carried to the core domain by a request and acknowledge handshake, and ``hreadyout`` is low until the answer returns. A read returns a snapshot of the register taken in the core domain after the request arrived. A write to ``FLAGS`` clears its bits there. With both clocks at their nominal frequencies an access completes within 12 ``hclk`` cycles. While ``STATUS.CORE_RESET`` is 1 an access to these registers completes within 3 ``hclk`` cycles, reads return 0 and writes are ignored.
 
-Flags and counters are cleared by a reset of ``rst_n``. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``DROPPED`` by any dropped command. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
+Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``DROPPED`` by any dropped command. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
 
 Resets
 ------
@@ -358,7 +358,7 @@ Resets
 ``rst_n`` resets the core domain. It may fall and rise at any time, and must stay low for at least 4 cycles of ``clk`` and 4 cycles of ``hclk``. It is synchronized to ``clk`` by two registers, in both directions, so every output of the core domain changes only at a rising edge of ``clk``. Let E be the first edge at which the synchronizer's second register holds the reset (2 or 3 edges after ``rst_n`` falls).
 
 * ``cmd_ready`` and ``st_valid`` are low from edge E.
-* The rest of the core domain is reset at edge E + 1. Every command accepted before that edge, which includes a command accepted at edge E, is discarded with its store beats, whether or not it has been issued. Flags and counters are cleared.
+* The rest of the core domain is reset at edge E + 2. Every command accepted before that edge, which includes a command accepted at edge E, is discarded with its store beats, whether or not it has been issued. Flags and counters are cleared.
 * After ``rst_n`` rises, ``cmd_ready`` rises within 4 edges (when ``ENABLE`` is 1), never before the core domain is out of reset. A command accepted at the first edge at which ``cmd_ready`` is high is executed normally.
 * On ``hclk``, ``STATUS.CORE_RESET`` follows ``rst_n`` through a two-register synchronizer. A handshake that is in progress when ``rst_n`` falls completes with either the register's value or 0. The handshake restarts cleanly after the reset.
 * The register block on ``hclk`` (``CTRL`` included) is not affected.

@@ -1,0 +1,27 @@
+// Core reset synchronizer
+
+module mxe_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
+  output logic sync_rst_n,
+  output logic core_rst_n
+);
+
+  logic first_stage;
+  logic second_stage;
+  logic third_stage;
+
+  // The second stage gates cmd_ready and st_valid, so it drives only a few
+  // loads. The third stage drives the high-fanout reset of the core domain.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    second_stage <= first_stage;
+    third_stage <= second_stage;
+  end
+
+  // bypass the stages in scan mode
+  assign sync_rst_n = scan_mode ? rst_n : second_stage;
+  assign core_rst_n = scan_mode ? rst_n : third_stage;
+
+endmodule
