@@ -251,6 +251,7 @@ module mxe_tile
   logic [PRODUCT_BITS-1:0] addend_value [TILE_ROWS][COLUMNS];
   logic                    addend_round [TILE_ROWS][COLUMNS];
   logic                    select_first [TILE_ROWS][COLUMNS];
+  logic                    element_write [TILE_ROWS][COLUMNS];
   logic                    select_second [TILE_ROWS][COLUMNS];
 
   mxe_clock_gate u_addend_gate (
@@ -292,6 +293,7 @@ module mxe_tile
         addend_round[row][column] <= combined_round[row][column];
         select_first[row][column] <= ~(partial_mask[row][column] & partial_zero) & ~partial_acc;
         select_second[row][column] <= ~(partial_mask[row][column] & partial_zero) & partial_acc;
+        element_write[row][column] <= partial_mask[row][column];
       end
     end
   end
@@ -333,14 +335,15 @@ module mxe_tile
     end
   end
 
-  // flag saturation in written rows
+  // flag saturation in written elements
+  // Elements that only hold their value are left out, so an unset accumulator cannot make the flag unknown.
   logic saturated;
 
   always_comb begin
     saturated = 1'b0;
     for (int row = 0; row < TILE_ROWS; row++) begin
       for (int column = 0; column < COLUMNS; column++) begin
-        saturated = saturated | ((row_write[0][row] | row_write[1][row]) & element_overflow[row][column]);
+        saturated = saturated | ((row_write[0][row] | row_write[1][row]) & element_write[row][column] & element_overflow[row][column]);
       end
     end
   end
