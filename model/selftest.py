@@ -1,0 +1,149 @@
+"""Beaulor-MXE model self-test."""
+
+import sys
+
+from model import arith
+from model.engine import OP_LOAD, OP_MAC, OP_MAC_STORE, OP_STORE, Engine, encode
+
+failures = 0
+
+
+def check(name, seen, expected):
+    global failures
+    if seen != expected:
+        failures += 1
+        print(f"FAIL {name}: expected {expected}, seen {seen}")
+
+
+# rounding at exact halves, both signs
+def test_round():
+    print("rounding")
+    check("round 5 >> 1", arith.round_half_up(5, 1), 3)
+    check("round -5 >> 1", arith.round_half_up(-5, 1), -2)
+    check("round -6 >> 2", arith.round_half_up(-6, 2), -1)
+    check("round 6 >> 2", arith.round_half_up(6, 2), 2)
+    check("round 0x7fff >> 15", arith.round_half_up(0x7FFF, 15), 1)
+    check("round -0x4000 >> 15", arith.round_half_up(-0x4000, 15), 0)
+    check("round -0x4001 >> 15", arith.round_half_up(-0x4001, 15), -1)
+    check("round 123 >> 0", arith.round_half_up(123, 0), 123)
+    for shift in range(16):
+        for value in (-(1 << 30), -12345, -1, 0, 1, 99999, 1 << 30):
+            expected = (value * 2 + (1 << shift)) // (1 << (shift + 1)) if shift else value
+            check(f"round {value} >> {shift}", arith.round_half_up(value, shift), expected)
+
+
+# clamping at both ends
+def test_saturate():
+    print("saturation")
+    check("sat max", arith.saturate((1 << 31) - 1), ((1 << 31) - 1, False))
+    check("sat max + 1", arith.saturate(1 << 31), ((1 << 31) - 1, True))
+    check("sat min", arith.saturate(-(1 << 31)), (-(1 << 31), False))
+    check("sat min - 1", arith.saturate(-(1 << 31) - 1), (-(1 << 31), True))
+
+
+# real and complex outer products
+def test_mac():
+    print("mac")
+    row = [-32768, 32767, 3, -3, 0, 1, -1, 2]
+    col = ([-32768] * 4 + [1, -1, 7, 9] + [3] * arith.COLS)[:arith.COLS]
+    zeros = [[0] * arith.COLS for _ in range(arith.ROWS)]
+    tile, hit = arith.mac_real(zeros, row, col, 0, 1)
+    check("real (0,0)", tile[0][0], 1 << 30)
+    check("real (1,4)", tile[1][4], 32767)
+    check("real flag", hit, False)
+    tile, hit = arith.mac_real(tile, row, col, 0, 0)
+    tile, hit = arith.mac_real(tile, row, col, 0, 0)
+    check("real saturates up", tile[0][0], (1 << 31) - 1)
+    check("real flag set", hit, True)
+    tile, hit = arith.mac_real(tile, row, col, 1, 1)
+    check("real zero shift 1 (3,5)", tile[3][5], 2)
+    check("real zero shift 1 (2,5)", tile[2][5], -1)
+    pair_row = [-32768, -32768] + [0] * 6
+    pair_col = [-32768, -32768] + [0] * (arith.COLS - 2)
+    tile, hit = arith.mac_complex(zeros, pair_row, pair_col, 0, 1)
+    check("complex re", tile[0][0], 0)
+    check("complex im saturates", tile[0][1], (1 << 31) - 1)
+    check("complex flag", hit, True)
+    ones = [[5] * arith.COLS for _ in range(arith.ROWS)]
+    tile, hit = arith.mac_complex(ones, [1, 2, 3, 4, 5, 6, 7, 8], list(range(1, arith.COLS + 1)), 0, 0)
+    check("complex odd row kept", tile[1], [5] * arith.COLS)
+    check("complex re", tile[2][2], 5 + 3 * 3 - 4 * 4)
+    check("complex im", tile[2][3], 5 + 3 * 4 + 4 * 3)
+    unknown = [[None] * arith.COLS for _ in range(arith.ROWS)]
+    tile, hit = arith.mac_real(unknown, row, col, 0, 0)
+    check("unknown stays unknown", (tile[0][0], hit), (None, None))
+
+
+# slice layout
+def test_slices():
+    print("slices")
+    parts = arith.ROW_SLICES_PER_ROW
+    check("row slice 0", arith.slice_elements(0, 0)[7], (0, 7))
+    check("row 1 part 1", arith.slice_elements(0, parts + 1)[0], (1, 8))
+    check("last row slice", arith.slice_elements(0, arith.SLICES - 1)[7], (7, arith.COLS - 1))
+    check("column slice 9", arith.slice_elements(1, 9)[5], (5, 9))
+    check("row 1 part 1 shares column 9", arith.slices_share(0, parts + 1, 1, 9), True)
+    check("row 1 part 0 misses column 9", arith.slices_share(0, parts, 1, 9), False)
+    check("rows differ", arith.slices_share(0, 2, 0, 3), False)
+
+
+def run(engine, cycles, commands=()):
+    """Drive commands back to back and return the store beats as (cycle, addr, words)."""
+    pending = list(commands)
+    beats = []
+    for _ in range(cycles):
+        valid = bool(pending) and engine.cmd_ready
+        word, row, col, load = pending[0] if pending else (0, None, None, None)
+        if valid:
+            pending.pop(0)
+        ready, st_valid, st_addr, st_data = engine.step(1, valid, word, row, col, load)
+        if st_valid:
+            beats.append((engine.edge - 1, st_addr, list(st_data)))
+    return beats
+
+
+# pipeline timing and holds
+def test_engine():
+    print("engine timing")
+    engine = Engine()
+    for _ in range(4):
+        engine.step(rst_n=0)
+    run(engine, 3)
+    start = engine.edge
+    row = [1] * 8
+    col = list(range(arith.COLS))
+    commands = [
+        (encode(OP_MAC, acc=0, zero=1), row, col, None),
+        (encode(OP_STORE, acc=0, direction=1, first=3, count=2, addr=254), None, None, None),
+        (encode(OP_MAC_STORE, acc=0, direction=1, first=3, count=1, addr=7), row, col, None),
+        (encode(OP_MAC, acc=1, zero=1), row, col, None),
+        (encode(OP_LOAD, acc=1, direction=0, first=0), None, None, list(range(100, 108))),
+    ]
+    beats = run(engine, 40, commands)
+    accepted = [entry[0] - start for entry in engine.issued]
+    issued = [entry[1] - start for entry in engine.issued]
+    check("accept edges", accepted, [0, 1, 2, 3, 5])
+    check("issue edges", issued, [1, 2, 4, 5, 6])
+    check("beat cycles", [beat[0] - start for beat in beats], [8, 9, 10])
+    check("beat addrs", [beat[1] for beat in beats], [254, 255, 7])
+    check("beat sees mac", beats[0][2], [3] * 8)
+    check("held beat misses mac", beats[2][2], [None] * 8)
+    check("mac count", engine.counters["MAC_COUNT"], 3)
+    check("store beats", engine.counters["STORE_BEATS"], 3)
+
+
+def main():
+    test_round()
+    test_saturate()
+    test_mac()
+    test_slices()
+    test_engine()
+    if failures:
+        print(f"model self-test FAILED, {failures} checks")
+        return 1
+    print("model self-test passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

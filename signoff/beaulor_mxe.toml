@@ -1,0 +1,2 @@
+include = "signoff/beaulor_mxe.limits.toml"
+design = "design.json"
