@@ -15,6 +15,7 @@
     "rtl/mxe_command_queue.sv",
     "rtl/mxe_issue.sv",
     "rtl/mxe_stage_row.sv",
+    "rtl/mxe_store_merge.sv",
     "rtl/mxe_store_collect.sv",
     "rtl/mxe_core_regs.sv",
     "rtl/mxe_ahb_regs.sv",

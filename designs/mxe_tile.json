@@ -12,8 +12,18 @@
     "rtl/mxe_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "beaulor_mxe_tb",
     "files": [
@@ -22,22 +32,37 @@
       "rtl/mxe_command_queue.sv",
       "rtl/mxe_issue.sv",
       "rtl/mxe_stage_row.sv",
+      "rtl/mxe_store_merge.sv",
       "rtl/mxe_store_collect.sv",
       "rtl/mxe_core_regs.sv",
       "rtl/mxe_ahb_regs.sv",
       "rtl/beaulor_mxe.sv",
       "tb/beaulor_mxe_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_row[0].g_tile[0].u_tile",
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/engine.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mxe_tile/config.mk", "sdc": ["constraints/mxe_tile.sdc"]},
+  "flow": {
+    "config": "flow/mxe_tile/config.mk",
+    "sdc": [
+      "constraints/mxe_tile.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -156,36 +156,64 @@ module mxe_stage_row
     tile_store_sel <= store_sel;
   end
 
-  // payload of each tile
+  // payload, private words of each tile
+  // Only the two low words differ between the tiles of a die row (their row
+  // operands or column slice words), so the rest is one register per row.
+  // This keeps the row's broadcast to 64 bits per tile and one shared bus.
+  localparam int PRIVATE_BITS = 2 * ACC_BITS;
+  localparam int SHARED_BITS = TILE_PAYLOAD_BITS - PRIVATE_BITS;
+
+  logic payload_clock;
+
+  mxe_clock_gate u_payload_gate (
+    .clk(clk),
+    .enable(head_payload),
+    .test_enable(scan_en),
+    .gated_clk(payload_clock)
+  );
+
+  logic [TILE_PAYLOAD_BITS-1:0] common_payload;
+
+  always_comb begin
+    common_payload = row_words;
+    if (head_operands) begin
+      common_payload[2*OPERAND_BITS +: C*OPERAND_BITS] = head_col;
+    end
+  end
+
   for (genvar tile = 0; tile < TILES_IN_ROW; tile++) begin : g_payload
-    logic [TILE_PAYLOAD_BITS-1:0] payload;
-    logic                         payload_clock;
+    logic [PRIVATE_BITS-1:0] payload;
+    logic [PRIVATE_BITS-1:0] payload_q;
 
     always_comb begin
-      payload = row_words;
+      payload = common_payload[PRIVATE_BITS-1:0];
       if (load_dir) begin
-        payload[2*ACC_BITS-1:0] = head_ld[2*ACC_BITS*tile +: 2*ACC_BITS];
+        payload = head_ld[PRIVATE_BITS*tile +: PRIVATE_BITS];
       end
       if (head_operands) begin
+        payload = common_payload[PRIVATE_BITS-1:0];
         payload[2*OPERAND_BITS-1:0] = head_row[2*OPERAND_BITS*tile +: 2*OPERAND_BITS];
-        payload[2*OPERAND_BITS +: C*OPERAND_BITS] = head_col;
       end
     end
-
-    mxe_clock_gate u_payload_gate (
-      .clk(clk),
-      .enable(head_payload),
-      .test_enable(scan_en),
-      .gated_clk(payload_clock)
-    );
-
-    logic [TILE_PAYLOAD_BITS-1:0] payload_q;
 
     always_ff @(posedge payload_clock) begin
       payload_q <= payload;
     end
 
-    assign tile_data[tile] = payload_q;
+    assign tile_data[tile][PRIVATE_BITS-1:0] = payload_q;
+  end
+
+  // payload, words shared by the row
+  if (SHARED_BITS > 0) begin : g_shared
+    logic [SHARED_BITS-1:0] shared_q;
+
+    always_ff @(posedge payload_clock) begin
+      shared_q <= common_payload[TILE_PAYLOAD_BITS-1:PRIVATE_BITS];
+    end
+
+    for (genvar tile = 0; tile < TILES_IN_ROW; tile++) begin : g_tile
+      assign tile_data[tile][TILE_PAYLOAD_BITS-1:PRIVATE_BITS] = shared_q;
+    end
   end
 
 endmodule

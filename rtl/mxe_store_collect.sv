@@ -94,24 +94,31 @@ module mxe_store_collect
 
   // The tiles of a die row are combined by OR, because every tile that is
   // not read drives zero. Word c of tile k goes to position 2k xor c, which
-  // keeps the two words of a column slice at positions 2k and 2k+1.
+  // keeps the two words of a column slice at positions 2k and 2k+1. The OR
+  // is a chain from the east tile to the west one, one merge for each tile,
+  // so each tile boundary carries one 256-bit bus back to the strip.
   localparam int COLLECT = STAGES - 1;
 
   logic [DIE_ROWS-1:0][SLICE_BITS-1:0] row_word;
   logic [DIE_ROWS-1:0][SLICE_BITS-1:0] row_word_next;
   logic                                collect_clock;
 
-  always_comb begin
-    for (int row = 0; row < DIE_ROWS; row++) begin
-      row_word_next[row] = '0;
-      for (int position = 0; position < POSITIONS; position++) begin
-        for (int tile = 0; tile < TILES_IN_ROW; tile++) begin
-          if ((position ^ (2 * tile)) < C) begin
-            row_word_next[row][ACC_BITS*position +: ACC_BITS] = row_word_next[row][ACC_BITS*position +: ACC_BITS] | tile_out[row][tile][ACC_BITS*(position ^ (2 * tile)) +: ACC_BITS];
-          end
-        end
-      end
+  for (genvar row = 0; row < DIE_ROWS; row++) begin : g_return
+    logic [TILES_IN_ROW:0][SLICE_BITS-1:0] chain;
+
+    assign chain[TILES_IN_ROW] = '0;
+
+    for (genvar tile = TILES_IN_ROW - 1; tile >= 0; tile--) begin : g_merge
+      mxe_store_merge #(
+        .TILE_INDEX(tile)
+      ) u_merge (
+        .upstream(chain[tile+1]),
+        .tile_out(tile_out[row][tile]),
+        .merged(chain[tile])
+      );
     end
+
+    assign row_word_next[row] = chain[0];
   end
 
   mxe_clock_gate u_collect_gate (

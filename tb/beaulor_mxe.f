@@ -13,6 +13,7 @@ rtl/mxe_core_regs.sv
 rtl/mxe_issue.sv
 rtl/mxe_reset_sync.sv
 rtl/mxe_stage_row.sv
+rtl/mxe_store_merge.sv
 rtl/mxe_store_collect.sv
 rtl/mxe_sync.sv
 rtl/mxe_tile.sv
