@@ -1,0 +1,140 @@
+# Top-level constraints
+
+# Units are ps and fF. A mode file sets top_mode and its case analysis
+# before this file. Without it the flow times the functional clocks with
+# scan_en and scan_mode left free, so that shift paths also get hold repair.
+if {![info exists top_mode]} {
+    set top_mode flow
+}
+
+# Core clock
+if {$top_mode eq "shift"} {
+    set clk_period 10000
+} else {
+    set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Fabric clock
+if {$top_mode eq "shift"} {
+    set hclk_period 10000
+} else {
+    set hclk_period 2500
+}
+create_clock -name hclk -period $hclk_period [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drivers and loads, clocks included
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Port groups
+set command_inputs [get_ports {cmd_valid cmd_data[*]}]
+set command_outputs [get_ports cmd_ready]
+set operand_inputs [get_ports {op_row[*] op_col[*] ld_data[*]}]
+set store_outputs [get_ports {st_valid st_addr[*] st_data[*]}]
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+source /opt/signoff/sdc.tcl
+set at_clk [at_mean_arrival clk]
+set at_hclk [at_mean_arrival hclk]
+
+# Core clock ports
+# In shift mode every port gets 2000 ps of the tester's cycle.
+if {$top_mode eq "shift"} {
+    set command_budget 2000
+    set operand_budget 2000
+    set store_budget 2000
+} else {
+    set command_budget 500
+    set operand_budget 380
+    set store_budget 380
+}
+set_input_delay {*}$at_clk -max $command_budget $command_inputs
+set_input_delay {*}$at_clk -min 0 $command_inputs
+set_output_delay {*}$at_clk -max $command_budget $command_outputs
+set_output_delay {*}$at_clk -min 0 $command_outputs
+set_input_delay {*}$at_clk -max $operand_budget $operand_inputs
+set_input_delay {*}$at_clk -min 0 $operand_inputs
+set_output_delay {*}$at_clk -max $store_budget $store_outputs
+set_output_delay {*}$at_clk -min 0 $store_outputs
+
+# Scan ports
+if {$top_mode eq "shift"} {
+    set_input_delay {*}$at_clk -max 2000 $scan_inputs
+    set_input_delay {*}$at_clk -min 0 $scan_inputs
+    set_output_delay {*}$at_clk -max 2000 $scan_outputs
+    set_output_delay {*}$at_clk -min 0 $scan_outputs
+} else {
+    # scan_in and scan_out carry nothing outside shift mode and have no
+    # budget there, so their paths are bounded instead. 700 ps lets a wire
+    # between the south edge and the farthest tile fit in the cycle, and the
+    # zero input delay and the minimum keep their hold checks. scan_en and
+    # scan_mode are constant in both sign-off modes.
+    set_input_delay {*}$at_clk 0 $scan_inputs
+    set_max_delay 700 -from [get_ports scan_in*]
+    set_max_delay 700 -to $scan_outputs
+    set_min_delay 0 -to $scan_outputs
+}
+
+# Fabric clock ports
+# hresetn is released on an hclk edge, so it is timed like the other
+# AHB-Lite inputs.
+if {$top_mode eq "shift"} {
+    set ahb_budget 2000
+} else {
+    set ahb_budget 1100
+}
+set_input_delay {*}$at_hclk -max $ahb_budget $ahb_inputs
+set_input_delay {*}$at_hclk -min 0 $ahb_inputs
+set_output_delay {*}$at_hclk -max $ahb_budget $ahb_outputs
+set_output_delay {*}$at_hclk -min 0 $ahb_outputs
+
+# Core reset
+# rst_n is asynchronous to both clocks and enters through two-register
+# synchronizers. It takes the core clock only so that its paths are
+# checked. The bound of one core clock period of the mode replaces the
+# cycle, and the hold check is cut because a synchronizer resolves a change
+# in any cycle.
+set_input_delay {*}$at_clk 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Clock crossings
+# clk and hclk are asynchronous, so each crossing is bounded instead of
+# timed as a synchronous path, and its hold check is cut. A first stage of
+# a synchronizer gets one period of its own clock (1000 ps for clk and
+# 2500 ps for hclk in functional mode), so its resolution time is never
+# less than a period minus this wire.
+set clk_sync_stages [get_pins {u_enable_sync.first_stage*/D u_core_regs.u_req_sync.first_stage*/D}]
+set hclk_sync_stages [get_pins {u_ahb_regs.u_ack_sync.first_stage*/D}]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks hclk] -to $clk_sync_stages
+set_false_path -hold -from [get_clocks hclk] -to $clk_sync_stages
+set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks clk] -to $hclk_sync_stages
+set_false_path -hold -from [get_clocks clk] -to $hclk_sync_stages
+
+# The handshake's address, write flag and write data are held in hclk
+# registers from before the request rises until after the acknowledge is
+# seen, and the read data in a clk register from before the acknowledge
+# rises until the request falls. Either is read at least two cycles of the
+# reading clock after its last change, so a bound of one period of the
+# faster clock (1000 ps) keeps every bit settled with a cycle to spare.
+set held_request [get_cells {u_ahb_regs.req_index* u_ahb_regs.req_write* u_ahb_regs.req_wdata*}]
+set held_read [get_cells {u_core_regs.rdata*}]
+set_max_delay -ignore_clock_latency $clk_period -from $held_request -to [get_clocks clk]
+set_false_path -hold -from $held_request -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from $held_read -to [get_clocks hclk]
+set_false_path -hold -from $held_read -to [get_clocks hclk]

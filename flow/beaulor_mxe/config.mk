@@ -1,0 +1,61 @@
+# Top flow settings
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+# Design
+export DESIGN_NAME = beaulor_mxe
+export DESIGN_NICKNAME = beaulor_mxe
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(PROJECT_DIR)/constraints/beaulor_mxe.sdc
+export TOP_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Libraries
+# RVT comes first, so that taps, fill and the clock tree are RVT. The tile
+# views are estimates from the placed tile until the routed tile replaces
+# them.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(TOP_VIEWS)/mxe_tile.lef
+export ADDITIONAL_LIBS = $(TOP_VIEWS)/mxe_tile_SS.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/mxe_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/mxe_tile_FF.lib
+
+# Floorplan
+include $(FLOW_DIR)/plan.mk
+export PLACE_SITE = asap7sc7p5t
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/keepout.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tiles.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/strip.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# Routing layers
+# Signals use M2 to M7, and only M6 and M7 over the tiles, whose abstract
+# blocks M1 to M5 over the whole outline. M8 and M9 carry the supply alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/strip_join.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_legal.tcl
+
+# Repair margins
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Runs
+export OR_SEED = 1
