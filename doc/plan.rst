@@ -1,0 +1,271 @@
+Beaulor-MXE design plan
+=======================
+
+Beaulor-MXE is the outer-product engine of the matrix coprocessor in each DSP core. Every cycle of its 1.0 GHz core clock it multiplies a row vector of eight and a column vector of 24 signed 16-bit operands, 192 products, and adds the shifted, rounded products into one of two accumulator tiles of 8 x 24 elements of 32 bits, with saturation. While one accumulator tile accumulates, the other is drained to the tile register file over a 256-bit store port. It is hardened as an ASAP7 macro and placed eight times in the SoC. The behaviour at the ports and registers is specified in the interface document (doc/interface.rst). This plan gives the structure behind it, the floorplan and clocking, and the budgets from which the constraints are written.
+
+Array
+-----
+
+The array is 16 copies of one hardened tile, ``mxe_tile``, in four rows of four, under a top level, ``beaulor_mxe``. The sizing parameter ``COLS_PER_TILE`` (C) is set once in ``mxe_pkg`` and read by both levels, so the tile is instantiated with no parameter override. Tile (k, m) holds accumulator rows 2k and 2k+1 and columns Cm to Cm+C-1 of both accumulator tiles. Die row m holds the tiles of column group m, and tile (k, m) is the k-th tile from the west in that row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - C = 6 (built)
+     - General
+   * - Tile
+     - 2 rows x 6 columns, 12 multipliers
+     - 2 x C
+   * - Accumulator registers in a tile
+     - 2 x 12 x 32 = 768 bits
+     - 2 x 2C x 32
+   * - Accumulator tile
+     - 8 x 24 elements
+     - 8 x 4C
+   * - Row and column vector
+     - 8 and 24 operands
+     - 8 and 4C
+   * - Peak rate
+     - 192 MACs per cycle
+     - 32C
+   * - Operand bus at the ports
+     - 512 bits
+     - 128 + 64C
+   * - Slices in each direction
+     - 24
+     - 4C
+   * - Scan chains in a tile
+     - 3
+     -
+
+C was chosen from the trial synthesis (runs folder, trial synthesis). At C = 4 the tile synthesized to about 12,400 cells, half the first estimate, and 16 tiles would have placed about 230,000 cells. C = 6 comes nearest the planned 430,000. A row slice of 8 words then spans parts of two tiles, so the top aligns the slice's words to the tile's columns and marks the columns that it covers.
+
+Pipeline
+--------
+
+Edges count rising edges of ``clk`` from the edge that accepts a command. Nothing after the issue stage stalls. The issue stage admits a command only when nothing downstream can conflict with it, the rule of "A New Method for Asynchronous Pipeline Control", sections 2 and 5, in which the back-propagating acknowledge is dropped and the pipeline is paced at its head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Where
+   * - 0
+     - Port registers, two-entry issue queue for the command, operands and load data
+     - Top, west strip
+   * - 1
+     - Issue: hold and drop rules, decode, staging registers that drive each die row
+     - Top, west strip
+   * - 2
+     - Tile input register
+     - Tile
+   * - 3
+     - Multiplier stage 1: radix-4 Booth partial products compressed to carry-save
+     - Tile
+   * - 4
+     - Multiplier stage 2: complex combine, carry-propagate add, shift
+     - Tile
+   * - 5
+     - Accumulator update with rounding and saturation, LOAD write, STORE capture into the tile's output register
+     - Tile
+   * - 6
+     - Store collection register, one per die row
+     - Top, west strip
+   * - 7
+     - Store port register
+     - Top, west strip
+
+A MAC that is not held reaches its accumulator 5 cycles after its operands are captured. The core's issue logic allows at most 8, so 3 cycles remain for one more broadcast or multiplier stage if the routed timing needs it. The edge constants stand in ``mxe_pkg``.
+
+Tile
+----
+
+The tile registers every input at edge 2. Its payload port carries, for a MAC, the two row operands of its row pair and the C column operands of its group, and for a LOAD the words of the slice that fall in the tile, aligned so that payload word c goes to tile column c (row slice) or word r to tile row r (column slice). A LOAD uses the multiplier's pipeline registers, which it leaves idle, and enters the accumulator adder as an addend with the zero select and no shift, so it needs no registers of its own and can never saturate.
+
+Each multiplier forms nine radix-4 Booth partial products and compresses them to a carry-save pair in stage 1. In stage 2 the pairs of a complex group are combined by 4:2 compression (real part P00 - P11, imaginary part P01 + P10), added to 33 bits and shifted. The shifted addend and its rounding bit, x[s-1], go to the accumulator stage, where the rounding bit is the carry-in of the 34-bit add. The add of the accumulator (or zero), the addend and the carry-in, the saturation to 32 bits and the write-back form a single-cycle loop, which is the tile's critical path by design.
+
+The tile's store output register captures, at edge 5, the elements of the beat's slice that lie in the tile, and is zero in every other cycle, so the top combines the tiles of a die row by OR. The saturation flag counts only elements that an update writes.
+
+Each accumulator tile's two rows have their own clock gate in every tile, enabled only when the row is written. The input and multiplier registers are gated by their valid bits.
+
+Top
+---
+
+The issue queue holds two commands, so ``cmd_ready`` can come from a register and still take a command every cycle. The issue stage keeps the state of the most recently issued STORE (tile, direction, first slice, count and issue edge), which is all that the hold rules of the interface need, because STOREs are serialized. Decode writes one staging register for each die row, with the row's shared fields and the private fields of its four tiles, to limit the fanout of each register to one row of tiles. The STORE sequencer sends one beat's controls a cycle through the same staging registers, beside the MACs and LOADs that are issued meanwhile.
+
+Only the two low payload words differ between the tiles of a die row (their row operands, or the two words of a column slice), so each die row has one shared payload register of 128 bits and a private register of 64 bits for each tile.
+
+Each die row's store return is collected in a 256-bit register at edge 6. Word c of tile k goes to position 2k xor c of that register, so the two words of a column slice land at positions 2k and 2k+1, and the up to six words of a row slice, which come from one tile of the row, at distinct positions. The tiles of a row are merged by a chain of OR stages from the east tile to the west one, so each tile boundary carries one 256-bit return bus. A row slice, which comes from one tile in each of two die rows, is put in order at the store port register at edge 7.
+
+The register block holds ``ID``, ``CTRL`` and ``STATUS`` on ``hclk``. ``FLAGS`` and the counters are held on ``clk`` and reached through one four-phase request and acknowledge handshake with the address and write data held in ``hclk`` registers and the read data held in a ``clk`` register.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``hclk``
+     - Case analysis
+   * - func
+     - 1.0 ns, 30 ps setup and 8 ps hold uncertainty
+     - 2.5 ns, 75 ps setup and 8 ps hold uncertainty
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+``clk`` and ``hclk`` are asynchronous. The crossings are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``
+     - input
+     - ``clk``
+     - Two-register reset synchronizer, then one more register for the logic
+   * - ``rst_n`` (``STATUS.CORE_RESET``)
+     - input
+     - ``hclk``
+     - Two-register synchronizer
+   * - ``CTRL.ENABLE``
+     - ``hclk``
+     - ``clk``
+     - Two-register synchronizer, quasi-static
+   * - Handshake request
+     - ``hclk``
+     - ``clk``
+     - Two-register synchronizer
+   * - Handshake acknowledge
+     - ``clk``
+     - ``hclk``
+     - Two-register synchronizer
+   * - Address, write data, read data
+     - both
+     - both
+     - Held stable while the handshake is active, qualified by the synchronized request or acknowledge
+
+Both edges of ``rst_n`` are synchronized to ``clk``, so ``cmd_ready`` and ``st_valid`` change only at ``clk`` edges and never in the setup window of the core's or the register file's registers. The synchronizer's second register clears ``cmd_ready`` and ``st_valid``, and a third register resets the rest of the core domain one edge later, so no command is taken while the logic behind the port is in reset. Every register of the core domain has a synchronous reset or none. The accumulators have none. In ``scan_mode`` the reset bypasses the synchronizer, so the tester controls it.
+
+``rst_n`` must stay low for 4 cycles of ``clk``: 2 for the synchronizer, in the worst case 3 with a sampling edge lost to metastability, and 1 for the third register. It must also stay low for 4 cycles of ``hclk``, so that the ``hclk`` synchronizer of ``STATUS.CORE_RESET`` sees it in the worst case and the handshake is abandoned on the ``hclk`` side before the core domain answers again. At the nominal clocks this is 10 ns. ``hresetn`` is released on an ``hclk`` edge by AHB-Lite and is a timed synchronous reset of the ``hclk`` logic, with no synchronizer, so the first transfer after the release is taken. It must stay low for 2 cycles of ``hclk``, which clears every ``hclk`` register and the handshake's request. Its effect on the handshake's acknowledge, which is held on ``clk``, needs no time of its own, because the ``hclk`` side waits for the acknowledge to fall before its next request.
+
+``ENABLE`` resets to 1, so a reset of ``hresetn`` alone never stops or holds the command stream.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan on ASAP7 scan registers, inserted after synthesis: every register is swapped for its scan twin after the floorplan, and chains are stitched by placement after the first global placement. Each tile's chains run between its own scan ports, so no chain crosses between a tile's clock tree and the top's. Each tile has three chains of about 820 registers. The top's ``clk`` registers form chains 48 to 54 and its ``hclk`` registers chain 55. No chain holds more than 1,000 registers. Every clock gate is an ASAP7 integrated clock gate cell behind the ``mxe_clock_gate`` wrapper, with its test enable on ``scan_en``.
+
+Timing budgets
+--------------
+
+Every port is registered, so each budget splits a one-cycle path between the macro and its neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside the macro, at 1.0 ns less 30 ps uncertainty
+   * - ``cmd_valid``, ``cmd_data`` to port register
+     - 500 ps
+     - 470 ps for the input buffer, wire and setup
+   * - ``cmd_ready`` from its register
+     - 500 ps
+     - 470 ps for clock-to-output, wire and output buffer
+   * - ``op_row``, ``op_col``, ``ld_data`` to port register
+     - 380 ps
+     - 590 ps
+   * - Store port register to ``st_*``
+     - 380 ps
+     - 590 ps
+   * - AHB-Lite inputs and outputs, ``hclk`` at 2.5 ns less 75 ps
+     - 1,100 ps
+     - 1,325 ps
+
+Between the levels, the top's staging registers drive the tiles' input registers and the tiles' output registers drive the top's collection registers, each in one cycle. The farthest tile's pins lie about 350 um from the west strip. A repeated M6 or M7 wire of that length, with the staging register's clock-to-output and the fanout to four tiles, takes an estimated 350 ps at SS. The tile's constraints give the top 600 ps of each such path and keep 370 ps inside the tile, which only has to reach its first register or leave its last one.
+
+Inside the tile, stage 1 is a Booth select and four levels of 3:2 compression, stage 2 a 4:2 compression, a 33-bit add and a four-level shifter, and the accumulate loop a 34-bit add with saturation and the write-back select. Each fits the 970 ps cycle at SS with room for placement, and the accumulate loop is the closest.
+
+Floorplan
+---------
+
+The die is 406.08 x 304.56 um (4:3) and is derived from the tile. Every figure below comes from ``flow/mxe_tile/plan.py`` and ``flow/beaulor_mxe/plan.py``, which write the generated plan files of both levels from the synthesized tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Tile outline
+     - 79.92 x 64.80 um
+     - Scan netlist cell area at 58% utilization, height rounded up to a multiple of the 10.8 um M8 pitch, width to the placement grid, about 1.25 wide to tall
+   * - Tile pitch
+     - 90.72 x 75.60 um
+     - Tile plus a channel of 10.8 um, under the 12 um limit
+   * - Lower three rows
+     - x from 51.84 um, y from 10.80 um
+     - West strip of 45.36 um for the top's logic, then a 5.4 um gap
+   * - North row
+     - x from 2.16 um
+     - Shifted west over the strip, so its east edge (354.24 um) stays 11.84 um from the keep-out
+   * - Keep-out
+     - 366.08 to 406.08 um by 264.56 to 304.56 um
+     - 40 x 40 um at the northeast corner, no cells and no signal or clock wire on M1 to M7
+   * - Die width
+     - 406.08 um
+     - 51.84 + 3 x 90.72 + 79.92 + edge margin
+   * - Die height
+     - 304.56 um
+     - 10.80 + 3 x 75.60 + 64.80 + edge margin, then 4:3
+
+Tile (k, m) stands in die row m at position k. The west strip holds the port registers, the issue queue and stage, the staging registers, the store collection and store port registers and the register block, next to the ports. The north row has no strip of its own, so its column group's operand pins close the span of the west edge at the top of row 2 and its buses rise through the channel below it.
+
+The tiles' pins are on their west edges on M4 (data, with the clock at mid-height) and on their south edges on M5 (reset and scan). The top routes over the tiles on M6 and M7 only. An M6 track pitch of 64 nm gives 1,012 horizontal tracks over a tile row. The busiest place of a row is the boundary west of tile 1, which the private payloads of three tiles (192 bits), the shared payload (128 bits), about 30 control bits, the 256-bit return bus and three saturation flags cross, about 610 wires or 60% of the tracks.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``clk`` at mid-height, ``rst_n``, the command port, ``op_row``, the four column groups of ``op_col`` each at the height of its die row with the ``ld_data`` and ``st_data`` words of the same index, ``st_valid``, ``st_addr``
+   * - South
+     - ``hclk``, ``hresetn``, the AHB-Lite port, ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+Power grid and IR drop
+----------------------
+
+Static IR drop must stay within 3% of the supply on each rail, shared as 1.0% inside the tile and 2.0% at the top, since the two add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+   * - mxe_tile
+     - M1 and M2 rails, M5 straps 0.12 um wide on a 5.4 um pitch (VDD 2.7 um from the core edge), which are the tile's supply pins
+   * - beaulor_mxe
+     - M1 and M2 rails in the strip and channels, M8 straps on a 10.8 um pitch and M9 straps on a 10 um pitch over the whole die, joined to each tile's M5 straps where they cross
+
+The tile rows stand at multiples of the M8 pitch, so the M8 straps cross every tile's M5 straps at the same tile-relative points. Those points are written by the tile's plan script and are the only feed points of the tile's IR analysis, so the tile's 1.0% includes the drop along its M5 straps up to the M8 connections. The top's analysis feeds each rail at the SoC's flip-chip bumps, on a 50 um grid for each rail, on the M9 strap under each bump.
+
+Clock distribution
+------------------
+
+``clk`` enters at mid-height on the west edge. Its tree drives the strip's registers and a trunk to the 16 tiles' clock pins, balanced with each tile's own insertion delay from its Liberty view, so that the registers at both ends of each path between the levels see the same latency. ``hclk`` drives only the register block in the strip.
+
+Vt mix and power
+----------------
+
+Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so the tile's first closure leaves setup margin for the recovery.
