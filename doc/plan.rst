@@ -199,7 +199,7 @@ Inside the tile, stage 1 is a Booth select and four levels of 3:2 compression, s
 Floorplan
 ---------
 
-The die is 406.08 x 304.56 um (4:3) and is derived from the tile. Every figure below comes from ``flow/mxe_tile/plan.py`` and ``flow/beaulor_mxe/plan.py``, which write the generated plan files of both levels from the synthesized tile.
+The die is 413.86 x 304.56 um (aspect 1.36) and is derived from the tile. Every figure below comes from ``flow/mxe_tile/plan.py`` and ``flow/beaulor_mxe/plan.py``, which write the generated plan files of both levels from the synthesized tile.
 
 .. list-table::
    :header-rows: 1
@@ -213,21 +213,29 @@ The die is 406.08 x 304.56 um (4:3) and is derived from the tile. Every figure b
    * - Tile pitch
      - 90.72 x 75.60 um
      - Tile plus a channel of 10.8 um, under the 12 um limit
-   * - Lower three rows
-     - x from 51.84 um, y from 10.80 um
-     - West strip of 45.36 um for the top's logic, then a 5.4 um gap
+   * - Tile rows
+     - y from 10.80 um
+     - A 10.8 um south margin for the AHB-Lite and scan pins, rows at multiples of the M8 pitch
    * - North row
-     - x from 2.16 um
-     - Shifted west over the strip, so its east edge (354.24 um) stays 11.84 um from the keep-out
-   * - Keep-out
-     - 366.08 to 406.08 um by 264.56 to 304.56 um
-     - 40 x 40 um at the northeast corner, no cells and no signal or clock wire on M1 to M7
-   * - Die width
-     - 406.08 um
-     - 51.84 + 3 x 90.72 + 79.92 + edge margin
+     - x from 10.80 um
+     - One channel from the west edge, which its tile 0 needs to reach its west pins
    * - Die height
      - 304.56 um
-     - 10.80 + 3 x 75.60 + 64.80 + edge margin, then 4:3
+     - 10.80 + 3 x 75.60 + 64.80 + 2.16 um edge margin
+   * - Die width
+     - 413.86 um
+     - The larger of 4:3 (406.08 um) and the north row, a channel and the keep-out side by side (10.80 + 352.08 + 10.80 + 40 = 413.68 um), on the placement grid
+   * - Lower three rows
+     - x from 59.62 um
+     - Flush with the east edge less the 2.16 um margin
+   * - West strip
+     - 53.14 x 231.12 um
+     - From the west core edge to half a channel short of the lower rows, under the north row
+   * - Keep-out
+     - 373.86 to 413.86 um by 264.56 to 304.56 um
+     - 40 x 40 um at the northeast corner, 11.0 um east of the north row, no cells and no signal or clock wire on M1 to M7
+
+The die is 1.36 wide to tall rather than exactly 4:3, because the north row needs a channel on both sides, to reach its west pins and to clear the keep-out. At exactly 4:3 the north row had to start at the west die edge, and the first global route overflowed at its tile 0.
 
 Tile (k, m) stands in die row m at position k. The west strip holds the port registers, the issue queue and stage, the staging registers, the store collection and store port registers and the register block, next to the ports. The north row has no strip of its own, so its column group's operand pins close the span of the west edge at the top of row 2 and its buses rise through the channel below it.
 
