@@ -39,7 +39,10 @@ if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
     }
 }
 
-read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_RTL)
+# Name the bits of unpacked arrays by first index and bit, as the RTL reader
+# of sign-off does. By element, a one-bit array such as select_first[row][column]
+# gets names that stand for other elements there.
+read_rtl -top $top -arrays bits {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out_dir/stages

@@ -28,10 +28,15 @@ define run_layout
 	@mkdir -p $(2)
 	timeout $(LAYOUT_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
-	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) $(4) $(3)
+	    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) LAYOUT_CTS_OPTIONS='$(LAYOUT_CTS_OPTIONS)' $(4) $(3)
 endef
 
 LAYOUT_TIMEOUT ?= 7200
+
+# Options of laypnr's own tree builder, which OpenROAD's lacks: a bound on
+# skew, without which it spends skew on data paths, and the slew aimed at
+# register clock pins at the slow corner, in ps
+LAYOUT_CTS_OPTIONS ?= -max_skew 25 -max_slew 60
 
 # laypnr session on a saved database
 # $(1) script, $(2) log
