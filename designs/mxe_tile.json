@@ -47,7 +47,18 @@
     ],
     "instance": "dut.g_row[0].g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=mac",
+      "+test=slices",
+      "+test=hazards",
+      "+test=workload",
+      "+test=drops",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=replay"
     ]
   },
   "spec": "doc/interface.rst",

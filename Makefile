@@ -1,0 +1,188 @@
+# Beaulor-MXE build
+
+include tools/tools.mk
+
+THREADS ?= 8
+BUILD := build
+TILE_BUILD := $(BUILD)/mxe_tile
+STAMPS := $(TILE_BUILD)/stamps
+
+.PHONY: help
+help:
+	@echo "Targets:"
+	@echo "  tile-synth            synthesize mxe_tile ($(TILE_BUILD)/synth)"
+	@echo "  tile-plan             size the tile from its synthesized area (writes flow/mxe_tile/plan.mk and ir_feed_points.toml)"
+	@echo "  tile-floorplan        floorplan, taps, grid and scan flops of mxe_tile"
+	@echo "  tile-place            place mxe_tile, stitch its scan chains, write $(TILE_BUILD)/placed.def"
+	@echo "  tile-cts              clock tree of mxe_tile, with setup and hold repaired at both corners"
+	@echo "  tile-grt              global route of mxe_tile"
+	@echo "  tile-route            detailed route and filler cells of mxe_tile"
+	@echo "  tile-final            final database, DEF and GDS of mxe_tile"
+	@echo "  tile-views            abstract LEF and Liberty at SS, TT and FF of the routed tile ($(TILE_BUILD)/views)"
+	@echo "  tile-image            layout picture of the routed tile (doc/images/mxe_tile.png)"
+	@echo "  tile-check-floorplan  hold the placed tile to its floorplan and scan targets"
+	@echo "  tile-equivalence      prove the synthesized tile equal to its RTL"
+	@echo "  tile-early            early sign-off of the placed tile"
+	@echo "  clean-tile            remove $(TILE_BUILD)"
+
+# Content stamps
+# A stamp holds a hash of its inputs and is rewritten only when that hash
+# changes, so a stage is redone on new content, never on a new date alone.
+# A stage removes only its own results: make caches the folder's listing, so
+# later results removed in a recipe would still count as present.
+# $(1) files, $(2) settings
+define update_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$PPID
+	@if cmp -s $@.$$PPID $@; then rm $@.$$PPID; else mv $@.$$PPID $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Tile synthesis
+TILE_RTL ?= rtl/mxe_pkg.sv rtl/mxe_clock_gate.sv rtl/mxe_carry_save_adder.sv rtl/mxe_booth_encoder.sv \
+    rtl/mxe_booth_multiplier.sv rtl/mxe_addend.sv rtl/mxe_accumulator.sv rtl/mxe_accumulator_row.sv rtl/mxe_tile.sv
+TILE_SDC := constraints/mxe_tile.sdc
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_NETLIST := $(TILE_SYNTH)/mxe_tile.v
+
+$(STAMPS)/synth: FORCE
+	$(call update_stamp,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE))
+
+$(TILE_NETLIST): $(STAMPS)/synth
+	$(call run_synthesis,mxe_tile,$(TILE_SYNTH),$(TILE_RTL),$(TILE_SDC))
+
+.PHONY: tile-synth
+tile-synth: $(TILE_NETLIST)
+
+# Tile outline
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+TILE_LEFS := $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: tile-plan
+tile-plan: $(TILE_NETLIST)
+	python3 flow/mxe_tile/plan.py --netlist $(TILE_NETLIST) --lef $(TILE_LEFS) \
+	    --plan flow/mxe_tile/plan.mk --feeds flow/mxe_tile/ir_feed_points.toml
+
+# Tile layout
+TILE_LAYOUT := $(TILE_BUILD)/layout
+TILE_RESULTS := $(TILE_LAYOUT)/results/asap7/mxe_tile/base
+TILE_CONFIG := flow/mxe_tile/config.mk
+TILE_FLOORPLAN_INPUTS := $(TILE_CONFIG) $(addprefix flow/mxe_tile/,plan.mk pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+TILE_PLACE_INPUTS := $(TILE_CONFIG) flow/mxe_tile/scan_stitch.tcl
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+TILE_FLOW_VARS := TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_BUILD=$(abspath $(TILE_BUILD)) \
+    DONT_USE_CELLS='$(TILE_DONT_USE)'
+
+$(STAMPS)/floorplan: $(TILE_NETLIST) FORCE
+	$(call update_stamp,$(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOORPLAN_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	rm -f $(TILE_RESULTS)/2_*
+	$(call run_layout,$(TILE_CONFIG),$(TILE_LAYOUT),do-yosys do-1_synth do-floorplan,$(TILE_FLOW_VARS))
+
+.PHONY: tile-floorplan
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+
+$(STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb FORCE
+	$(call update_stamp,$(TILE_RESULTS)/2_floorplan.odb $(TILE_PLACE_INPUTS),$(TILE_DONT_USE))
+
+$(TILE_RESULTS)/3_place.odb: $(STAMPS)/place
+	rm -f $(TILE_RESULTS)/3_*
+	$(call run_layout,$(TILE_CONFIG),$(TILE_LAYOUT),do-place,$(TILE_FLOW_VARS))
+
+$(TILE_BUILD)/placed.def: $(TILE_RESULTS)/3_place.odb flow/mxe_tile/report_place.tcl
+	DB=$(abspath $<) DEF=$(abspath $@) SDC=$(abspath $(TILE_RESULTS)/3_place.sdc) \
+	    REPORT=$(abspath $(TILE_BUILD)/place_timing.rpt) TILE_LAYOUT=$(abspath $(TILE_LAYOUT)) \
+	    $(call run_layout_script,flow/mxe_tile/report_place.tcl,$(TILE_BUILD)/report_place.log)
+	@grep -E "^(wns|tns|scan_en)" $(TILE_BUILD)/place_timing.rpt
+
+.PHONY: tile-place
+tile-place: $(TILE_BUILD)/placed.def
+
+# Tile clock tree
+TILE_CTS_INPUTS := $(addprefix flow/mxe_tile/,clock.mk pre_cts.tcl post_cts.tcl)
+
+$(STAMPS)/cts: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call update_stamp,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_CTS_INPUTS),$(TILE_DONT_USE) $(LAYOUT_CTS_OPTIONS))
+
+$(TILE_RESULTS)/4_cts.odb: $(STAMPS)/cts
+	rm -f $(TILE_RESULTS)/4_*
+	$(call run_layout,$(TILE_CONFIG),$(TILE_LAYOUT),do-cts,$(TILE_FLOW_VARS))
+
+.PHONY: tile-cts
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+# Tile routing
+$(STAMPS)/grt: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call update_stamp,$(TILE_RESULTS)/4_cts.odb,$(TILE_DONT_USE))
+
+$(TILE_RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	rm -f $(TILE_RESULTS)/5_1_*
+	$(call run_layout,$(TILE_CONFIG),$(TILE_LAYOUT),do-grt,$(TILE_FLOW_VARS))
+
+.PHONY: tile-grt
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	rm -f $(TILE_RESULTS)/5_[23]_* $(TILE_RESULTS)/5_route.*
+	$(call run_layout,$(TILE_CONFIG),$(TILE_LAYOUT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TILE_FLOW_VARS))
+
+.PHONY: tile-route
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+# Tile database, DEF and GDS
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
+	rm -f $(TILE_RESULTS)/6_*
+	$(call run_layout,$(TILE_CONFIG),$(TILE_LAYOUT),do-finish do-gds,$(TILE_FLOW_VARS))
+
+.PHONY: tile-final
+tile-final: $(TILE_RESULTS)/6_final.gds
+
+# Tile views for the top
+# Each corner is written in a session of its own, because with several
+# corners loaded every model takes the slow corner's clock-to-output.
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_CORNERS := SS TT FF
+
+$(TILE_VIEWS)/mxe_tile.lef: $(TILE_RESULTS)/6_final.gds flow/mxe_tile/views.tcl $(TILE_SDC)
+	@rm -rf $(TILE_VIEWS) && mkdir -p $(TILE_VIEWS)
+	$(foreach corner,$(TILE_VIEW_CORNERS),VIEW_CORNER=$(corner) TILE_DB=$(abspath $(TILE_RESULTS)/6_final.odb) \
+	    TILE_SPEF=$(abspath $(TILE_RESULTS)/6_final.spef) TILE_SDC=$(abspath $(TILE_SDC)) VIEW_DIR=$(abspath $(TILE_VIEWS)) \
+	    $(call run_layout_script,flow/mxe_tile/views.tcl,$(TILE_VIEWS)/views_$(corner).log) &&) true
+	@cat $(TILE_VIEWS)/mxe_tile_latency.txt
+
+.PHONY: tile-views
+tile-views: $(TILE_VIEWS)/mxe_tile.lef
+
+# Tile picture
+doc/images/mxe_tile.png: $(TILE_RESULTS)/6_final.gds flow/mxe_tile/image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TILE_RESULTS)/6_final.def) IMAGE=$(abspath $@) \
+	    timeout 600 openroad -no_init -no_splash -exit flow/mxe_tile/image.tcl > $(TILE_BUILD)/image.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/image.log; exit 1; }
+
+.PHONY: tile-image
+tile-image: doc/images/mxe_tile.png
+
+# Tile checks
+.PHONY: tile-check-floorplan
+tile-check-floorplan: $(TILE_BUILD)/placed.def
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def --config $(TILE_CONFIG) \
+	    --lef $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(TILE_LEFS) --level tile --chains $(TILE_BUILD)/scan \
+	    --feeds flow/mxe_tile/ir_feed_points.toml
+
+EQ_LIBS := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+.PHONY: tile-equivalence
+tile-equivalence: $(TILE_NETLIST)
+	$(call run_equivalence,mxe_tile,$(TILE_BUILD)/equivalence,$(TILE_RTL),$(abspath $(TILE_NETLIST)),$(abspath $(TILE_SYNTH)/stages),scan_out)
+
+.PHONY: tile-early
+tile-early: $(TILE_BUILD)/placed.def
+	signoff run signoff/mxe_tile.toml --early $(TILE_BUILD)/placed.def --out $(BUILD)/signoff-early/mxe_tile
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE_BUILD)

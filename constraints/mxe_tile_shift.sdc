@@ -1,0 +1,7 @@
+# Tile scan shift mode
+
+set tile_mode shift
+
+# Hold the scan enable high, so every register shifts and every clock gate
+# is open.
+set_case_analysis 1 [get_ports scan_en]
