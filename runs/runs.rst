@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of a level's flow, with the stage that it reached. Slack is at the slow corner with 5% derates and 30 ps setup uncertainty, hold at the fast corner. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - C
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile-c4-place
+     - mxe_tile
+     - 4
+     - detailed placement
+     - +36.7
+     - 0
+     - -
+     - -
+     - -
+     - 1,916
+     - trial_synthesis.rst
+   * - tile-c6-signoff
+     - mxe_tile
+     - 6
+     - GDS, whole sign-off
+     - +22.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,946
+     - tile_first_pass.rst
+   * - top-c6-place
+     - beaulor_mxe
+     - 6
+     - detailed placement, first global route
+     - +91.4
+     - 0
+     - -
+     - 1,366 over adjusted capacity, none over raw tracks
+     - -
+     - 5,197
+     - top_placement.rst
