@@ -136,7 +136,7 @@ Both sums are exact (33 bits) before the shift. Elements in odd rows are not cha
 
 An update saturates when the exact value of ``base + round(x, s)`` lies outside the 32-bit range. This sets the sticky flag ``SATURATED``.
 
-The accumulators are not cleared by any reset. Their content after power-up, and after a reset of ``rst_n``, is undefined. A program starts each tile with a MAC with the zero flag or with LOADs.
+The accumulators are not cleared by any reset. Their content after power-up is undefined, so a program starts each tile with a MAC with the zero flag or with LOADs. A reset of ``rst_n`` leaves them as they are, except that the commands accepted before the reset takes effect are cut at one point in their order: each takes its full effect on every element or none, and none takes effect after one that does not.
 
 Slices
 ------
