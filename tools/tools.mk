@@ -69,7 +69,7 @@ define run_equivalence
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: $(EQ_BUDGET)" > $(2)/job.yaml
-	cd $(realpath $(2)) && timeout $$(( $(EQ_BUDGET) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	cd "$$(realpath $(2))" && timeout $$(( $(EQ_BUDGET) + 300 )) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; echo "equivalence: exit $$status"; exit $$status
 endef
 
