@@ -186,3 +186,41 @@ tile-early: $(TILE_BUILD)/placed.def
 .PHONY: clean-tile
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# Top level and project checks
+include flow/beaulor_mxe/top.mk
+include scripts/checks.mk
+
+# Equivalence of the placed, scan-stitched tile with the RTL
+.PHONY: tile-equivalence-placed
+tile-equivalence-placed: $(CHECK_TILE_NETLIST)
+	$(call run_equivalence,mxe_tile,$(TILE_BUILD)/equivalence_placed,$(TILE_RTL),$(abspath $(CHECK_TILE_NETLIST)),$(abspath $(TILE_SYNTH)/stages),scan_out)
+
+# Continuous integration
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-function ci-tile ci-top ci-checks
+ci: ci-model ci-function ci-tile ci-top ci-checks
+	@echo "ci: every check passed"
+
+ci-model:
+	@echo "ci: model self-test"
+	python3 -m model.selftest
+
+ci-function:
+	@echo "ci: testbench, coverage and mutants of both levels"
+	signoff run signoff/beaulor_mxe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/beaulor_mxe
+	signoff run signoff/mxe_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mxe_tile
+
+ci-tile: tile-place
+	@echo "ci: the tile through placement"
+	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
+
+ci-top: tile-place
+	@echo "ci: early sign-off of the top on its synthesized netlist"
+	$(MAKE) --no-print-directory top-synth top-views
+	signoff run signoff/beaulor_mxe.toml --early $(BUILD)/beaulor_mxe/synth/beaulor_mxe.v --out $(BUILD)/signoff-early/beaulor_mxe
+
+ci-checks: tile-place
+	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
+	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs

@@ -20,6 +20,7 @@ TILE_COUNT = 16
 GRID_X = 0.432
 GRID_Y = 2.16
 STRAP_PITCH = 10.8
+CHAIN_LIMIT = 1000
 
 # Edge and layers of every signal pin
 PIN_SIDES = [
@@ -233,11 +234,110 @@ def read_signal_shapes(text, design):
         design["nets"][name]["shapes"] = shapes
 
 
+def flop_clock(design, pin_nets, flop):
+    """Follow a flop's clock pin back through clock gates and buffers to its port."""
+    components = design["components"]
+    net = pin_nets.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        pins = design["nets"][net]["pins"]
+        ports = [pin for owner, pin in pins if owner == "PIN"]
+        if ports:
+            return ports[0]
+        gates = [owner for owner, pin in pins if pin == "GCLK"]
+        buffers = [owner for owner, pin in pins
+                   if pin == "Y" and re.match(r"(BUF|INV|CKINV|HB)", components.get(owner, {}).get("master", ""))]
+        if len(gates) == 1:
+            net = pin_nets.get((gates[0], "CLK"))
+        elif len(buffers) == 1:
+            net = pin_nets.get((buffers[0], "A"))
+        else:
+            return None
+    return None
+
+
+def reached_pins(design, components, pin_nets, net):
+    """Pins that a net reaches through buffers and delay cells."""
+    reached = []
+    queue = [net]
+    visited = set()
+    while queue:
+        current = queue.pop()
+        if current in visited:
+            continue
+        visited.add(current)
+        for owner, pin in design["nets"][current]["pins"]:
+            if pin == "A" and re.match(r"(BUF|HB)", components.get(owner, {}).get("master", "")):
+                output = pin_nets.get((owner, "Y"))
+                if output is not None:
+                    queue.append(output)
+            else:
+                reached.append((owner, pin))
+    return reached
+
+
+def check_top_chains(checker, design, limit, chain_dir):
+    components = design["components"]
+    pin_nets = {}
+    for net_name, net in design["nets"].items():
+        for owner, pin in net["pins"]:
+            pin_nets[(owner, pin)] = net_name
+    tile_names = {name for name, item in components.items() if item["master"] == TILE_MASTER}
+    scan_flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    chains = []
+    for (owner, pin), net in pin_nets.items():
+        match = re.fullmatch(r"scan_in\[(\d+)\]", pin) if owner == "PIN" else None
+        if match and not any(load in tile_names for load, _ in reached_pins(design, components, pin_nets, net)):
+            chains.append(int(match.group(1)))
+    checker.check(bool(chains), f"the top has chains of its own ({len(chains)})")
+
+    seen = set()
+    for chain in sorted(chains):
+        start = pin_nets.get(("PIN", f"scan_in[{chain}]"))
+        end = pin_nets.get(("PIN", f"scan_out[{chain}]"))
+        order = []
+        net = start
+        while net is not None and net != end and len(order) <= len(scan_flops):
+            reached = reached_pins(design, components, pin_nets, net)
+            if ("PIN", f"scan_out[{chain}]") in reached:
+                net = end
+                break
+            loads = [owner for owner, pin in reached if pin == "SI" and owner in scan_flops]
+            if len(loads) != 1:
+                break
+            order.append(loads[0])
+            net = pin_nets.get((loads[0], "QN"))
+        checker.check(net is not None and net == end,
+                      f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(order)} flops")
+        checker.check(0 < len(order) <= limit, f"chain {chain} holds {len(order)} flops, at most {limit}")
+        clocks = {flop_clock(design, pin_nets, flop) for flop in order}
+        checker.check(len(clocks) == 1 and None not in clocks,
+                      f"chain {chain} has one clock ({', '.join(sorted(str(clock) for clock in clocks))})")
+        if order:
+            last = order[-1].replace("\\", "")
+            checker.check("first_stage" not in last, f"chain {chain} ends on {last}, no first synchronizer stage")
+        checker.check(not seen.intersection(order), f"chain {chain} shares no flop with another chain")
+        seen.update(order)
+        if chain_dir:
+            path = Path(chain_dir) / f"chain{chain}.txt"
+            listed = []
+            if path.exists():
+                listed = [line.strip() for line in path.read_text().splitlines()
+                          if line.strip() and not line.startswith("#")]
+            checker.check(listed == [name.replace("\\", "") for name in order],
+                          f"{path} lists chain {chain} in its traced order")
+    missing = scan_flops - seen
+    checker.check(not missing, f"all {len(scan_flops)} scan flops of the top are on a chain"
+                  + (f" ({len(missing)} not)" if missing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains", help="folder of the chain order files")
     args = parser.parse_args()
     checker = Checker()
 
@@ -261,6 +361,7 @@ def main():
         check_pin_sides(checker, design)
         check_operand_heights(checker, design, settings)
         check_layers(checker, design, settings, "M7", "M9")
+        check_top_chains(checker, design, CHAIN_LIMIT, args.chains)
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL: cannot check the inputs: {error}")
         return 1

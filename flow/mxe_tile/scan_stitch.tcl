@@ -86,6 +86,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
     [$buffer findITerm Y] connect $port_net
     $out_port connect $port_net
+    foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
     $buffer setDoNotTouch 1
     if {$old_net ne "NULL" && [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] <= 1} {
         foreach iterm [$old_net getITerms] {

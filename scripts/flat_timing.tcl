@@ -1,0 +1,76 @@
+# Flat timing across the tiles and the top
+
+source [file join [file dirname [info script]] asap7_libs.tcl]
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+if {($::env(FLAT_TILE_SPEF) eq "") != ($::env(FLAT_TOP_SPEF) eq "")} {
+    puts "flat_timing: parasitics need the tile's SPEF and the top's"
+    puts "FAIL flat_timing $mode $corner"
+    exit 1
+}
+foreach file [concat $::env(FLAT_NETLISTS) $::env(FLAT_SDC) $::env(FLAT_TILE_SPEF) $::env(FLAT_TOP_SPEF)] {
+    if {![file isfile $file]} {
+        puts "flat_timing: no file $file"
+        puts "FAIL flat_timing $mode $corner"
+        exit 1
+    }
+}
+
+# Read one corner and link the top with the tile netlists
+foreach lib [asap7_libs $corner] {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design beaulor_mxe
+set tiles [get_cells -filter "ref_name == mxe_tile" *]
+puts "flat_timing: [llength $tiles] tiles linked from their netlist"
+if {[llength $tiles] != 16} {
+    puts "FAIL flat_timing $mode $corner: expected 16 tiles"
+    exit 1
+}
+
+# Read the sign-off constraints of the mode
+# Clocks are propagated only when the netlists hold their trees, and the
+# port budgets then follow the mean arrival of the tree.
+set ::clock_tree_built $::env(FLAT_PROPAGATED)
+foreach sdc $::env(FLAT_SDC) {
+    read_sdc $sdc
+}
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Read parasitics, one tile file for every instance
+if {$::env(FLAT_TILE_SPEF) ne ""} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+    }
+    read_spef $::env(FLAT_TOP_SPEF)
+    set wires "extracted parasitics"
+} else {
+    set wires "no parasitics, wires ideal"
+}
+puts "flat_timing: $mode mode at $corner, $wires, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
+
+# Report the check of the corner
+if {$corner eq "FF"} {
+    set delay min
+    set kind hold
+} else {
+    set delay max
+    set kind setup
+}
+report_checks -path_delay $delay -group_path_count 3 -format end
+report_checks -path_delay $delay -digits 1
+set worst [sta::worst_slack_cmd $delay]
+set total [sta::total_negative_slack_cmd $delay]
+puts [format "figure: flat_%s_%s_%s_wns_ps %.1f" $kind $mode $corner [sta::time_sta_ui $worst]]
+puts [format "figure: flat_%s_%s_%s_tns_ps %.1f" $kind $mode $corner [sta::time_sta_ui $total]]
+if {$worst < 0} {
+    puts "FAIL flat_timing $mode $corner: $kind slack below zero ($wires)"
+    exit 1
+}
+puts "PASS flat_timing $mode $corner: $kind met ($wires)"
