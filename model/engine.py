@@ -97,10 +97,24 @@ class Store:
     first: int
 
 
+def apply_update(acc, command):
+    """Return both tiles after one MAC or LOAD, leaving acc as it was."""
+    result = [[list(row) for row in tile] for tile in acc]
+    if command.opcode == OP_LOAD:
+        for word, (i, j) in enumerate(arith.slice_elements(command.direction, command.slice)):
+            result[command.acc][i][j] = command.load[word]
+        return result
+    update = arith.mac_complex if command.complex else arith.mac_real
+    result[command.acc], _ = update(result[command.acc], command.row, command.col, command.shift, command.zero)
+    return result
+
+
 class Engine:
     """Core domain of the engine, advanced one rising edge of clk at a time.
 
     Accumulator elements are ints, or None where the content is undefined.
+    A reset of rst_n keeps them, and reset_states then lists the content
+    after each prefix of the updates that were in flight.
     The model starts as after power-up, with the reset synchronizer asserted.
     """
 
@@ -113,6 +127,9 @@ class Engine:
         self.st_addr = 0
         self.st_data = [None] * arith.SLICE_WORDS
         self.issued = []
+        self.reset_states = None
+        self._cut_base = None
+        self._cut_applied = []
         self._clear()
 
     def _clear(self):
@@ -168,6 +185,8 @@ class Engine:
                 words = [self.acc[tile][i][j] for i, j in arith.slice_elements(direction, index)]
                 self._schedule(edge + CAPTURE_TO_PORT, ("drive", (addr, words)))
         beat = None
+        if self._cut_base is not None:
+            self._cut_applied += [payload for kind, payload in actions if kind in ("mac", "load")]
         for kind, payload in actions:
             if kind == "mac":
                 command = payload
@@ -196,9 +215,13 @@ class Engine:
         accepted = bool(cmd_valid) and self.cmd_ready
         beat = None
 
+        if not rst_n and not self.sync[0] and not in_reset and self._cut_base is None:
+            self._cut_base = [[list(row) for row in tile] for tile in self.acc]
+            self._cut_applied = []
         if in_reset:
+            if self._cut_base is not None:
+                self._cut()
             self._clear()
-            self.acc = [[[None] * arith.COLS for _ in range(arith.ROWS)] for _ in range(2)]
         else:
             if cmd_valid and not self.cmd_ready:
                 self.counters["STALL_CYCLES"] += 1
@@ -225,6 +248,31 @@ class Engine:
             self.st_addr, self.st_data = beat
         self.edge += 1
         return self.cmd_ready, self.st_valid, self.st_addr, self.st_data
+
+    def _cut(self):
+        """Keep the content after each prefix of the updates that the reset may cut."""
+        updates = list(self._cut_applied)
+        updates += [payload for edge in sorted(self.pending) for kind, payload in self.pending[edge] if kind in ("mac", "load")]
+        updates += [command for command in self.waiting
+                    if not command.dropped and (command.has_mac or command.opcode == OP_LOAD)]
+        states = [self._cut_base]
+        for command in updates:
+            states.append(apply_update(states[-1], command))
+        self.reset_states = states
+        self.acc = [[[states[0][tile][i][j] if all(state[tile][i][j] == states[0][tile][i][j] for state in states) else None
+                      for j in range(arith.COLS)] for i in range(arith.ROWS)] for tile in range(2)]
+        self._cut_base = None
+        self._cut_applied = []
+
+    def reset_prefix(self, observed):
+        """Return the shortest prefix of the cut updates that explains observed[tile][i][j], or None."""
+        if self.reset_states is None:
+            return None
+        for count, state in enumerate(self.reset_states):
+            if all(state[tile][i][j] is None or state[tile][i][j] == observed[tile][i][j]
+                   for tile in range(2) for i in range(arith.ROWS) for j in range(arith.COLS)):
+                return count
+        return None
 
     def flags(self):
         return {"SATURATED": self.saturated, "DROPPED": self.dropped}

@@ -132,12 +132,51 @@ def test_engine():
     check("store beats", engine.counters["STORE_BEATS"], 3)
 
 
+# a core reset keeps the accumulators up to a prefix of the updates in flight
+def test_reset_cut():
+    print("reset cut")
+    engine = Engine()
+    for _ in range(4):
+        engine.step(rst_n=0)
+    run(engine, 3)
+    row = [1] * 8
+    col = [2] * arith.COLS
+    commands = [
+        (encode(OP_MAC, acc=0, zero=1), row, col, None),
+        (encode(OP_MAC, acc=1, zero=1), row, col, None),
+    ]
+    run(engine, 12, commands)
+    commands = [
+        (encode(OP_MAC, acc=0), row, col, None),
+        (encode(OP_LOAD, acc=1, direction=1, first=4), None, None, list(range(200, 208))),
+        (encode(OP_MAC, acc=0, shift=1), row, col, None),
+    ]
+    run(engine, 3, commands)
+    engine.step(rst_n=0)
+    engine.step(rst_n=0)
+    engine.step(rst_n=0)
+    engine.step(rst_n=0)
+    states = engine.reset_states
+    check("prefixes kept", len(states), 4)
+    check("none applied", (states[0][0][0][0], states[0][1][3][4]), (2, 2))
+    check("first MAC applied", (states[1][0][0][0], states[1][1][3][4]), (4, 2))
+    check("LOAD applied", (states[2][0][0][0], states[2][1][3][4]), (4, 203))
+    check("all applied", (states[3][0][0][0], states[3][1][3][4]), (5, 203))
+    check("undecided element", engine.acc[0][0][0], None)
+    check("untouched element", engine.acc[1][0][0], 2)
+    check("prefix of two", engine.reset_prefix(states[2]), 2)
+    mixed = [[list(row) for row in tile] for tile in states[3]]
+    mixed[1][3][4] = 2
+    check("no prefix explains a skipped LOAD", engine.reset_prefix(mixed), None)
+
+
 def main():
     test_round()
     test_saturate()
     test_mac()
     test_slices()
     test_engine()
+    test_reset_cut()
     if failures:
         print(f"model self-test FAILED, {failures} checks")
         return 1
