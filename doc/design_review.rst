@@ -58,7 +58,7 @@ The plan was reviewed against the requirements before design work, by readers wh
    * - The tile's supply pins are whole M5 straps. If the tile's IR analysis feeds them along their length and the top's analysis ends at the same pins, the drop along M5 between the M8 connections is counted at neither level (0.9% + 0.4% + 1.9% = 3.2% while both levels pass).
      - Serious
      - The M8 straps of the top cross every tile at the same tile-relative points, which are fixed before the tile is hardened. The tile's IR analysis is fed only at those points, so its 1.0% share includes the M5 straps.
-     - Not run yet: the tile's sign-off IR check with ``[power] sources`` at the generated feed points.
+     - The tile's sign-off IR check with ``[power] sources`` at the 84 generated feed points of each rail (runs, tile first pass: 0.54% on VSS), and the top's sign-off IR check fed at the bumps.
    * - The plan did not say what a disabled engine does. If ``hresetn`` alone clears ``ENABLE`` while the core streams MACs, commands are either lost or held for an unbounded time.
      - Serious
      - ``ENABLE`` resets to 1, and ``ENABLE`` = 0 only lowers ``cmd_ready``. Accepted commands and running STOREs complete, also when ``hresetn`` clears the bit.
