@@ -216,11 +216,56 @@ ci-tile: tile-place
 	@echo "ci: the tile through placement"
 	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
 
-ci-top: tile-place
-	@echo "ci: early sign-off of the top on its synthesized netlist"
-	$(MAKE) --no-print-directory top-synth top-views
-	signoff run signoff/beaulor_mxe.toml --early $(BUILD)/beaulor_mxe/synth/beaulor_mxe.v --out $(BUILD)/signoff-early/beaulor_mxe
+ci-top: ci-tile
+	@echo "ci: the top through placement, with the routed tile's views"
+	$(MAKE) --no-print-directory tile-views top-views top-place
+	$(MAKE) --no-print-directory top-check-floorplan check-flow-top
+	signoff run signoff/beaulor_mxe.toml --early $(BUILD)/beaulor_mxe/placed.def --out $(BUILD)/signoff-early/beaulor_mxe
 
-ci-checks: tile-place
+ci-checks: ci-top
 	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs
+
+# Hand-off views of the macro
+HANDOFF := $(BUILD)/handoff
+TOP_FINAL := $(BUILD)/beaulor_mxe/layout/results/asap7/beaulor_mxe/base
+
+$(HANDOFF)/beaulor_mxe.lef: $(TOP_FINAL)/6_final.gds $(TILE_VIEWS)/mxe_tile.lef flow/beaulor_mxe/handoff.tcl
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) TOP_DB=$(abspath $(TOP_FINAL)/6_final.odb) \
+	    TOP_SPEF=$(abspath $(TOP_FINAL)/6_final.spef) TOP_SDC="$(abspath constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc)" \
+	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) VIEW_DIR=$(abspath $(HANDOFF)) \
+	    $(call run_layout_script,flow/beaulor_mxe/handoff.tcl,$(HANDOFF)/views_$(corner).log) &&) true
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/beaulor_mxe.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/beaulor_mxe.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/beaulor_mxe.spef
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/mxe_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mxe_tile.spef
+	cat constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc > $(HANDOFF)/beaulor_mxe_func.sdc
+	cat constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe.sdc > $(HANDOFF)/beaulor_mxe_shift.sdc
+	@ls -l $(HANDOFF)
+
+.PHONY: handoff
+handoff: $(HANDOFF)/beaulor_mxe.lef
+
+# Whole sign-off of every level, from a clean checkout
+# The tile is signed off first, because the top's level check reads its run.
+SIGNOFF_OUT := $(BUILD)/signoff
+CHECK_FINAL := CHECK_TILE_DEF=$(TILE_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_FINAL)/6_final.def \
+    CHECK_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
+    CHECK_TOP_TREE_DEF=$(TOP_FINAL)/6_final.def CHECK_TOP_TREE_SPEF=$(TOP_FINAL)/6_final.spef
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-checks
+	@echo "signoff: every level and every check passed"
+
+signoff-tile:
+	$(MAKE) --no-print-directory tile-final tile-views tile-image
+	signoff run signoff/mxe_tile.toml --out $(SIGNOFF_OUT)/mxe_tile
+
+signoff-top: signoff-tile
+	$(MAKE) --no-print-directory top-final top-image handoff
+	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
+
+signoff-checks: signoff-top
+	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all

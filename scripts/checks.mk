@@ -13,7 +13,7 @@ CHECK_TOP_RESULTS := $(CHECK_TOP_BUILD)/layout/results/asap7/beaulor_mxe/base
 CHECK_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CHECK_CELL_LEFS := $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CHECK_TILE_VIEWS ?= $(CHECK_TOP_BUILD)/views
+CHECK_TILE_VIEWS ?= $(CHECK_TILE_BUILD)/views
 CHECK_TOP_LEFS = $(CHECK_CELL_LEFS) $(CHECK_TILE_VIEWS)/mxe_tile.lef
 CHECK_TILE_SS_LIB = $(CHECK_TILE_VIEWS)/mxe_tile_SS.lib
 
