@@ -29,7 +29,9 @@ module beaulor_mxe
   output logic                        hreadyout,
   output logic                        hresp,
   input  logic                        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                        scan_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]      scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -47,7 +49,6 @@ module beaulor_mxe
   mxe_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
     .sync_rst_n(sync_rst_n),
     .core_rst_n(core_rst_n)
   );

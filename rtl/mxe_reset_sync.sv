@@ -3,7 +3,6 @@
 module mxe_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_mode,
   output logic sync_rst_n,
   output logic core_rst_n
 );
@@ -20,8 +19,9 @@ module mxe_reset_sync (
     third_stage <= second_stage;
   end
 
-  // bypass the stages in scan mode
-  assign sync_rst_n = scan_mode ? rst_n : second_stage;
-  assign core_rst_n = scan_mode ? rst_n : third_stage;
+  // The stages lie on a scan chain, so a tester sets the core reset by
+  // shifting, and no bypass is needed in test mode.
+  assign sync_rst_n = second_stage;
+  assign core_rst_n = third_stage;
 
 endmodule
