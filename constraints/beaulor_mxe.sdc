@@ -2,7 +2,7 @@
 
 # Units are ps and fF. A mode file sets top_mode and its case analysis
 # before this file. Without it the flow times the functional clocks with
-# scan_en and scan_mode left free, so that shift paths also get hold repair.
+# scan_en left free, so that shift paths also get hold repair.
 if {![info exists top_mode]} {
     set top_mode flow
 }
@@ -45,8 +45,19 @@ set operand_inputs [get_ports {op_row[*] op_col[*] ld_data[*]}]
 set store_outputs [get_ports {st_valid st_addr[*] st_data[*]}]
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
 set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+
+# The last chain holds the hclk registers, the others the clk registers
+set hclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set clk_scan_inputs {scan_en scan_mode}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
+    lappend clk_scan_inputs "scan_in\[$chain\]"
+    lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $clk_scan_inputs]
+set scan_outputs [get_ports $clk_scan_outputs]
+set hclk_scan_input [get_ports "scan_in\[$hclk_chain\]"]
+set hclk_scan_output [get_ports "scan_out\[$hclk_chain\]"]
 
 source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
@@ -78,16 +89,32 @@ if {$top_mode eq "shift"} {
     set_input_delay {*}$at_clk -min 0 $scan_inputs
     set_output_delay {*}$at_clk -max 2000 $scan_outputs
     set_output_delay {*}$at_clk -min 0 $scan_outputs
+    set_input_delay {*}$at_hclk -max 2000 $hclk_scan_input
+    set_input_delay {*}$at_hclk -min 0 $hclk_scan_input
+    set_output_delay {*}$at_hclk -max 2000 $hclk_scan_output
+    set_output_delay {*}$at_hclk -min 0 $hclk_scan_output
 } else {
     # scan_in and scan_out carry nothing outside shift mode and have no
     # budget there, so their paths are bounded instead. 700 ps lets a wire
-    # between the south edge and the farthest tile fit in the cycle, and the
-    # zero input delay and the minimum keep their hold checks. scan_en and
-    # scan_mode are constant in both sign-off modes.
+    # from the south edge to the farthest tile fit in the cycle, and the
+    # zero input delay and the minimum keep their hold checks. The input
+    # delay already counts from the mean clock arrival. The output bound is
+    # one period from the register's clock pin, because a bound takes no
+    # latency at the port and a tile's scan_out leaves 490 ps after its
+    # clock pin at SS. scan_en is constant in both sign-off modes.
     set_input_delay {*}$at_clk 0 $scan_inputs
+    set_input_delay {*}$at_hclk 0 $hclk_scan_input
     set_max_delay 700 -from [get_ports scan_in*]
-    set_max_delay 700 -to $scan_outputs
-    set_min_delay 0 -to $scan_outputs
+    set_max_delay -ignore_clock_latency $clk_period -to [get_ports scan_out*]
+    set_min_delay 0 -to [get_ports scan_out*]
+}
+
+# Flow mode
+# The flow leaves scan_en free for hold repair of the shift paths, but times
+# it against clk only, so its paths into hclk registers are cut here. Shift
+# mode times them with both clocks at 10 ns.
+if {$top_mode eq "flow"} {
+    set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 }
 
 # Fabric clock ports
@@ -108,8 +135,10 @@ set_output_delay {*}$at_hclk -min 0 $ahb_outputs
 # synchronizers. It takes the core clock only so that its paths are
 # checked. The bound of one core clock period of the mode replaces the
 # cycle, and the hold check is cut because a synchronizer resolves a change
-# in any cycle.
-set_input_delay {*}$at_clk 0 [get_ports rst_n]
+# in any cycle. Its input delay is not placed at the mean clock arrival,
+# because the bound ignores clock latency and would otherwise lose the
+# whole insertion delay of the tree.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -2,7 +2,5 @@
 
 set top_mode func
 
-# Hold the scan enable and scan mode low, so every clock gate takes its
-# functional enable and the core reset goes through its synchronizer.
+# Hold the scan enable low, so every clock gate takes its functional enable
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]

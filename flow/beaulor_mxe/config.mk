@@ -14,8 +14,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Libraries
 # RVT comes first, so that taps, fill and the clock tree are RVT. The tile
-# views are estimates from the placed tile until the routed tile replaces
-# them.
+# views are those of the routed tile.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -23,12 +22,13 @@ export ADDITIONAL_LEFS = $(TOP_VIEWS)/mxe_tile.lef
 export ADDITIONAL_LIBS = $(TOP_VIEWS)/mxe_tile_SS.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_VIEWS)/mxe_tile_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_VIEWS)/mxe_tile_FF.lib
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Floorplan
 include $(FLOW_DIR)/plan.mk
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/keepout.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tiles.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/strip.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -49,9 +49,25 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/strip_join.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_legal.tcl
+
+# Clock tree
+# The trees are built in the hook, so the flow's own step keeps them. Setup
+# and hold are repaired after the constraints are read again on the built
+# tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -keep_tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Global route
+# Repair after global route runs in the hook, so that the strip group takes
+# the new buffers before they are legalized.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_route.tcl
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
@@ -59,3 +75,4 @@ export HOLD_SLACK_MARGIN = 10
 
 # Runs
 export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1

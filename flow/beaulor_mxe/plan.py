@@ -18,14 +18,28 @@ EDGE_MARGIN = 2.16
 # The top's M8 straps repeat every 10.8 um, so tile rows stand at a multiple
 # of it and every tile sees the straps at the same tile-relative heights.
 STRAP_PITCH = 10.8
-VDD_STRAP_OFFSET = 2.7
+
+# Two pairs of M8 straps stand in each 10.8 um, 1.7 um wide, which leaves
+# the 1.0 um that wide M8 needs between them. One pair was not enough for
+# the top's 2% drop, because each tile row draws its current through the
+# M5 straps to the nearest M8 crossing.
+M8_PITCH = STRAP_PITCH / 2
+M8_WIDTH = 1.7
+
+# VDD straps stand a quarter pitch above the tile rows and VSS straps a
+# quarter pitch below, so that no strap runs along a tile edge. There the
+# stacks down to the tile's M5 left the router with end-of-line errors.
+VDD_STRAP_OFFSET = M8_PITCH / 4
 CHANNEL = 10.8
 SOUTH_MARGIN = 10.8
 
 # M9 straps every 10 um, VDD centred at 5 um and VSS half a pitch on, so
-# that every bump of the 50 um grid lands on a strap of its own net.
+# that every bump of the 50 um grid lands on a strap of its own net. They
+# are 4.0 um wide, the most that keeps 1.0 um between them, because M9 is
+# the thinnest supply layer and carries each bump's current away.
 M9_PITCH = 10.0
 M9_VDD_OFFSET = 5.0
+M9_WIDTH = 4.0
 
 ASPECT = 4.0 / 3.0
 KEEPOUT = 40.0
@@ -107,9 +121,12 @@ def main():
                                            SOUTH_MARGIN + 3 * pitch_y - CHANNEL / 2)),
         "export TOP_KEEPOUT = " + " ".join(f"{value:.3f}" for value in keepout),
         f"export TOP_STRAP_PITCH = {STRAP_PITCH}",
-        f"export TOP_VDD_STRAP_OFFSET = {VDD_STRAP_OFFSET}",
+        f"export TOP_VDD_STRAP_OFFSET = {VDD_STRAP_OFFSET:.2f}",
+        f"export TOP_M8_PITCH = {M8_PITCH}",
+        f"export TOP_M8_WIDTH = {M8_WIDTH}",
         f"export TOP_M9_PITCH = {M9_PITCH}",
         f"export TOP_M9_VDD_OFFSET = {M9_VDD_OFFSET}",
+        f"export TOP_M9_WIDTH = {M9_WIDTH}",
     ]
     Path(args.plan).write_text("\n".join(lines) + "\n")
     print(f"plan: outline written to {args.plan}")

@@ -1,10 +1,13 @@
 # M6 track use over the tile rows
 
-# Route the placed top globally in a session of its own, allowing overflow,
-# so that the use is seen before the flow's own global route
+# Route a placed top globally in a session of its own, allowing overflow,
+# so that the use is seen before the flow's own global route. A routed
+# database keeps its own guides.
 read_db $::env(DB)
-source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
-global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/track_use_congestion.rpt -verbose
+if {![grt::have_routes]} {
+    source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
+    global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/track_use_congestion.rpt -verbose
+}
 
 # Count the M6 guides that cross the middle of each tile
 set block [ord::get_db_block]
@@ -16,7 +19,7 @@ foreach inst [$block getInsts] {
         lappend tiles $inst
     }
 }
-set report [open $::env(REPORT_DIR)/track_use.rpt w]
+set report [open $::env(REPORT) w]
 foreach tile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $tiles] {
     set box [$tile getBBox]
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -38,4 +41,4 @@ foreach tile [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         [expr {100.0 * $used / $tracks}]]
 }
 close $report
-puts "track use: $::env(REPORT_DIR)/track_use.rpt written"
+puts "track use: $::env(REPORT) written"

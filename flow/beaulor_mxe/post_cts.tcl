@@ -1,0 +1,27 @@
+# Timing after the clock tree
+
+# Read the constraints again, so that port budgets count from the mean
+# arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, then legalize with the strip group
+repair_timing_helper
+source [file join [file dirname [info script]] strip_join.tcl]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the trees at both corners
+foreach scene {slow fast} {
+    puts "post_cts: $scene corner"
+    report_clock_skew -scenes $scene -digits 1
+    report_clock_latency -scenes $scene -digits 1
+}
+source [file join [file dirname [info script]] tile_clock.tcl]
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
