@@ -99,4 +99,4 @@ Each port is timed against a BUFx4 driver and a 5 fF load.
 Scan
 ----
 
-The macro has 56 scan chains from ``scan_in[55:0]`` to ``scan_out[55:0]``: three through each tile (chains 3t to 3t+2 for tile t = 4m + k), seven through the top's ``clk`` registers (48 to 54) and one through its ``hclk`` registers (55). No chain holds more than 1,000 registers. Set ``scan_mode`` and ``scan_en`` to 1 to shift, and hold both at 0 in functional mode. In ``scan_mode`` the core reset ``rst_n`` bypasses its synchronizer. Every clock gate opens while ``scan_en`` is 1.
+The macro has 56 scan chains from ``scan_in[55:0]`` to ``scan_out[55:0]``: three through each tile (chains 3t to 3t+2 for tile t = 4m + k), seven through the top's ``clk`` registers (48 to 54) and one through its ``hclk`` registers (55). No chain holds more than 1,000 registers. Set ``scan_en`` to 1 to shift and hold it at 0 in functional mode. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a scan chain, so the core reset is set by shifting. Every clock gate opens while ``scan_en`` is 1.

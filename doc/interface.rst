@@ -375,4 +375,4 @@ Both resets may be asserted together, in any order and overlap.
 Scan
 ----
 
-Scan chains 3t, 3t+1 and 3t+2 run through tile t = 4m + k (see the plan), chains 48 to 54 through the top's ``clk`` registers and chain 55 through its ``hclk`` registers. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. ``scan_mode`` also makes ``rst_n`` reset the core domain directly, without its synchronizer, so a tester controls it.
+Scan chains 3t, 3t+1 and 3t+2 run through tile t = 4m + k (see the plan), chains 48 to 54 through the top's ``clk`` registers and chain 55 through its ``hclk`` registers. In shift mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. ``scan_mode`` is not used inside the macro. The registers of the ``rst_n`` synchronizer lie on a scan chain, so a tester sets the core reset by shifting.

@@ -114,11 +114,11 @@ Clocks, resets and modes
    * - func
      - 1.0 ns, 30 ps setup and 8 ps hold uncertainty
      - 2.5 ns, 75 ps setup and 8 ps hold uncertainty
-     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - ``scan_en`` = 0
    * - shift
      - 10 ns
      - 10 ns
-     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - ``scan_en`` = 1
 
 ``clk`` and ``hclk`` are asynchronous. The crossings are these.
 
@@ -154,7 +154,7 @@ Clocks, resets and modes
      - both
      - Held stable while the handshake is active, qualified by the synchronized request or acknowledge
 
-Both edges of ``rst_n`` are synchronized to ``clk``, so ``cmd_ready`` and ``st_valid`` change only at ``clk`` edges and never in the setup window of the core's or the register file's registers. The synchronizer's second register clears ``cmd_ready`` and ``st_valid``, and a third register resets the rest of the core domain one edge later, so no command is taken while the logic behind the port is in reset. Every register of the core domain has a synchronous reset or none. The accumulators have none. In ``scan_mode`` the reset bypasses the synchronizer, so the tester controls it.
+Both edges of ``rst_n`` are synchronized to ``clk``, so ``cmd_ready`` and ``st_valid`` change only at ``clk`` edges and never in the setup window of the core's or the register file's registers. The synchronizer's second register clears ``cmd_ready`` and ``st_valid``, and a third register resets the rest of the core domain one edge later, so no command is taken while the logic behind the port is in reset. Every register of the core domain has a synchronous reset or none. The accumulators have none. The synchronizer's registers lie on a scan chain, so a tester sets the core reset by shifting and no bypass is needed. ``scan_mode`` is therefore not used inside the macro. A bypass multiplexer was tried first, and synthesis built it with a redundant term that kept ``rst_n`` connected to the core reset when ``scan_mode`` was held low, so the reset crossing could not be proved.
 
 ``rst_n`` must stay low for 4 cycles of ``clk``: 2 for the synchronizer, in the worst case 3 with a sampling edge lost to metastability, and 1 for the third register. It must also stay low for 4 cycles of ``hclk``, so that the ``hclk`` synchronizer of ``STATUS.CORE_RESET`` sees it in the worst case and the handshake is abandoned on the ``hclk`` side before the core domain answers again. At the nominal clocks this is 10 ns. ``hresetn`` is released on an ``hclk`` edge by AHB-Lite and is a timed synchronous reset of the ``hclk`` logic, with no synchronizer, so the first transfer after the release is taken. It must stay low for 2 cycles of ``hclk``, which clears every ``hclk`` register and the handshake's request. Its effect on the handshake's acknowledge, which is held on ``clk``, needs no time of its own, because the ``hclk`` side waits for the acknowledge to fall before its next request.
 
