@@ -209,13 +209,13 @@ The die is 413.86 x 304.56 um (aspect 1.36) and is derived from the tile. Every 
      - Derivation
    * - Tile outline
      - 79.92 x 64.80 um
-     - Scan netlist cell area at 58% utilization, height rounded up to a multiple of the 10.8 um M8 pitch, width to the placement grid, about 1.25 wide to tall
+     - Height a multiple of 10.8 um (twice the M8 pitch), width the widest that keeps the die near 4:3 with the strip and channels, which gives 55.9% utilization of the scan netlist at the floorplan and 61.0% after the tree and repair
    * - Tile pitch
      - 90.72 x 75.60 um
      - Tile plus a channel of 10.8 um, under the 12 um limit
    * - Tile rows
      - y from 10.80 um
-     - A 10.8 um south margin for the AHB-Lite and scan pins, rows at multiples of the M8 pitch
+     - A 10.8 um south margin for the AHB-Lite and scan pins, rows at multiples of 10.8 um
    * - North row
      - x from 10.80 um
      - One channel from the west edge, which its tile 0 needs to reach its west pins
@@ -264,9 +264,9 @@ Static IR drop must stay within 3% of the supply on each rail, shared as 1.0% in
    * - mxe_tile
      - M1 and M2 rails, M5 straps 0.12 um wide on a 5.4 um pitch (VDD 2.7 um from the core edge), which are the tile's supply pins
    * - beaulor_mxe
-     - M1 and M2 rails in the strip and channels, M8 straps on a 10.8 um pitch and M9 straps on a 10 um pitch over the whole die, joined to each tile's M5 straps where they cross
+     - M1 and M2 rails in the strip and channels, M8 straps 1.7 um wide on a 5.4 um pitch (VDD 1.35 um above each tile row) and M9 straps 4 um wide on a 10 um pitch over the whole die, joined to each tile's M5 straps where they cross by via stacks of four rows of cuts
 
-The tile rows stand at multiples of the M8 pitch, so the M8 straps cross every tile's M5 straps at the same tile-relative points. Those points are written by the tile's plan script and are the only feed points of the tile's IR analysis, so the tile's 1.0% includes the drop along its M5 straps up to the M8 connections. The top's analysis feeds each rail at the SoC's flip-chip bumps, on a 50 um grid for each rail, on the M9 strap under each bump.
+The tile rows stand at multiples of 10.8 um, twice the M8 pitch, so the M8 straps cross every tile's M5 straps at the same tile-relative points, 168 for each rail. Those points are written by the tile's plan script and are the only feed points of the tile's IR analysis, so the tile's 1.0% includes the drop along its M5 straps up to the M8 connections. A first grid with M8 straps on a 10.8 um pitch and 1.6 um M9 straps dropped 4.1% at the top, most of it in the tiles' M5 straps between crossings and in the M9 straps next to each bump. The top's analysis feeds each rail at the SoC's flip-chip bumps, on a 50 um grid for each rail, on the M9 strap under each bump.
 
 Clock distribution
 ------------------
