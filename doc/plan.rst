@@ -277,3 +277,10 @@ Vt mix and power
 ----------------
 
 Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so the tile's first closure leaves setup margin for the recovery.
+
+Verification and sign-off
+-------------------------
+
+The testbench checks every store beat, ``cmd_ready`` in every cycle, the hold edges of the interface's pair table, the registers and each reset against a predictor that the reference model checks, in twelve runs. The workload run is a double-buffered program over 158 swap periods and gives the activity for power. The sign-off command runs at both levels from ``signoff/mxe_tile.toml`` and ``signoff/beaulor_mxe.toml``, the tile first, since the top's level check reads the tile's run. Flat timing across the hierarchy, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix and leakage, the placed cell total, utilization, skew and insertion delay are the project's own checks (``make check-all``).
+
+The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test.
