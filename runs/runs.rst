@@ -50,3 +50,25 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - -
      - 5,197
      - top_placement.rst
+   * - tile-c6-signoff-2
+     - mxe_tile
+     - 6
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +22.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,946
+     - tile_first_pass.rst
+   * - top-c6-signoff
+     - beaulor_mxe
+     - 6
+     - GDS, whole sign-off, failed ir, crossings, levels
+     - +37.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 6,838
+     - top_first_pass.rst

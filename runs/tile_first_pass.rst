@@ -63,4 +63,6 @@ The second whole run passed bench, coverage (96.7% of lines, 90.9% of branches),
    * - DRC, router violations
      - 0, 0 (10,790 markers of rules that stock blocks also break)
 
+The third whole run, with all twelve testbench runs in the tile's configuration and the tile's IR analysis fed at the 168 crossings of the top's final M8 grid for each rail, ends in SIGNOFF PASS: mutants 93% of all and 90% of control mutants caught, coverage 100% of the tile's lines and branches, static drop 0.34% (2.4 mV), every other figure as above.
+
 The tile's Vt mix on its final netlist is 7.7% SLVT, 19.9% LVT and 72.4% RVT, so both Vt limits hold before any recovery.
