@@ -201,7 +201,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-model ci-function ci-tile ci-top ci-checks
 ci: ci-model ci-function ci-tile ci-top ci-checks
-	@echo "ci: every check passed"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	@echo "ci: model self-test"
