@@ -72,3 +72,14 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 6,838
      - top_first_pass.rst
+   * - top-c6-signoff-2
+     - beaulor_mxe
+     - 6
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 7,262
+     - top_first_pass.rst

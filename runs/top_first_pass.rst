@@ -81,4 +81,4 @@ The top was taken from placement through scan, the clock tree, routing and GDS w
      - Synthesis built the scan-mode reset bypass with a redundant term
      - The bypass was removed from the RTL, since the synchronizer's registers lie on a scan chain
 
-The whole run on the first routed layout passed slack (setup +37.5 ps, hold +7.8 ps), clocks (skew 22.9 ps, port skew 12.9 ps), electrical, placement, routing (0 violations), DRC (0), LVS, power (213.8 mW at TT, 180.9 mW of it in the tiles), the bench and the goals, and failed ir, crossings and levels (the tile's first run had failed), with record in error for want of a row. The run on the rebuilt layout is recorded in the table of runs.
+The whole run on the first routed layout passed slack (setup +37.5 ps, hold +7.8 ps), clocks (skew 22.9 ps, port skew 12.9 ps), electrical, placement, routing (0 violations), DRC (0), LVS, power (213.8 mW at TT, 180.9 mW of it in the tiles), the bench and the goals, and failed ir, crossings and levels (the tile's first run had failed), with record in error for want of a row. The second whole run, on the layout rebuilt with the new grid, the crossing entries and the RTL without the reset bypass, ends in SIGNOFF PASS: setup +21.6 ps at SS, hold +9.8 ps, static drop 1.74% (VSS), clock skew 38.7 ps and latency 741 ps at the top's own registers, port skew 15.7 ps, power 214.2 mW at TT on the workload (180.9 mW in the tiles), 0 router and 0 DRC violations on the 261 windows that the deck drew, LVS clean, mutants 100% of all and 95% of control mutants, coverage 99.8% of lines and 99.3% of branches, and the level check satisfied by the tile's passing run.
