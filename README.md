@@ -38,6 +38,7 @@ COLS_PER_TILE is 6, the largest that the architects accept, because the tile syn
 - No Vt recovery run was made, because both levels meet the Vt mix without one. The leakage after recovery is therefore not reported.
 - The hold slack of the tile at FF (+10.6 ps) and of the top (+9.8 ps) leave little margin for a later ECO.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
+- `make signoff` has not yet run end to end from a clean checkout in one command. The passing runs above were made on layouts rebuilt by the same make targets in the build folder, with each whole run started by hand, the tile first.
 
 ## Documents
 
