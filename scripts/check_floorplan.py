@@ -7,12 +7,16 @@ import sys
 from fnmatch import fnmatch
 from pathlib import Path
 
-# Targets of each level. The tile starts at 58% utilization; scan flops,
-# taps and placement repair add up to about 12 points by the end of
-# placement, so the band reaches 70%.
+# Targets of each level. The tile starts at 58% utilization: the floorplan's
+# cells, scan flops included and taps left out, over the core. The core is a
+# whole number of 0.054 um sites wide, and one site column moves the
+# utilization by 0.042 points, so the start is held to 58% within 0.05.
+# Placement repair then adds buffers, and the placed tile is held under 70%
+# to leave the router room.
 LEVELS = {
     "tile": {
-        "utilization": (54.0, 70.0),
+        "start_utilization": (58.0, 0.05),
+        "placed_utilization_max": 70.0,
         "top_signal_layer": "M5",
         "top_supply_layer": "M5",
         "pins": [
@@ -184,21 +188,40 @@ def edge_of(box, die, tolerance=0.001):
     return sides
 
 
-def check_utilization(checker, design, sizes, sites, band):
+def utilization(checker, design, sizes, sites, skip):
+    """Cell area over core area, in percent, or None where a size is missing."""
     known = [row for row in design["rows"] if row[0] in sites]
     if not design["rows"] or len(known) != len(design["rows"]):
         checker.check(False, "every row has a site of known size")
-        return
+        return None
     core_area = sum(count * step * sites[site][1] for site, _, _, count, step in known)
     unknown = sorted({item["master"] for item in design["components"].values() if item["master"] not in sizes})
-    checker.check(not unknown, f"every placed master has a LEF size{'' if not unknown else ' (missing: ' + ' '.join(unknown[:5]) + ')'}")
+    checker.check(not unknown, f"every master has a LEF size{'' if not unknown else ' (missing: ' + ' '.join(unknown[:5]) + ')'}")
+    if unknown:
+        return None
     cell_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
-                    for item in design["components"].values()
-                    if item["master"] in sizes and not item["master"].startswith(("FILLER", "DECAP")))
-    utilization = 100.0 * cell_area / core_area
-    low, high = band
-    checker.check(low <= utilization <= high,
-                  f"utilization {utilization:.1f}% ({cell_area:.1f} of {core_area:.1f} um2) within {low}% to {high}%")
+                    for item in design["components"].values() if not item["master"].startswith(skip))
+    return 100.0 * cell_area / core_area, cell_area, core_area
+
+
+def check_start_utilization(checker, design, sizes, sites, target):
+    result = utilization(checker, design, sizes, sites, ("FILLER", "DECAP", "TAPCELL"))
+    if result is None:
+        return
+    value, cell_area, core_area = result
+    goal, tolerance = target
+    checker.check(abs(value - goal) <= tolerance,
+                  f"start utilization {value:.3f}% ({cell_area:.1f} of {core_area:.1f} um2, taps left out) "
+                  f"is {goal}% within {tolerance} points")
+
+
+def check_placed_utilization(checker, design, sizes, sites, most):
+    result = utilization(checker, design, sizes, sites, ("FILLER", "DECAP"))
+    if result is None:
+        return
+    value, cell_area, core_area = result
+    checker.check(value <= most, f"placed utilization {value:.1f}% ({cell_area:.1f} of {core_area:.1f} um2) "
+                  f"at most {most}%")
 
 
 def check_placed(checker, design):
@@ -348,6 +371,7 @@ def package_value(path, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan, after the scan flop swap")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
@@ -361,6 +385,7 @@ def main():
     print(f"check_floorplan: {args.level} from {args.def_file}")
     try:
         design = read_def(args.def_file)
+        floorplan = read_def(args.floorplan_def)
         settings = read_settings(args.config)
         sizes, sites = read_lef_sizes(args.lef)
         chains = package_value(args.package, rules["chains"])
@@ -369,7 +394,8 @@ def main():
         return 1
 
     check_placed(checker, design)
-    check_utilization(checker, design, sizes, sites, rules["utilization"])
+    check_start_utilization(checker, floorplan, sizes, sites, rules["start_utilization"])
+    check_placed_utilization(checker, design, sizes, sites, rules["placed_utilization_max"])
     check_pins(checker, design, rules["pins"])
     check_layers(checker, design, settings, rules["top_signal_layer"], rules["top_supply_layer"])
     print(f"check_floorplan: {chains} chains from {rules['chains']} in {args.package}")

@@ -22,6 +22,12 @@ GRID_Y = 2.16
 STRAP_PITCH = 10.8
 CHAIN_LIMIT = 1000
 
+# Outline targets: plain channels between tiles of at most 12 um, and a die
+# of about 4:3, taken here as within 1% of it
+CHANNEL_MAX = 12.0
+ASPECT = 4.0 / 3.0
+ASPECT_TOLERANCE = 0.01
+
 # Edge and layers of every signal pin
 PIN_SIDES = [
     (("clk", "rst_n", "cmd_*", "op_row*", "op_col*", "ld_data*", "st_*"), "W", ("M4", "M6")),
@@ -88,6 +94,30 @@ def check_tiles(checker, design, sizes, settings):
     clash = [(a, b) for a in boxes for b in boxes if a < b and overlaps(boxes[a], boxes[b])]
     checker.check(not clash, "no two tiles overlap" + (f" ({clash[0][0]} and {clash[0][1]})" if clash else ""))
     return boxes
+
+
+def check_channels(checker, boxes):
+    rows = {}
+    for box in boxes.values():
+        rows.setdefault(round(box[1], 3), []).append(box)
+    gaps = []
+    for row in rows.values():
+        row.sort()
+        gaps += [right[0] - left[2] for left, right in zip(row, row[1:])]
+    heights = sorted(rows)
+    for lower, upper in zip(heights, heights[1:]):
+        gaps.append(upper - max(box[3] for box in rows[lower]))
+    checker.check(gaps and all(0 < gap <= CHANNEL_MAX for gap in gaps),
+                  f"{len(gaps)} channels between tiles from {min(gaps, default=0):.3f} to "
+                  f"{max(gaps, default=0):.3f} um, each at most {CHANNEL_MAX} um")
+
+
+def check_aspect(checker, design):
+    width = design["die"][2] - design["die"][0]
+    height = design["die"][3] - design["die"][1]
+    aspect = width / height
+    checker.check(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
+                  f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}, within {100 * ASPECT_TOLERANCE:.0f}% of 4:3")
 
 
 def check_pin_sides(checker, design):
@@ -355,7 +385,9 @@ def main():
         print("check_floorplan_top: inputs read")
 
         check_placed(checker, design)
-        check_tiles(checker, design, sizes, settings)
+        boxes = check_tiles(checker, design, sizes, settings)
+        check_channels(checker, boxes)
+        check_aspect(checker, design)
         check_strip(checker, design, sizes, strip)
         check_keepout(checker, design, text, sizes, keepout)
         check_pin_sides(checker, design)

@@ -31,6 +31,7 @@ M8_WIDTH = 1.7
 # stacks down to the tile's M5 left the router with end-of-line errors.
 VDD_STRAP_OFFSET = M8_PITCH / 4
 CHANNEL = 10.8
+CHANNEL_MAX = 12.0
 SOUTH_MARGIN = 10.8
 
 # M9 straps every 10 um, VDD centred at 5 um and VSS half a pitch on, so
@@ -75,13 +76,16 @@ def main():
     print(f"plan: tile {width:.3f} x {height:.3f} um from {args.lef}")
     if not on_grid(height, STRAP_PITCH):
         sys.exit(f"plan: tile height {height} is no multiple of the M8 strap pitch {STRAP_PITCH}")
-    if not on_grid(width, GRID_X):
-        sys.exit(f"plan: tile width {width} is no multiple of {GRID_X}")
 
-    # Stack four tile rows with plain channels
-    pitch_x = width + CHANNEL
+    # Stack four tile rows with plain channels. The channel between tiles of
+    # a row widens from 10.8 um to the next pitch on the 0.432 um grid, so
+    # that every tile origin stays on the top's tracks.
+    pitch_x = round_up(width + CHANNEL, GRID_X)
+    channel_x = pitch_x - width
+    if channel_x > CHANNEL_MAX:
+        sys.exit(f"plan: channel of {channel_x:.3f} um between tiles is over {CHANNEL_MAX} um")
     pitch_y = height + CHANNEL
-    array_width = TILES_IN_ROW * width + (TILES_IN_ROW - 1) * CHANNEL
+    array_width = TILES_IN_ROW * width + (TILES_IN_ROW - 1) * channel_x
     array_height = DIE_ROWS * height + (DIE_ROWS - 1) * CHANNEL
     die_height = SOUTH_MARGIN + array_height + EDGE_MARGIN
 
@@ -89,17 +93,18 @@ def main():
     # edge, which its tile 0 needs to reach its west pins, so the width must
     # also leave the keep-out and a channel east of that row.
     north_x = CHANNEL
-    least_width = north_x + array_width + CHANNEL + KEEPOUT
+    least_width = north_x + array_width + channel_x + KEEPOUT
     die_width = round_up(max(ASPECT * die_height, least_width), GRID_X)
     lower_x = die_width - EDGE_MARGIN - array_width
     lower_x = math.floor(lower_x / GRID_X + 1e-9) * GRID_X
     strip_width = lower_x - CORE_MARGIN - CHANNEL / 2
     print(f"plan: die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.3f}")
-    print(f"plan: lower rows from x = {lower_x:.3f} um, west strip {strip_width:.1f} um wide")
+    print(f"plan: lower rows from x = {lower_x:.3f} um, west strip {strip_width:.1f} um wide, "
+          f"channels {channel_x:.3f} um in a row and {CHANNEL:.3f} um between rows")
 
     north_end = north_x + array_width
     keepout = (die_width - KEEPOUT, die_height - KEEPOUT, die_width, die_height)
-    if keepout[0] - north_end < CHANNEL:
+    if keepout[0] - north_end < channel_x:
         sys.exit("plan: the north row reaches into the channel beside the keep-out")
     print(f"plan: {keepout[0] - north_end:.1f} um between the north row and the keep-out")
 
@@ -113,6 +118,8 @@ def main():
         f"export TOP_TILE_HEIGHT = {height:.3f}",
         f"export TOP_TILE_PITCH_X = {pitch_x:.3f}",
         f"export TOP_TILE_PITCH_Y = {pitch_y:.3f}",
+        f"export TOP_CHANNEL_X = {channel_x:.3f}",
+        f"export TOP_CHANNEL_Y = {CHANNEL:.3f}",
         f"export TOP_LOWER_ROWS_X = {lower_x:.3f}",
         f"export TOP_NORTH_ROW_X = {north_x:.3f}",
         f"export TOP_ROWS_Y = {SOUTH_MARGIN:.3f}",

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.58
-WIDTH_STEP = 2.16
+SITE_WIDTH = 0.054
 MARGIN = 1.08
 TOP_STRAP_PITCH = 10.8
 
@@ -21,15 +21,16 @@ TILE_STRAP_OFFSET = 2.7
 TILE_STRAP_WIDTH = 0.12
 TILE_STRAP_SPACING = 0.072
 
-# The top's outline: four rows of four tiles with 10.8 um channels, a 44 um
-# strip for its own logic on the west, margins of 10.8 um south and 2.16 um
-# elsewhere, and a die of 4:3.
+# The top's outline: four rows of four tiles, channels of 10.8 um or a little
+# more so that each tile origin stays on the 0.432 um grid, the north row one
+# channel from the west edge with the 40 um keep-out and a channel east of
+# it, margins of 10.8 um south and 2.16 um north, and a die of 4:3.
 TOP_ASPECT = 4.0 / 3.0
 TOP_TILES = 4
 TOP_CHANNEL = 10.8
-TOP_STRIP = 44.0
-TOP_WEST = 1.08 + TOP_STRIP + TOP_CHANNEL / 2
-TOP_EAST = 2.16
+TOP_CHANNEL_MAX = 12.0
+TOP_GRID_X = 0.432
+TOP_KEEPOUT = 40.0
 TOP_SOUTH = 10.8
 TOP_NORTH = 2.16
 
@@ -68,13 +69,22 @@ def netlist_area(netlist, areas):
     return total, scan_total, count
 
 
-def tile_width(die_height):
-    """Widest tile whose array, strip and margins keep the top at its aspect."""
+def sized_core_width(scan_area, core_height):
+    """Core width in whole sites nearest to the starting utilization."""
+    sites = round(scan_area / (UTILIZATION * core_height) / SITE_WIDTH)
+    return sites * SITE_WIDTH
+
+
+def top_fit(die_width, die_height):
+    """Return the top's die width and channel, or None where the north row misses the die."""
     top_height = TOP_SOUTH + TOP_TILES * die_height + (TOP_TILES - 1) * TOP_CHANNEL + TOP_NORTH
-    array_width = TOP_ASPECT * top_height - TOP_WEST - TOP_EAST
-    width = (array_width - (TOP_TILES - 1) * TOP_CHANNEL) / TOP_TILES
-    core_width = math.floor((width - 2 * MARGIN) / WIDTH_STEP + 1e-9) * WIDTH_STEP
-    return core_width + 2 * MARGIN
+    top_width = math.ceil(TOP_ASPECT * top_height / TOP_GRID_X - 1e-9) * TOP_GRID_X
+    pitch = math.ceil((die_width + TOP_CHANNEL) / TOP_GRID_X - 1e-9) * TOP_GRID_X
+    channel = pitch - die_width
+    north_row = TOP_CHANNEL + TOP_TILES * die_width + (TOP_TILES - 1) * channel
+    if channel > TOP_CHANNEL_MAX or north_row + channel + TOP_KEEPOUT > top_width:
+        return None
+    return top_width, top_height, channel
 
 
 def main():
@@ -91,20 +101,25 @@ def main():
         sys.exit(f"plan: no library cell found in {args.netlist}")
     print(f"plan: {count} cells, {area:.1f} um2, {scan_area:.1f} um2 with scan flops")
 
-    # Take the lowest height on the M8 strap pitch whose tile, as wide as the
-    # top's aspect allows, holds the scan netlist at the starting utilization
+    # Take the lowest height on the M8 strap pitch at which the tile, as wide
+    # as the starting utilization asks, still lets the north row, its
+    # channels and the keep-out fit the top's 4:3 die
     die_height = TOP_STRAP_PITCH
     while True:
-        die_width = tile_width(die_height)
-        core_width = die_width - 2 * MARGIN
         core_height = die_height - 2 * MARGIN
-        if core_width > 0 and scan_area / (core_width * core_height) <= UTILIZATION:
+        core_width = sized_core_width(scan_area, core_height) if core_height > 0 else 0.0
+        die_width = core_width + 2 * MARGIN
+        fit = top_fit(die_width, die_height) if core_width > 0 else None
+        if fit:
             break
         die_height += TOP_STRAP_PITCH
+        if die_height > 20 * TOP_STRAP_PITCH:
+            sys.exit("plan: no tile height fits the top's outline")
     utilization = area / (core_width * core_height)
     scan_utilization = scan_area / (core_width * core_height)
-    print(f"plan: die {die_width:.3f} x {die_height:.3f} um, core utilization {100 * utilization:.1f}%, "
-          f"{100 * scan_utilization:.1f}% with scan flops")
+    print(f"plan: die {die_width:.3f} x {die_height:.3f} um, core utilization {100 * utilization:.2f}%, "
+          f"{100 * scan_utilization:.2f}% with scan flops")
+    print(f"plan: top die {fit[0]:.3f} x {fit[1]:.3f} um, channels {fit[2]:.3f} um between tiles of a row")
 
     # Write the outline for the flow
     core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
