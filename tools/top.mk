@@ -4,5 +4,9 @@
 # the first, the repair after global route the second
 TOP_LAYOUT_TOOL_SCRIPT := tools/top_layout.tcl
 TOP_ROUTE_TOOL_SCRIPT := tools/top_route.tcl
+# Repair pads no endpoint that already meets the hold margin. By default it
+# keeps slack in hand there too, which took 4,900 of the 7,592 hold buffers
+# after global route, all after the last endpoint had met the margin.
+TOP_REPAIR_TIMING_OPTIONS := -hold_missed_only
 TOP_LAYOUT_TOOL_VARS := TOP_LAYOUT_TOOL_SCRIPT=$(abspath $(TOP_LAYOUT_TOOL_SCRIPT)) \
-    TOP_ROUTE_TOOL_SCRIPT=$(abspath $(TOP_ROUTE_TOOL_SCRIPT))
+    TOP_ROUTE_TOOL_SCRIPT=$(abspath $(TOP_ROUTE_TOOL_SCRIPT)) TOP_REPAIR_TIMING_OPTIONS='$(TOP_REPAIR_TIMING_OPTIONS)'
