@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize with the strip group
-repair_timing_helper
+repair_timing_helper {*}$::env(TOP_REPAIR_TIMING_OPTIONS)
 source [file join [file dirname [info script]] strip_join.tcl]
 detailed_placement
 check_placement -verbose

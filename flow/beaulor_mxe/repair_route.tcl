@@ -8,7 +8,7 @@ source $::env(TOP_ROUTE_TOOL_SCRIPT)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper
+repair_timing_helper {*}$::env(TOP_REPAIR_TIMING_OPTIONS)
 source [file join [file dirname [info script]] strip_join.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -133,8 +133,40 @@ foreach inst [$block getInsts] {
 puts "scan: [llength [dict get $domain_flops clk]] clk flops into chains $tile_chains to\
     [expr {$tile_chains + $clk_chain_count - 1}], [llength [dict get $domain_flops hclk]] hclk flops into chain $hclk_chain"
 
-# Cut the clk flops into bands by height, one band a chain
-set clk_flops [lsort -command {apply {{a b} {expr {[inst_y $a] - [inst_y $b]}}}} [dict get $domain_flops clk]]
+# Group the clk flops by the clock gate that drives them
+# Consecutive flops of a chain then share a gated branch of the tree, so
+# that a shift path does not cross from one branch of the tree to another,
+# whose arrivals differ and which only hold buffers had evened out.
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+set groups [dict create]
+foreach inst [dict get $domain_flops clk] {
+    dict lappend groups [clock_gate $inst] $inst
+}
+set group_heights {}
+dict for {gate members} $groups {
+    set sum 0
+    foreach inst $members {
+        incr sum [inst_y $inst]
+    }
+    lappend group_heights [list $gate [expr {double($sum) / [llength $members]}]]
+}
+puts "scan: clk flops behind [dict size $groups] clock gates and the free clock"
+
+# Cut the flops into chains of equal length, gate by gate, the gates in the
+# order of their mean height
+set clk_flops {}
+foreach entry [lsort -real -index 1 $group_heights] {
+    set members [dict get $groups [lindex $entry 0]]
+    lappend clk_flops {*}[lsort -command {apply {{a b} {expr {[inst_y $a] - [inst_y $b]}}}} $members]
+}
 set total [llength $clk_flops]
 set chains [dict create]
 for {set band 0} {$band < $clk_chain_count} {incr band} {
@@ -144,13 +176,26 @@ for {set band 0} {$band < $clk_chain_count} {incr band} {
 }
 dict set chains $hclk_chain [dict get $domain_flops hclk]
 
+# Order each chain gate by gate, in columns within a gate
+proc chain_order {flops column_width} {
+    set parts [dict create]
+    foreach inst $flops {
+        dict lappend parts [clock_gate $inst] $inst
+    }
+    set order {}
+    foreach gate [dict keys $parts] {
+        lappend order {*}[snake_order [dict get $parts $gate] $column_width]
+    }
+    return $order
+}
+
 set out_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
 dict for {chain flops} $chains {
     if {[llength $flops] > $max_chain_length} {
         utl::error FLW 15 "scan: chain $chain would hold [llength $flops] flops"
     }
-    set order [snake_order $flops $column_width]
+    set order [chain_order $flops $column_width]
 
     # Move a synchronizer's first stage off the end of the chain
     set end_index [expr {[llength $order] - 1}]
