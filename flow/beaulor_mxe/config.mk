@@ -34,7 +34,6 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/strip.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
 
 # Routing layers
 # Signals use M2 to M7, and only M6 and M7 over the tiles, whose abstract
@@ -72,6 +71,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_route.tcl
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# Vt recovery on the routed top, in the final stage
+# The setup margin covers the router's estimate of the wires from the strip
+# to the tiles, which read up to 26 ps better than sign-off's extraction.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/vt_recovery.tcl
+export PRE_VT_RECOVERY_TCL = $(FLOW_DIR)/layer_rc.tcl
+export VT_RECOVERY_SETUP_MARGIN = 30
+export VT_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Runs
 export OR_SEED = 1

@@ -50,3 +50,8 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree
 include $(FLOW_DIR)/clock.mk
+
+# Vt recovery on the routed tile, in the final stage
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/vt_recovery.tcl
+export VT_RECOVERY_SETUP_MARGIN = 10
+export VT_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
