@@ -167,9 +167,13 @@ doc/images/mxe_tile.png: $(TILE_RESULTS)/6_final.gds flow/mxe_tile/image.tcl
 tile-image: doc/images/mxe_tile.png
 
 # Tile checks
+$(TILE_BUILD)/floorplan.def: $(TILE_RESULTS)/2_floorplan.odb scripts/write_def.tcl
+	DB=$(abspath $<) DEF=$(abspath $@) $(call run_layout_script,scripts/write_def.tcl,$(TILE_BUILD)/floorplan_def.log)
+
 .PHONY: tile-check-floorplan
-tile-check-floorplan: $(TILE_BUILD)/placed.def
-	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def --config $(TILE_CONFIG) \
+tile-check-floorplan: $(TILE_BUILD)/placed.def $(TILE_BUILD)/floorplan.def
+	python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def --floorplan-def $(TILE_BUILD)/floorplan.def \
+	    --config $(TILE_CONFIG) \
 	    --lef $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(TILE_LEFS) --level tile --chains $(TILE_BUILD)/scan \
 	    --feeds flow/mxe_tile/ir_feed_points.toml
 
@@ -190,6 +194,7 @@ clean-tile:
 # Top level and project checks
 include flow/beaulor_mxe/top.mk
 include scripts/checks.mk
+include flow/vt_recovery.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed
@@ -226,27 +231,7 @@ ci-checks: ci-top
 	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs
 
-# Hand-off views of the macro
-HANDOFF := $(BUILD)/handoff
-TOP_FINAL := $(BUILD)/beaulor_mxe/layout/results/asap7/beaulor_mxe/base
-
-$(HANDOFF)/beaulor_mxe.lef: $(TOP_FINAL)/6_final.gds $(TILE_VIEWS)/mxe_tile.lef flow/beaulor_mxe/handoff.tcl
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) TOP_DB=$(abspath $(TOP_FINAL)/6_final.odb) \
-	    TOP_SPEF=$(abspath $(TOP_FINAL)/6_final.spef) TOP_SDC="$(abspath constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc)" \
-	    TILE_VIEWS=$(abspath $(TILE_VIEWS)) VIEW_DIR=$(abspath $(HANDOFF)) \
-	    $(call run_layout_script,flow/beaulor_mxe/handoff.tcl,$(HANDOFF)/views_$(corner).log) &&) true
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/beaulor_mxe.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/beaulor_mxe.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/beaulor_mxe.spef
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/mxe_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/mxe_tile.spef
-	cat constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc > $(HANDOFF)/beaulor_mxe_func.sdc
-	cat constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe.sdc > $(HANDOFF)/beaulor_mxe_shift.sdc
-	@ls -l $(HANDOFF)
-
-.PHONY: handoff
-handoff: $(HANDOFF)/beaulor_mxe.lef
+include scripts/handoff.mk
 
 # Whole sign-off of every level, from a clean checkout
 # The tile is signed off first, because the top's level check reads its run.
@@ -260,11 +245,11 @@ signoff: signoff-tile signoff-top signoff-checks
 	@echo "signoff: every level and every check passed"
 
 signoff-tile:
-	$(MAKE) --no-print-directory tile-final tile-views tile-image
+	$(MAKE) --no-print-directory tile-final tile-vt-recovery tile-views tile-image
 	signoff run signoff/mxe_tile.toml --out $(SIGNOFF_OUT)/mxe_tile
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final top-image handoff
+	$(MAKE) --no-print-directory top-final top-vt-recovery top-image handoff check-views
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top

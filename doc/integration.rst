@@ -1,47 +1,104 @@
 Beaulor-MXE integration notes
 =============================
 
-Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which the SoC places once in each DSP core, next to the core's tile register file. These notes give what you need to place, connect, time and test it. The behaviour at the ports is specified in the interface document.
+Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` writes every view into ``build/handoff/`` from the signed-off layouts of the top and the tile. ``make check-views`` then reads them all and holds them against each other and against the port budgets (see Checking the views).
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
+     - Notes
    * - Layout
-     - ``beaulor_mxe.gds``, with the 16 tiles' layout merged in
+     - ``beaulor_mxe.gds``
+     - The tile's layout is merged in, so the file is complete
    * - Abstract
      - ``beaulor_mxe.lef``
+     - Pins, supply pins, obstructions and the keep-out
    * - Netlist
-     - ``beaulor_mxe.v`` (top level) and ``mxe_tile.v`` (one tile)
+     - ``beaulor_mxe.v`` and ``mxe_tile.v``
+     - A hierarchical set: the top instantiates ``mxe_tile`` 16 times, so read both files
    * - Parasitics
      - ``beaulor_mxe.spef`` and ``mxe_tile.spef``
+     - One file per level, for the SS, TT and FF corners alike, because the ASAP7 platform has one set of extraction rules
    * - Timing
-     - ``beaulor_mxe_SS.lib``, ``beaulor_mxe_TT.lib``, ``beaulor_mxe_FF.lib``, each written in a session of its own
+     - ``beaulor_mxe_SS.lib``, ``beaulor_mxe_TT.lib``, ``beaulor_mxe_FF.lib``
+     - Functional mode, each corner written in a session of its own
+   * - Insertion delay
+     - ``beaulor_mxe_latency.txt``
+     - Mean clock insertion delay of ``clk`` and ``hclk`` at each corner, in ps
    * - Constraints
      - ``beaulor_mxe_func.sdc``, ``beaulor_mxe_shift.sdc``
+     - One file per mode, written with every port delay resolved, so each stands alone
+   * - Vt mix and leakage
+     - ``beaulor_mxe_vt_mix.txt``
+     - Copied from the project's Vt mix check on the final netlists
+   * - Manifest
+     - ``beaulor_mxe_views.txt``
+     - The file list, the layouts that the views come from, and the commit
 
-The corners are the ASAP7 SS, TT and FF libraries. Timing at SS includes 5% on-chip variation, hold is also met at FF.
+The corners are the ASAP7 SS (0.63 V, 100 C), TT and FF libraries. The timing models are written from the routed top with its extracted parasitics, with the tiles taken from their own timing models of the same corner. They are written from the constraints without their driving cells, because a model would otherwise count the driver's delay into every arc. Use the Liberty files to time the macro in the SoC. For a flat or hierarchical analysis of the macro itself, read both netlists with their SPEF files and the SDC of the mode.
 
 Placement
 ---------
 
-The macro is 413.86 x 304.56 um and must be placed in R0 or with a mirror that keeps its west edge toward the register file. It uses M1 to M7 for signals and M8 and M9 for power. The 40 x 40 um area at its northeast corner holds no cells and no signal or clock wire on any layer, and is kept for the core's process and voltage monitor. Your M8 and M9 supply straps may cross it. Do not route signals over the macro on M1 to M7.
+The die is a rectangle of 406.08 x 304.56 um, the outline (``DIE_AREA``) that ``flow/beaulor_mxe/plan.py`` writes into ``flow/beaulor_mxe/plan.mk`` from a tile of about 77.1 x 64.8 um. The ``SIZE`` in the abstract of the final layout is the figure to place by. Place the macro in R0, or mirrored about the x axis (MX), so that its west edge faces the register file. Any other orientation turns the port edges away from their neighbours.
 
-Ports face the register file on the west edge (command, operand, load and store ports, ``clk`` and ``rst_n``) and the fabric on the south edge (AHB-Lite, ``hclk``, ``hresetn`` and scan). The pin order on each edge follows the die rows, so a group of operand pins lies at the height of the tile row that uses it.
+Ports lie on two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West
+     - M4
+     - ``clk`` at mid-height with ``rst_n``, the command port (``cmd_valid``, ``cmd_ready``, ``cmd_data``), ``op_row``, the four column groups of ``op_col`` each at the height of the die row that uses it with the ``ld_data`` and ``st_data`` words of the same index, ``st_valid`` and ``st_addr``
+   * - South
+     - M5
+     - ``hclk``, ``hresetn``, the AHB-Lite port, ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``
+
+The north and east edges have no pins.
+
+The macro uses M1 to M7 for signals and M8 and M9 for its power grid. The abstract obstructs every layer from M1 to M9 over the whole outline, so you must not route signals or supply straps over the macro. Your router reaches the pins at the two edges only.
+
+Keep-out
+^^^^^^^^
+
+A 40 x 40 um area at the northeast corner is kept for the core's process and voltage monitor. It holds no cells and no signal or clock wire on M1 to M7. For the planned die it runs from 366.08 to 406.08 um in x and from 264.56 to 304.56 um in y, which is ``TOP_KEEPOUT`` in ``flow/beaulor_mxe/plan.mk``. The abstract carries it twice: inside the obstruction of the whole outline, and as an obstruction of its own on each of M1 to M7, so it stays blocked if the abstract is ever written without the outline's obstruction. The macro's own M8 and M9 straps cross the keep-out. If you mirror the macro, the keep-out moves with it to the southeast corner, and the monitor must follow.
 
 Power
 -----
 
-The macro's supply pins are its M9 straps, ``VDD`` and ``VSS``, on a 10 um pitch. Connect them to the flip-chip bumps of each rail on a 50 um grid, as the sign-off analysis assumes. The static IR drop budget of 3% per rail is shared as 2.0% for the top level and 1.0% inside each tile.
+The supply pins are ``VDD`` and ``VSS``, the macro's M9 straps. They are 4 um wide and run from south to north over the whole die. Each rail has a strap every 10 um, with ``VDD`` centred at x = 5 um plus a multiple of 10 um and ``VSS`` at multiples of 10 um.
 
-Clocks and resets
------------------
+The macro is built for flip-chip bumps. Its sign-off IR analysis feeds each rail at the SoC's bumps, one grid of 50 um for each rail, with ``VSS`` offset by half a pitch: ``VDD`` bumps at (25 + 50i, 25 + 50j) um and ``VSS`` bumps at (50 + 50i, 50 + 50j) um, each landing on the M9 strap of its rail. ``flow/beaulor_mxe/plan.py`` writes the exact list into ``flow/beaulor_mxe/bumps.toml`` for the current outline. You must place bumps at these points, or the IR result below does not hold.
+
+The static IR drop limit is 3% of the supply per rail, counted from the bumps to the cells. The macro uses all of it, shared between its levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Fed at
+   * - Top (``beaulor_mxe``): M8 and M9 grid, strip and channels
+     - 2.0%
+     - The bumps
+   * - Tile (``mxe_tile``): M1, M2 and M5 inside each tile
+     - 1.0%
+     - The crossings of the top's M8 straps with the tile's M5 straps
+
+No share is left for the SoC. The SoC must therefore hold the nominal supply at the bumps, and any drop in the package, the bumps or the redistribution layer counts against the SoC's own supply budget. On the previous layout (die 413.86 x 304.56 um) the analysis gave 1.74% at the top and 0.34% in the tile. The final figures come from the sign-off runs of both levels.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -49,33 +106,60 @@ Clocks and resets
    * - Clock
      - Frequency
      - Uncertainty (setup, hold)
-     - Notes
+     - Drives
    * - ``clk``
-     - 1.0 GHz
+     - 1.0 GHz (100 MHz in scan shift)
      - 30 ps, 8 ps
-     - Core clock, enters at mid-height of the west edge
+     - The core domain: the strip's registers and the 16 tiles
    * - ``hclk``
-     - 400 MHz
+     - 400 MHz (100 MHz in scan shift)
      - 75 ps, 8 ps
-     - Fabric clock, asynchronous to ``clk``
+     - The AHB-Lite register block only
 
-Both clocks run at 100 MHz in scan shift. ``rst_n`` may be asserted and released at any time and must stay low for at least 4 cycles of ``clk`` and 4 of ``hclk``. ``hresetn`` is released on a rising edge of ``hclk``, as AHB-Lite requires, and must stay low for at least 2 cycles of ``hclk``.
+``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
+
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the previous layout the mean insertion delay of ``clk`` was 675.0 ps at SS, 487.5 ps at TT and 379.4 ps at FF, and that of ``hclk`` 69.2 ps, 49.4 ps and 37.8 ps.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Assertion and release
+     - Minimum length low
+   * - ``rst_n``
+     - Core (``clk``), seen by ``hclk`` through ``STATUS.CORE_RESET``
+     - At any time, in both directions, because it is synchronized to ``clk`` inside
+     - 4 cycles of ``clk`` and 4 cycles of ``hclk`` (10 ns at the nominal clocks)
+   * - ``hresetn``
+     - Fabric (``hclk``)
+     - Released on a rising edge of ``hclk``, as AHB-Lite requires
+     - 2 cycles of ``hclk``
+
+``rst_n`` is not budgeted as a synchronous input. It is bounded to one period of ``clk`` from the port to its synchronizers, and its hold check is cut, so the models give it setup checks only. ``hresetn`` is timed like the other AHB-Lite inputs. Every output of the core domain changes only at a rising edge of ``clk``, also while ``rst_n`` changes.
 
 Port timing
 -----------
 
-Every port is registered inside the macro. The budgets below are the delay outside the macro, measured from the mean clock arrival at the macro's port registers.
+Every port is registered inside the macro. The budgets below are the delays outside the macro, measured from the mean clock arrival at the macro's port registers. Every port is timed with a BUFx4_ASAP7_75t_R driver and a 5 fF load, clocks included. The input delay minimum and the output delay minimum are 0 for every port.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``cmd_valid``, ``cmd_data``, ``cmd_ready``
+     - Input delay max
+     - Output delay max
+   * - ``cmd_valid``, ``cmd_data``
      - ``clk``
      - 500 ps
+     -
+   * - ``cmd_ready``
+     - ``clk``
+     -
      - 500 ps
    * - ``op_row``, ``op_col``, ``ld_data``
      - ``clk``
@@ -85,18 +169,64 @@ Every port is registered inside the macro. The budgets below are the delay outsi
      - ``clk``
      -
      - 380 ps
-   * - AHB-Lite
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - ``hclk``
      - 1,100 ps
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     -
      - 1,100 ps
    * - Every port in scan shift
-     - both
+     - ``clk`` or ``hclk``
      - 2,000 ps
      - 2,000 ps
 
-Each port is timed against a BUFx4 driver and a 5 fF load.
+Some ports are untimed on purpose in functional mode, and the models give them no arcs. ``scan_en`` is held at 0. ``scan_mode`` is not read inside the macro. ``cmd_data[10:8]``, ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and ``hwdata[31:2]`` are not read, and ``hresp`` is tied low (OKAY). ``scan_in`` and ``scan_out`` carry nothing in functional mode and are only bounded there (700 ps from ``scan_in``, one period to ``scan_out``). The models time ``scan_out`` as an ordinary output, because they leave out bounds that end at a port.
 
-Scan
-----
+Scan and test modes
+-------------------
 
-The macro has 56 scan chains from ``scan_in[55:0]`` to ``scan_out[55:0]``: three through each tile (chains 3t to 3t+2 for tile t = 4m + k), seven through the top's ``clk`` registers (48 to 54) and one through its ``hclk`` registers (55). No chain holds more than 1,000 registers. Set ``scan_en`` to 1 to shift and hold it at 0 in functional mode. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a scan chain, so the core reset is set by shifting. Every clock gate opens while ``scan_en`` is 1.
+The macro has 56 scan chains, from ``scan_in[55:0]`` to ``scan_out[55:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+   * - 3t to 3t + 2
+     - Tile t, where t = 4m + k for the tile at position k of die row m
+   * - 48 to 54
+     - The top's ``clk`` registers
+   * - 55
+     - The top's ``hclk`` registers
+
+No chain holds more than 1,000 registers. On the previous layout the tile's chains held 817 or 818 registers and the top's chains between 48 and 698. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
+
+The constraints cover two modes, functional (``beaulor_mxe_func.sdc``, ``scan_en`` at 0) and scan shift (``beaulor_mxe_shift.sdc``, ``scan_en`` at 1). The timing models are of the functional mode. To time scan shift, use the netlists and parasitics with the shift SDC.
+
+Vt mix and leakage
+------------------
+
+Each level must have at most 28% SLVT cells and at least 30% RVT cells. ``make check-vt-mix`` counts them with ``scripts/vt_mix.py`` on the final netlists of both levels and reports the leakage of each level's own cells at TT, with the tiles left out of the top's figure. ``make handoff`` runs it on the layouts that it hands off and copies both reports into ``beaulor_mxe_vt_mix.txt``, so the figures there always belong to the delivered views. The macro's leakage is the top's figure plus 16 times the tile's.
+
+On the previous layout the tile had 7.7% SLVT and 72.4% RVT cells with 17.14 uW of leakage, and the top's own cells in its final netlist 9.2% SLVT and 84.8% RVT with 81.37 uW. Take the final figures from the hand-off file.
+
+Checking the views
+------------------
+
+``make check-views`` reads every view and fails on a missing or empty file, a line that it cannot parse, or a missing section. It checks the following.
+
+* The abstract's size matches the plan, every signal pin lies on M1 to M7 outside the keep-out, ``VDD`` and ``VSS`` have shapes on M9, and the keep-out is obstructed on each of M1 to M7.
+* The abstract, the top module of the netlist and each Liberty have the same ports and directions, with bus bits expanded. The netlist holds 16 tiles whose pins exist in ``mxe_tile.v``, and the layout holds the 16 tiles' merged layout inside the outline.
+* Every port has a budget, or is untimed on purpose in the constraints or the sign-off configuration. Every budgeted input has setup and hold checks against one clock, and every budgeted output a clock-to-output arc.
+* The models meet the budgets at every corner, with L the mean insertion delay of the port's clock and the port transition that the budget's driver gives: input delay max + setup + L <= period - setup uncertainty, hold - L + hold uncertainty <= input delay min, clock-to-output max - L + output delay max <= period - setup uncertainty, and clock-to-output min - L >= hold uncertainty - output delay min.
+* Each SDC is plain SDC, holds the mode's clock periods and case analysis, and gives every budgeted port its delays.
+* Both SPEF files name their design and are complete, and the Vt mix file holds the figures of both levels.
+
+The check prints the worst port of each budget at each corner with its margin.
+
+Rebuilding the views
+--------------------
+
+Run ``make handoff`` after both levels are routed and signed off, then ``make check-views``. ``make handoff`` reads ``6_final.odb``, ``6_final.gds``, ``6_final.v`` and ``6_final.spef`` of each level and the tile's timing views, runs five sessions of the layout tool (the three corners' models, the abstract with the SS session, and one SDC per mode), runs the Vt mix check, and writes the manifest last. Logs and intermediate constraints go to ``build/handoff-work/``. To build the views from layouts elsewhere, set ``TOP_FINAL``, ``HANDOFF_TILE`` and ``HANDOFF_TILE_VIEWS`` to their folders and ``HANDOFF`` to the output folder. ``HANDOFF_THREADS`` sets the threads of each session, 4 by default.

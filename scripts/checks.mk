@@ -24,7 +24,6 @@ CHECK_TILE_TREE_DEF ?= $(CHECK_TILE_RESULTS)/6_final.def
 CHECK_TILE_TREE_SPEF ?= $(CHECK_TILE_RESULTS)/6_final.spef
 CHECK_TOP_TREE_DEF ?= $(CHECKS)/beaulor_mxe/4_cts.def
 CHECK_TOP_TREE_SPEF ?=
-CHECK_TOP_OWN_NETLIST ?= $(CHECK_TOP_BUILD)/synth/beaulor_mxe.v
 CHECK_TILE_CHAINS ?= $(sort $(wildcard $(CHECK_TILE_BUILD)/scan/chain*.txt))
 CHECK_TOP_CHAINS ?= $(sort $(wildcard $(CHECK_TOP_BUILD)/scan/chain*.txt))
 CHECK_TILE_SPEF ?=
@@ -41,6 +40,7 @@ check-all: check-vt-mix check-cell-total check-clock-tree check-scan-shift check
 # Netlists written from the layouts, named after their DEF
 CHECK_TILE_NETLIST := $(CHECKS)/mxe_tile/$(notdir $(CHECK_TILE_DEF:.def=.v))
 CHECK_TOP_NETLIST := $(CHECKS)/beaulor_mxe/$(notdir $(CHECK_TOP_DEF:.def=.v))
+CHECK_TOP_OWN_NETLIST ?= $(CHECK_TOP_NETLIST)
 
 $(CHECK_TILE_NETLIST): $(CHECK_TILE_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(dir $@)
@@ -64,7 +64,7 @@ $(CHECKS)/models/cells.f: scripts/cell_models.py
 
 # Vt mix and leakage at TT
 .PHONY: check-vt-mix
-check-vt-mix: $(CHECK_TILE_NETLIST)
+check-vt-mix: $(CHECK_TILE_NETLIST) $(CHECK_TOP_OWN_NETLIST)
 	python3 scripts/vt_mix.py --netlist $< --top mxe_tile --level tile --leakage \
 	    --report $(CHECKS)/mxe_tile/vt_mix.txt --timeout $(CHECK_TIMEOUT)
 	python3 scripts/vt_mix.py --netlist $(CHECK_TOP_OWN_NETLIST) --top beaulor_mxe --level top --block mxe_tile \
@@ -182,7 +182,11 @@ define expect_failure
 endef
 
 .PHONY: check-bad-inputs
-check-bad-inputs: $(CHECKS)/models/cells.f
+check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def
+	python3 tests/cases/floorplan/widen_rows.py --def $(TILE_BUILD)/floorplan.def --out $(CHECK_BAD)/floorplan/wide_rows.def
+	$(call expect_failure,start_utilization,python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def \
+	    --floorplan-def $(CHECK_BAD)/floorplan/wide_rows.def --config $(TILE_CONFIG) --lef $(CHECK_CELL_LEFS) \
+	    --level tile --chains $(TILE_BUILD)/scan,FAIL: start utilization)
 	$(call expect_failure,vt_mix,python3 scripts/vt_mix.py --netlist tests/cases/vt_mix/slvt_heavy.v --top vt_case --level bad,SLVT 75.0% above)
 	$(call expect_failure,cell_total,python3 scripts/cell_total.py --tile-def $(CHECK_TILE_DEF) \
 	    --top-def $(CHECK_TILE_DEF) --lef $(CHECK_TOP_LEFS),places 0 mxe_tile)
