@@ -118,7 +118,7 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
 
-Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the previous layout the mean insertion delay of ``clk`` was 675.0 ps at SS, 487.5 ps at TT and 379.4 ps at FF, and that of ``hclk`` 69.2 ps, 49.4 ps and 37.8 ps.
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout the mean insertion delay of ``clk`` is 679.0 ps at SS, 485.4 ps at TT and 375.0 ps at FF, and that of ``hclk`` 71.8 ps, 51.0 ps and 38.9 ps.
 
 Resets
 ------
@@ -201,7 +201,7 @@ The macro has 56 scan chains, from ``scan_in[55:0]`` to ``scan_out[55:0]``.
    * - 55
      - The top's ``hclk`` registers
 
-No chain holds more than 1,000 registers. On the previous layout the tile's chains held 817 or 818 registers and the top's chains between 48 and 698. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
+No chain holds more than 1,000 registers. On the released layout the tile's chains hold 817 or 818 registers and the top's chains between 48 and 698. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
 
 The constraints cover two modes, functional (``beaulor_mxe_func.sdc``, ``scan_en`` at 0) and scan shift (``beaulor_mxe_shift.sdc``, ``scan_en`` at 1). The timing models are of the functional mode. To time scan shift, use the netlists and parasitics with the shift SDC.
 
@@ -210,7 +210,7 @@ Vt mix and leakage
 
 Each level must have at most 28% SLVT cells and at least 30% RVT cells. ``make check-vt-mix`` counts them with ``scripts/vt_mix.py`` on the final netlists of both levels and reports the leakage of each level's own cells at TT, with the tiles left out of the top's figure. ``make handoff`` runs it on the layouts that it hands off and copies both reports into ``beaulor_mxe_vt_mix.txt``, so the figures there always belong to the delivered views. The macro's leakage is the top's figure plus 16 times the tile's.
 
-On the previous layout the tile had 7.7% SLVT and 72.4% RVT cells with 17.14 uW of leakage, and the top's own cells in its final netlist 9.2% SLVT and 84.8% RVT with 81.37 uW. Take the final figures from the hand-off file.
+On the released layout, after Vt recovery, the tile has 2.4% SLVT and 84.5% RVT cells with 8.99 uW of leakage at TT, and the top's own cells 0.6% SLVT and 97.7% RVT with 12.23 uW, so the macro leaks 156.1 uW at TT in all. The hand-off file ``beaulor_mxe_vt_mix.txt`` holds the figures of the build it comes with.
 
 Checking the views
 ------------------

@@ -199,7 +199,7 @@ Inside the tile, stage 1 is a Booth select and four levels of 3:2 compression, s
 Floorplan
 ---------
 
-The die is 413.86 x 304.56 um (aspect 1.36) and is derived from the tile. Every figure below comes from ``flow/mxe_tile/plan.py`` and ``flow/beaulor_mxe/plan.py``, which write the generated plan files of both levels from the synthesized tile.
+The die is 406.08 x 304.56 um (123,677 um2, aspect 4:3) and is derived from the tile. Every figure below comes from ``flow/mxe_tile/plan.py`` and ``flow/beaulor_mxe/plan.py``, which write the generated plan files of both levels from the synthesized tile.
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +207,15 @@ The die is 413.86 x 304.56 um (aspect 1.36) and is derived from the tile. Every 
    * - Item
      - Value
      - Derivation
+   * - Tile core
+     - 74.952 x 62.64 um
+     - The 2,722.8 um2 of the scan netlist (the synthesized 2,544.1 um2 with each flop taken as its scan twin) at 58% start utilization, rounded to the nearest whole site (1,388 sites of 0.054 um), which gives 57.995%
    * - Tile outline
-     - 79.92 x 64.80 um
-     - Height a multiple of 10.8 um (twice the M8 pitch), width the widest that keeps the die near 4:3 with the strip and channels, which gives 55.9% utilization of the scan netlist at the floorplan and 61.0% after the tree and repair
+     - 77.112 x 64.80 um
+     - Core plus a 1.08 um margin on each side. The height is the lowest multiple of 10.8 um (twice the M8 pitch) at which the north row, its channels and the keep-out still fit a 4:3 die
    * - Tile pitch
-     - 90.72 x 75.60 um
-     - Tile plus a channel of 10.8 um, under the 12 um limit
+     - 88.128 x 75.60 um
+     - Tile plus a channel of 11.016 um in a row, the next step of the 0.432 um grid above 10.8 um, and 10.8 um between rows, both under the 12 um limit
    * - Tile rows
      - y from 10.80 um
      - A 10.8 um south margin for the AHB-Lite and scan pins, rows at multiples of 10.8 um
@@ -223,19 +226,19 @@ The die is 413.86 x 304.56 um (aspect 1.36) and is derived from the tile. Every 
      - 304.56 um
      - 10.80 + 3 x 75.60 + 64.80 + 2.16 um edge margin
    * - Die width
-     - 413.86 um
-     - The larger of 4:3 (406.08 um) and the north row, a channel and the keep-out side by side (10.80 + 352.08 + 10.80 + 40 = 413.68 um), on the placement grid
+     - 406.08 um
+     - 4:3 of the height, on the 0.432 um grid. The north row, a channel and the keep-out need 10.80 + 341.50 + 11.02 + 40 = 403.31 um of it
    * - Lower three rows
-     - x from 59.62 um
-     - Flush with the east edge less the 2.16 um margin
+     - x from 62.21 um
+     - Flush with the east edge less the 2.16 um margin, on the 0.432 um grid
    * - West strip
-     - 53.14 x 231.12 um
+     - 55.73 x 231.12 um
      - From the west core edge to half a channel short of the lower rows, under the north row
    * - Keep-out
-     - 373.86 to 413.86 um by 264.56 to 304.56 um
-     - 40 x 40 um at the northeast corner, 11.0 um east of the north row, no cells and no signal or clock wire on M1 to M7
+     - 366.08 to 406.08 um by 264.56 to 304.56 um
+     - 40 x 40 um at the northeast corner, 13.8 um east of the north row, no cells and no signal or clock wire on M1 to M7
 
-The die is 1.36 wide to tall rather than exactly 4:3, because the north row needs a channel on both sides, to reach its west pins and to clear the keep-out. At exactly 4:3 the north row had to start at the west die edge, and the first global route overflowed at its tile 0.
+The north row needs a channel on both sides, to reach its west pins and to clear the keep-out. An earlier outline started it at the west die edge, and the first global route overflowed at its tile 0.
 
 Tile (k, m) stands in die row m at position k. The west strip holds the port registers, the issue queue and stage, the staging registers, the store collection and store port registers and the register block, next to the ports. The north row has no strip of its own, so its column group's operand pins close the span of the west edge at the top of row 2 and its buses rise through the channel below it.
 

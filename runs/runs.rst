@@ -83,3 +83,25 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 7,262
      - top_first_pass.rst
+   * - tile-58-signoff
+     - mxe_tile
+     - 6
+     - GDS at the 58% outline with Vt recovery, whole sign-off in make signoff
+     - +15.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,957
+     - outline_58.rst, vt_recovery.rst
+   * - top-58-signoff
+     - beaulor_mxe
+     - 6
+     - GDS on the 406.08 um die, chains by clock gate, hold repair of missed endpoints only, Vt recovery, whole sign-off in make signoff
+     - +14.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,052
+     - outline_58.rst, top_hold_buffers.rst, vt_recovery.rst

@@ -4,34 +4,34 @@ beaulor_mxe,bench_macs_per_cycle,192
 beaulor_mxe,bench_peak_macs_per_cycle,192
 beaulor_mxe,bench_workload_end_ns,3845.5
 beaulor_mxe,bench_workload_start_ns,53.5
-beaulor_mxe,cell_area_um2,6953.95
-beaulor_mxe,core_area_um2,124497
-beaulor_mxe,die_area_um2,126044
+beaulor_mxe,cell_area_um2,6052.26
+beaulor_mxe,core_area_um2,122145
+beaulor_mxe,die_area_um2,123676
 beaulor_mxe,excepted_endpoints,452
 beaulor_mxe,exceptions,15
-beaulor_mxe,hold_slack_ns,0.009763
+beaulor_mxe,hold_slack_ns,0.006331
 beaulor_mxe,max_delays_ns,14.2
 beaulor_mxe,period_ns,1
-beaulor_mxe,power_mw,214.159
-beaulor_mxe,setup_slack_ns,0.021558
+beaulor_mxe,power_mw,208.111
+beaulor_mxe,setup_slack_ns,0.013976
 beaulor_mxe,sustained_rate_ratio,1
 beaulor_mxe,synth_cells,15784
 beaulor_mxe,timed_endpoints,27572
-beaulor_mxe,wire_length_um,1.35687e+06
+beaulor_mxe,wire_length_um,1.33231e+06
 mxe_tile,bench_cycles,3792
 mxe_tile,bench_macs_per_cycle,192
 mxe_tile,bench_peak_macs_per_cycle,192
 mxe_tile,bench_workload_end_ns,3845.5
 mxe_tile,bench_workload_start_ns,53.5
-mxe_tile,cell_area_um2,2946.4
-mxe_tile,core_area_um2,4870.89
-mxe_tile,die_area_um2,5178.82
+mxe_tile,cell_area_um2,2957.03
+mxe_tile,core_area_um2,4694.99
+mxe_tile,die_area_um2,4996.86
 mxe_tile,excepted_endpoints,0
 mxe_tile,exceptions,2
-mxe_tile,hold_slack_ns,0.010613
+mxe_tile,hold_slack_ns,0.00982
 mxe_tile,period_ns,1
-mxe_tile,power_mw,11.3048
-mxe_tile,setup_slack_ns,0.02291
+mxe_tile,power_mw,11.1198
+mxe_tile,setup_slack_ns,0.015478
 mxe_tile,synth_cells,17606
 mxe_tile,timed_endpoints,10120
-mxe_tile,wire_length_um,117794
+mxe_tile,wire_length_um,116465

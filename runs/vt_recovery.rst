@@ -72,13 +72,10 @@ On the tile (5,060 endpoints of the 79.92 um layout, timed from ``constraints/mx
 
 Hold was not given a guard band. Recovery slows data paths only, so hold slack can only grow. The flow reads hold at FF within 0.3 ps of sign-off at the top (+9.5 ps against +9.8 ps).
 
-Databases and runs
-------------------
+Results
+-------
 
-The figures below come from copies of the main build's routed databases, taken before the next rebuild. The final stage of the stock flow was run on each copy with the settings above (``do-finish do-gds``), and each ``6_final`` database was then timed again in a fresh session from ``6_final.odb`` and ``6_final.spef``.
-
-* Tile: the first routed layout of the 77.1 um outline (``6_final.def`` sha256 ``646c2f1b...``). It has not been signed off.
-* Top: the previous layout, which was built against the 79.92 um tile and which the last passing top sign-off read (``6_final.def`` sha256 ``3c6cd0cd...``). The routed tile's views for that layout had already been removed, so its SS and FF models were written again from the handed-off tile netlist and SPEF. The TT model written the same way has the same values as the one that sign-off read.
+The figures below are those of the final layouts (tile 77.112 x 64.8 um, top 406.08 x 304.56 um), from ``make tile-vt-recovery`` and ``make top-vt-recovery`` in the make signoff run named in the README. The setup and hold figures are the hook's own, in the flow's timing. Sign-off read the recovered tile at +15.5 ps setup and +9.8 ps hold, and the recovered top at +14.0 ps and +6.3 ps.
 
 .. list-table:: Results
    :header-rows: 1
@@ -91,60 +88,50 @@ The figures below come from copies of the main build's routed databases, taken b
    * - Logic cells
      - 20,149
      - 20,149
-     - 58,536
-     - 58,536
+     - 46,871
+     - 46,871
    * - SLVT
      - 1,753 (8.7%)
      - 477 (2.4%)
-     - 5,360 (9.2%)
-     - 314 (0.5%)
+     - 3,548 (7.6%)
+     - 282 (0.6%)
    * - LVT
      - 4,158 (20.6%)
      - 2,640 (13.1%)
-     - 3,546 (6.1%)
-     - 1,272 (2.2%)
+     - 2,970 (6.3%)
+     - 814 (1.7%)
    * - RVT
      - 14,238 (70.7%)
      - 17,032 (84.5%)
-     - 49,630 (84.8%)
-     - 56,950 (97.3%)
+     - 40,353 (86.1%)
+     - 45,775 (97.7%)
    * - Leakage at TT
      - 19.13 uW
      - 8.99 uW
-     - 81.37 uW
-     - 13.81 uW
+     - 61.01 uW
+     - 12.23 uW
    * - Leakage at SS
      - 142.25 uW
      - 76.90 uW
-     - 707.49 uW
-     - 180.91 uW
+     - 493.19 uW
+     - 160.66 uW
    * - Setup WNS at SS
      - +30.6 ps
      - +10.0 ps
-     - +23.6 ps
-     - +23.6 ps
+     - +24.0 ps
+     - +24.0 ps
    * - Hold WNS at FF
      - +10.7 ps
      - +10.7 ps
-     - +9.5 ps
-     - +9.5 ps
-   * - Hold WNS at SS
-     - +13.1 ps
-     - +13.1 ps
-     - +24.6 ps
-     - +24.6 ps
+     - +6.7 ps
+     - +6.7 ps
    * - Slew, capacitance and fanout violations
      - 0
      - 0
      - 0
      - 0
-   * - Static IR drop (flow)
-     - 0.44%
-     - 0.42%
-     - 0.64%
-     - 0.57%
 
-Leakage counts each level's own cells, without the tiles at the top. Both levels stay well inside the Vt mix (SLVT at most 28%, RVT at least 30%).
+Leakage counts each level's own cells, without the tiles at the top. The whole macro (16 tiles and the top's own cells) leaks 367.1 uW at TT before recovery and 156.1 uW after. Both levels stay well inside the Vt mix (SLVT at most 28%, RVT at least 30%). At the top the starting setup slack (+24.0 ps) was already under the 30 ps margin, so the design floor was held at the starting figure, and the hold floor likewise at +6.7 ps.
 
 .. list-table:: Cells tried, swapped and undone
    :header-rows: 1
@@ -168,21 +155,21 @@ Leakage counts each level's own cells, without the tiles at the top. Both levels
      - 2,580
      - 12,719
    * - Top, SLVT to LVT
-     - 5,064
-     - 5,064
-     - 5,046
-     - 18
-     - 156
+     - 3,278
+     - 3,278
+     - 3,266
+     - 12
+     - 159
    * - Top, LVT to RVT
-     - 8,368
-     - 8,368
-     - 7,320
-     - 1,048
-     - 7,630
+     - 6,003
+     - 6,003
+     - 5,422
+     - 581
+     - 4,049
 
-Undone cells were tried and kept their Vt in the end. "Put back" counts every return of a cell within a failed batch, so a cell that was retried can be counted more than once. The LVT to RVT step includes the cells that had just come from SLVT. The tile kept 153 SLVT and LVT cells on port paths, and the top kept 490 on port paths and 29 SLVT clock gates (``ICGx8DC_ASAP7_75t_SL``) of its tree.
+Undone cells were tried and kept their Vt in the end. "Put back" counts every return of a cell within a failed batch, so a cell that was retried can be counted more than once. The LVT to RVT step includes the cells that had just come from SLVT. The tile kept 153 SLVT and LVT cells on port paths, and the top kept 473 on port paths and 29 SLVT clock gates (``ICGx8DC_ASAP7_75t_SL``) of its tree.
 
-The hook took 53 s on the tile (8,346 timing updates) and 12 s on the top (3,661), on 4 threads. The final stage grew from 2 s to 55 s on the tile and from 7 s to 17 s on the top. A fresh session on each ``6_final`` database read the same slack to 0.1 ps.
+The hook took 48 s on the tile (8,346 timing updates) and 11 s on the top (2,045), on 8 and 4 threads.
 
 These lines are from the tile's report::
 
@@ -194,8 +181,6 @@ These lines are from the tile's report::
 Open points
 -----------
 
-* Neither recovered database has been through sign-off. Recovery moves many paths towards the margin. Of the tile's 5,060 endpoints, 10 were within 40 ps of failing before and 913 after (548 within 20 ps). At the top 2 were within 40 ps before and 235 after.
-* The top was recovered on the tile views of the earlier layout. The tile's own recovery changes its timing views, so the top must be rebuilt on the recovered tile's views before its figures count, which the build's dependencies already do.
-* Hold at TT and the shift mode are not timed in the hook. Recovery only slows data paths, so neither can get worse than sign-off read before, but it was not checked.
-* ``make check-vt-mix`` reads the top's synthesized netlist, which gives 0.3% SLVT. The routed top holds 9.2% SLVT before recovery, because timing repair added SLVT buffers. Both pass, but the check should read ``6_final.v``.
-* The last rounds, in batches of 4 and of single cells, give a fifth of the tile's swaps and an eighth of the top's, and most of the timing updates. That is cheap at these sizes, but a slower timer would want a larger last batch.
+* Recovery moves many paths towards the margin. On a first trial on the tile, 10 endpoints were within 40 ps of failing before and 913 after (548 within 20 ps). That leaves little room for a later ECO.
+* Hold at TT and the shift mode are not timed in the hook. Recovery only slows data paths, and sign-off timed both after it.
+* The top's 29 clock gates stay SLVT, because the hook leaves every clock cell as the tree builder chose it.
