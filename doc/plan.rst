@@ -163,7 +163,7 @@ Both edges of ``rst_n`` are synchronized to ``clk``, so ``cmd_ready`` and ``st_v
 Scan and clock gating
 ---------------------
 
-Scan is full scan on ASAP7 scan registers, inserted after synthesis: every register is swapped for its scan twin after the floorplan, and chains are stitched by placement after the first global placement. Each tile's chains run between its own scan ports, so no chain crosses between a tile's clock tree and the top's. Each tile has three chains of about 820 registers. The top's ``clk`` registers form chains 48 to 54 and its ``hclk`` registers chain 55. No chain holds more than 1,000 registers. Every clock gate is an ASAP7 integrated clock gate cell behind the ``mxe_clock_gate`` wrapper, with its test enable on ``scan_en``.
+Scan is full scan on ASAP7 scan registers, inserted after synthesis: every register is swapped for its scan twin after the floorplan, and chains are stitched by placement after the first global placement. At the top, each chain takes the registers of one clock gate in a row, so that shift paths stay within one gated branch of the clock tree and need no hold buffers. Each tile's chains run between its own scan ports, so no chain crosses between a tile's clock tree and the top's. Each tile has three chains of about 820 registers. The top's ``clk`` registers form chains 48 to 54 and its ``hclk`` registers chain 55. No chain holds more than 1,000 registers. Every clock gate is an ASAP7 integrated clock gate cell behind the ``mxe_clock_gate`` wrapper, with its test enable on ``scan_en``.
 
 Timing budgets
 --------------
@@ -279,7 +279,7 @@ Clock distribution
 Vt mix and power
 ----------------
 
-Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so the tile's first closure leaves setup margin for the recovery.
+Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure in the final stage of each level's flow (``flow/vt_recovery.tcl``), on the routed database, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so recovery swaps in batches in order of slack and keeps 10 ps of setup slack in the tile and 30 ps at the top in the flow's own timing, which reads the strip-to-tile wires up to 26 ps better than sign-off.
 
 Verification and sign-off
 -------------------------
