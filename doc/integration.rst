@@ -95,7 +95,7 @@ The static IR drop limit is 3% of the supply per rail, counted from the bumps to
      - 1.0%
      - The crossings of the top's M8 straps with the tile's M5 straps
 
-No share is left for the SoC. The SoC must therefore hold the nominal supply at the bumps, and any drop in the package, the bumps or the redistribution layer counts against the SoC's own supply budget. On the previous layout (die 413.86 x 304.56 um) the analysis gave 1.74% at the top and 0.34% in the tile. The final figures come from the sign-off runs of both levels.
+No share is left for the SoC. The SoC must therefore hold the nominal supply at the bumps, and any drop in the package, the bumps or the redistribution layer counts against the SoC's own supply budget. On the released layout the analysis gave 1.70% at the top and 0.34% in the tile.
 
 Clocks
 ------
