@@ -28,6 +28,11 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $vt_spef
 read_spef $vt_spef
 
+# A level's own step on the extracted design, ahead of the swaps
+if {[info exists ::env(VT_RECOVERY_EXTRACTED_TCL)] && $::env(VT_RECOVERY_EXTRACTED_TCL) ne ""} {
+    source $::env(VT_RECOVERY_EXTRACTED_TCL)
+}
+
 # Worst slack of each corner in ps, and the count of broken limits
 proc vt_timing {} {
     set result {}

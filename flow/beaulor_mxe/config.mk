@@ -70,13 +70,16 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_route.tcl
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # Vt recovery on the routed top, in the final stage
 # The setup margin covers the router's estimate of the wires from the strip
 # to the tiles, which read up to 26 ps better than sign-off's extraction.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/vt_recovery.tcl
 export PRE_VT_RECOVERY_TCL = $(FLOW_DIR)/layer_rc.tcl
+# The clock trim swaps flavours of the clock tree stage's own cells on the
+# extracted design (clock_trim.tcl)
+export VT_RECOVERY_EXTRACTED_TCL = $(FLOW_DIR)/clock_trim.tcl
 export VT_RECOVERY_SETUP_MARGIN = 30
 export VT_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 

@@ -66,7 +66,7 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,plan.mk pins.tcl post_floorplan.tcl keepout.tcl \
     scan_swap.tcl tiles.tcl strip.tcl pdn.tcl) $(TOP_LAYOUT_TOOL_SCRIPT)
 TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW)/,scan_stitch.tcl repair_place.tcl strip_join.tcl repair_legal.tcl)
-TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW)/,pre_cts.tcl strip_join.tcl post_cts.tcl tile_clock.tcl)
+TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_plan.tcl clock_trunk.tcl clock_balance.tcl strip_join.tcl post_cts.tcl tile_clock.tcl)
 TOP_GRT_INPUTS := $(addprefix $(TOP_FLOW)/,repair_route.tcl strip_join.tcl) $(TOP_ROUTE_TOOL_SCRIPT)
 TOP_DONT_USE := $(TILE_DONT_USE)
 TOP_FLOW_VARS := TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
@@ -86,7 +86,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_PLACE_INPUTS),$(TOP_STAGE_SETTINGS))
+	$(call update_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(TOP_PLACE_INPUTS),$(TOP_STAGE_SETTINGS))
 
 $(TOP_RESULTS)/3_place.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
@@ -123,7 +123,7 @@ top-track-use: $(TOP_RESULTS)/3_place.odb
 
 # Top clock trees
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CTS_INPUTS),$(TOP_STAGE_SETTINGS) $(LAYOUT_CTS_OPTIONS))
+	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_INPUTS),$(TOP_STAGE_SETTINGS) $(LAYOUT_CTS_OPTIONS))
 
 $(TOP_RESULTS)/4_cts.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -135,7 +135,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # Top routing
 $(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_GRT_INPUTS),$(TOP_STAGE_SETTINGS))
+	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(TOP_GRT_INPUTS),$(TOP_STAGE_SETTINGS))
 
 $(TOP_RESULTS)/5_1_grt.odb: THREADS = $(TOP_THREADS)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
