@@ -150,6 +150,7 @@ check-flow-top:
 # Parasitics are read when both SPEF files are given. Clocks are propagated
 # once the netlists hold their trees (CHECK_FLAT_PROPAGATED = 1).
 CHECK_FLAT_PROPAGATED ?= 0
+CHECK_FLAT_EXTRA_SDC ?=
 CHECK_FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 
 CHECK_FLAT_TARGETS := $(addprefix check-flat-timing-,$(CHECK_FLAT_RUNS))
@@ -160,7 +161,7 @@ check-flat-timing: $(CHECK_FLAT_TARGETS)
 $(CHECK_FLAT_TARGETS): check-flat-timing-%: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	@mkdir -p $(CHECKS)/flat
 	FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_MODE=$(firstword $(subst _, ,$*)) \
-	    FLAT_NETLISTS="$^" FLAT_SDC="$(CHECK_TOP_SDC_$(firstword $(subst _, ,$*)))" \
+	    FLAT_NETLISTS="$^" FLAT_SDC="$(CHECK_TOP_SDC_$(firstword $(subst _, ,$*))) $(CHECK_FLAT_EXTRA_SDC)" \
 	    FLAT_TILE_SPEF="$(CHECK_TILE_SPEF)" FLAT_TOP_SPEF="$(CHECK_TOP_SPEF)" FLAT_PROPAGATED=$(CHECK_FLAT_PROPAGATED) \
 	    timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
 	    > $(CHECKS)/flat/$*.log 2>&1; status=$$?; grep -E "^(flat_timing|figure|PASS|FAIL)" $(CHECKS)/flat/$*.log; \
@@ -214,6 +215,8 @@ check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BU
 	    --sdc $(CHECK_TOP_SDC_func) --log $(CHECK_BAD)/flow_check_macros_run.log,overlap)
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-func_SS \
 	    CHECK_TILE_SPEF=$(CHECK_BAD)/missing.spef CHECK_TOP_SPEF=$(CHECK_BAD)/missing.spef,no file)
+	$(call expect_failure,flat_timing_groups,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    check-flat-timing-func_SS CHECK_FLAT_EXTRA_SDC=tests/cases/flat_timing/tight_hclk_group.sdc,setup slack between registers below zero)
 
 .PHONY: check-simulation-bad-scan check-simulation-bad-reset
 check-simulation-bad-scan:

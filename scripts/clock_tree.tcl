@@ -96,4 +96,55 @@ if {$::env(CLOCK_SPEF) ne ""} {
 report_clock_skew -setup -include_internal_latency -digits 1
 report_clock_skew -hold -include_internal_latency -digits 1
 report_clock_latency -include_internal_latency -digits 1
+# Arrivals by group at SS, late: each hardened block's clock pin with the
+# insertion delay of its view, and the registers behind each clock gate or
+# on no gate, so that the balance between them can be read
+proc group_of {pin} {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "(no clock gate)"
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[lindex [lsearch -all -inline -not [lmap t [$driver getITerms] {expr {[$t isInputSignal] && [$t getNet] ne "NULL" && [[$t getNet] getSigType] eq "CLOCK" ? $t : ""}}] ""] 0] getNet]
+    }
+    return "(no clock gate)"
+}
+foreach clock $::env(CLOCK_PORTS) {
+    set groups {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} {
+            continue
+        }
+        set cell [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$cell getMaster] isBlock]} {
+            continue
+        }
+        dict lappend groups [group_of $pin] $arrival
+    }
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm $clock]
+        if {![[$inst getMaster] isBlock] || $iterm eq "NULL"} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/$clock]
+        puts [format "clock_tree: block %s %-52s pin late arrival %6.1f ps, slew %5.1f ps" $clock [$inst getName] \
+            [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+    }
+    foreach {name values} $groups {
+        puts [format "clock_tree: group %s %-52s %5d registers, late arrival %6.1f to %6.1f ps, mean %6.1f" $clock $name \
+            [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+}
 puts "clock_tree: done"

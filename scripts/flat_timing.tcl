@@ -75,13 +75,29 @@ puts [format "figure: flat_%s_%s_%s_tns_ps %.1f" $kind $mode $corner [sta::time_
 # port paths, which the flat netlist takes over its tiles' registers as
 # well. Their budgets are held by sign-off on the hierarchical view, which
 # the macro's Liberty also gives, so here they are reported only.
+# The query returns the worst path of each path group (each clock, and
+# paths under a bound of their own), so the worst is taken over all of them.
 set registers [all_registers -edge_triggered]
 set paths [find_timing_paths -path_delay $delay -from $registers -to $registers -group_path_count 1]
 if {![llength $paths]} {
     puts "FAIL flat_timing $mode $corner: no path between registers found"
     exit 1
 }
-set register_worst [get_property [lindex $paths 0] slack]
+set register_worst ""
+foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack eq "" || $slack eq "INF"} {
+        puts "FAIL flat_timing $mode $corner: a path between registers has no slack"
+        exit 1
+    }
+    if {$register_worst eq "" || $slack < $register_worst} {
+        set register_worst $slack
+        set register_path $path
+    }
+}
+puts [format "flat_timing: %d path groups between registers, worst %.1f ps to %s" [llength $paths] \
+    $register_worst [get_full_name [get_property $register_path endpoint]]]
+report_checks -path_delay $delay -from $registers -to $registers -group_path_count 1 -format end
 report_checks -path_delay $delay -from $registers -to $registers -digits 1
 foreach clock [all_clocks] {
     set name [get_property $clock full_name]
