@@ -178,8 +178,15 @@ doc/images/beaulor_mxe.png: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/image.tcl
 	    IMAGE=$(abspath $@) timeout 600 openroad -no_init -no_splash -exit $(TOP_FLOW)/image.tcl \
 	    > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
+# Top clock tree picture: the clock nets of clk over the floorplan
+doc/images/beaulor_mxe_clock.png: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/clock_image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_RESULTS)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
+	    IMAGE=$(abspath $@) timeout 600 openroad -no_init -no_splash -exit $(TOP_FLOW)/clock_image.tcl \
+	    > $(TOP_BUILD)/clock_image.log 2>&1 || { tail -20 $(TOP_BUILD)/clock_image.log; exit 1; }
+
 .PHONY: top-image
-top-image: doc/images/beaulor_mxe.png
+top-image: doc/images/beaulor_mxe.png doc/images/beaulor_mxe_clock.png
 
 # Top sign-off
 .PHONY: top-signoff-timing
