@@ -118,7 +118,7 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
 
-Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout the mean insertion delay of ``clk`` is 679.0 ps at SS, 485.4 ps at TT and 375.0 ps at FF, and that of ``hclk`` 71.8 ps, 51.0 ps and 38.9 ps.
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout of 1.1 the mean insertion delay of ``clk`` is 546.7 ps at SS, 387.6 ps at TT and 295.9 ps at FF, and that of ``hclk`` 33.7 ps, 24.7 ps and 19.5 ps (1.0: 679.0, 485.4 and 375.0 ps for ``clk``, 71.8, 51.0 and 38.9 ps for ``hclk``). The registers that capture the operand, load and command inputs are clocked about 40 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow; the budgets themselves are unchanged.
 
 Resets
 ------

@@ -274,7 +274,7 @@ The tile rows stand at multiples of 10.8 um, twice the M8 pitch, so the M8 strap
 Clock distribution
 ------------------
 
-``clk`` enters at mid-height on the west edge. Its tree drives the strip's registers and a trunk to the 16 tiles' clock pins, balanced with each tile's own insertion delay from its Liberty view, so that the registers at both ends of each path between the levels see the same latency. ``hclk`` drives only the register block in the strip.
+``clk`` enters at mid-height on the west edge. A root buffer at the pin drives two branches. The trunk to the 16 tiles' clock pins is an H-tree placed at its branch points: a driver in the middle channel, one in the channel between the two rows of each quadrant, and a leaf buffer beside each tile's clock pin, on M6 and M7 with twice the spacing (``flow/beaulor_mxe/clock_trunk.tcl``). The strip's root drives its 29 clock gates and one buffer for its ungated registers; the tree builder builds the tree below each. Each gated group of the strip is then delayed until its registers meet the tiles' registers, that is the tile pin's arrival plus the tile's insertion delay from its Liberty view (``clock_balance.tcl``), so that the registers at both ends of each path between the levels see the same latency. The six queue groups that capture the operand, load and command inputs are balanced 50 ps ahead, because the port budgets' minimum input delay of 0 counts from the mean arrival without reconvergence credit (``clock_plan.tcl``). The final stage trims the balance on the extracted layout by Vt flavour (``clock_trim.tcl``). ``hclk`` drives only the register block in the strip. runs/clock_distribution.rst gives the figures.
 
 Vt mix and power
 ----------------

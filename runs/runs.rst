@@ -105,3 +105,25 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 6,052
      - outline_58.rst, top_hold_buffers.rst, vt_recovery.rst
+   * - top-clock-dev
+     - beaulor_mxe
+     - 6
+     - GDS with the placed clock trunk and the strip balanced to the tiles, hold margin 10 ps, sign-off of slack, electrical and clocks
+     - +20.8
+     - 0
+     - +0.5
+     - 0
+     - -
+     - -
+     - clock_distribution.rst
+   * - top-clock-signoff
+     - beaulor_mxe
+     - 6
+     - GDS with the placed clock trunk, the strip balanced to the tiles, the queue 50 ps ahead, the trim on the extracted layout and a hold margin of 15 ps, whole sign-off in make signoff
+     - +16.0
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 5,910
+     - clock_distribution.rst
