@@ -6,25 +6,27 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.0. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 7319b19, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe` (whose level check reads the tile's run), with every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and [runs/timing_paths.rst](runs/timing_paths.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. `signoff/pending` is empty. The RTL is frozen at commit fb9dc3b.
+Release 1.1. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 033937b, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe` (whose level check reads the tile's run), with the lock check passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and [runs/timing_paths.rst](runs/timing_paths.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. Two targets of this release are not met and stand in `signoff/pending`: the top's clock spread and its hold buffers (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL is frozen at commit fb9dc3b, and the testbench is that of 1.0.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +15.5 ps | +14.0 ps |
-| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +9.8 ps | +6.3 ps |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +15.5 ps | +16.0 ps (1.0: +14.0) |
+| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +9.8 ps | +7.5 ps (1.0: +6.3) |
 | Fabric clock 400 MHz, AHB-Lite at 1.1 ns, both modes | setup and hold met | | met in the same runs |
-| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS over all paths, hold +9.4 ps at FF between registers (functional), shift hold +13.4 ps |
+| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group (and over all paths), hold +10.0 ps at FF over all paths, port paths included (functional), shift hold +12.3 ps over all paths and +18.6 ps between registers |
 | Sustained rate while a store streams | 1 outer product a cycle | | 192 of 192 MACs a cycle (bench run `test=workload`) |
 | Static IR drop, each rail | 1.0% tile, 2.0% top | 0.34%, fed at the 168 M8 crossings of each rail | 1.70%, fed at the bumps |
-| Vt mix after recovery (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.4%, RVT 84.5% | SLVT 0.6%, RVT 97.7% (own cells) |
-| Leakage at TT, before and after Vt recovery (own check) | reported | 19.13 to 8.99 uW a tile | 61.01 to 12.23 uW own cells, 367.1 to 156.1 uW with 16 tiles |
-| Power at TT, bench workload | reported | 11.1 mW | 208.1 mW with 16 tiles |
-| Placed cells (own check `check-cell-total`) | about 430,000 | 20,149 a tile | 46,871 own, 369,255 in all (-14.1%) |
+| Vt mix after recovery (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.4%, RVT 84.5% | SLVT 0.4%, RVT 98.5% (own cells) |
+| Leakage at TT, before and after Vt recovery (own check) | reported | 19.13 to 8.99 uW a tile | 46.55 to 8.79 uW own cells, 152.6 uW after recovery with 16 tiles (1.0: 12.23 and 156.1 uW) |
+| Power at TT, bench workload | reported | 11.1 mW (clock network 1.04 mW) | 207.1 mW (1.0: 208.1) with 16 tiles (the top's own cells 29.1 mW, 1.0: 30.2, clock network 3.32 mW, 1.0: 3.56) |
+| Placed cells (own check `check-cell-total`) | about 430,000 | 20,149 a tile | 45,073 own, 367,457 in all (-14.5%) |
 | Die area | at most 123,700 um2 | 77.112 x 64.8 um | 406.08 x 304.56 um, 123,677 um2, aspect 1.333 |
 | Tile start utilization (own floorplan check) | 58% | 57.995% (63.4% after placement repair) | |
 | Channels between tiles (own floorplan check) | at most 12 um | | 11.016 um in a row, 10.8 um between rows |
 | Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check) |
-| Clock skew, insertion delay at SS | bounded | 10.0 ps, 308 ps | 26.8 ps, 752 ps (top's own registers) |
+| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | bounded | 281.4 to 337.2 ps (55.8 ps) | 496.1 to 636.3 ps (140.2 ps; 1.0: 653.9 to 789.9, 136.0) |
+| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 10.0 ps, mean 308 ps | skew 64.0 ps, mean 575 ps (1.0: 752), port registers up to 41 ps from it |
+| Hold buffers at the top (own script `scripts/hold_buffers.py`) | reported | | 2,742 (1.0: 4,414) |
 | Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 817 to 818 | 56 chains, top chains of 48 to 698 |
 | Four-state reset (own check) | no control output unknown after reset | | RTL and netlist pass |
 | DRC, LVS, routing | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 |
@@ -32,17 +34,48 @@ Release 1.0. Both levels are signed off: one run of `make signoff` from a fresh 
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 57 minutes on this machine (8 threads, the top's layout on 4): the tile's flow to GDS with recovery, views and picture 2 minutes, its sign-off 6.5, the top's flow, picture and hand-off views 4, its sign-off 20.5, and the project's own checks 23.5, of which the flat timing at four corners and modes took 20.
+`make signoff` took 71 minutes on this machine (8 threads, the top's layout on 4): the tile's flow to GDS with recovery, views and picture 3 minutes, its sign-off 8, the top's flow, pictures and hand-off views 5.5, its sign-off 25, and the project's own checks 30, most of them the flat timing at four corners and modes.
+
+## Changes since 1.0
+
+Release 1.0 is commit 5bf2774 (layouts of commit 7319b19). Release 1.1 changes the top's clock distribution and nothing else of the design: the RTL, the testbench, the tile, the die, the channels, the keep-out, the layers, the IR limits and the port budgets are those of 1.0. runs/clock_distribution.rst gives each cause, each change and the attempts that were dropped; the picture below shows the nets of `clk` over the floorplan.
+
+![Clock nets of clk over the top's floorplan](doc/images/beaulor_mxe_clock.png)
+
+- The top's trunk to the 16 tiles is an H-tree placed by script at its branch points (`flow/beaulor_mxe/clock_trunk.tcl`), with a leaf buffer at each tile's clock pin, on M6 and M7 at twice the spacing.
+- Each clock gate's branch in the strip is delayed until its registers meet the tiles' registers (the tile pin's arrival plus the tile's insertion delay from its view, `clock_balance.tcl`); the six queue groups that capture the operand, load and command inputs are 50 ps ahead (`clock_plan.tcl`).
+- The final stage trims that balance on the extracted layout by Vt flavour of the clock cells that the script placed (`clock_trim.tcl`).
+- The top's clock gates stay ICGx1 RVT; repair had made all 29 ICGx8DC SLVT.
+- The top's hold margin in its flow is 15 ps (10 in 1.0).
+- The flat timing check takes the worst path between registers over every path group (it took one group's), with a bad input that it fails on, and the clock-tree check prints each tile pin's and each gate's arrivals.
+
+| Figure | 1.0 (release run at 7319b19) | 1.1 (release run at 033937b) | 1.1 target |
+|---|---|---|---|
+| Top `clk` latency spread at SS over its sinks (own clock-tree check) | 136.0 ps | 140.2 ps | at most 50 ps: not met, pending |
+| Top `clk` latest arrival at SS (same check) | 789.9 ps | 636.3 ps | at most 650 ps: met |
+| Top hold buffers (`scripts/hold_buffers.py`, routed netlist) | 4,414 | 2,742 | at most 1,500: not met, pending |
+| Power at TT, bench workload (sign-off `power`) | 208.1 mW macro, 30.2 mW the top's own | 207.1 mW macro, 29.1 mW the top's own | lower both: met |
+| Clock network power (sign-off `power`) | top 3.56 mW, tile 1.04 mW | top 3.32 mW, tile 1.04 mW (the tile is unchanged) | reported |
+| Flat hold at FF, port paths | -23.5 ps | +10.0 ps over all paths, ports included, against the flat netlist's mean arrival; sign-off holds the same budgets against the top's own mean (hold +7.5 ps) | met |
+| Flat setup at SS between registers, over all path groups | not measured (+547.6 ps was one group's) | +10.1 ps | reported |
+| Setup / hold WNS, top, every corner | +14.0 / +6.3 ps | +16.0 / +7.5 ps | setup >= 0, hold >= 6.3 ps: met |
+| Setup / hold WNS, tile, every corner | +15.5 / +9.8 ps | +15.5 / +9.8 ps | met |
+| The top's worst setup path at SS | the reset to the tiles, +14.0 ps | the command input to a clock gate's enable, +16.0 ps; the reset to the tiles +28.2 ps | no worse: met |
+| SLVT clock gates at the top | 29 of 29 | 0 of 29 (ICGx1 RVT) | LVT or RVT: met |
+| Mean `clk` arrival at the top's registers (sign-off `clocks`), SS | 752 ps | 575 ps | |
+| Clock skew at SS (sign-off `clocks`) | 26.8 ps | 64.0 ps, with the queue 50 ps ahead on purpose | |
+| Mean `clk` insertion delay of the macro (hand-off record), SS / TT / FF | 679.0 / 485.4 / 375.0 ps | 546.7 / 387.6 / 295.9 ps | |
+
+The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is read from that run's setup report. The top's own leakage at TT after recovery is 8.79 uW against 12.23 uW in 1.0, with 1,798 fewer placed cells.
 
 ### Open items
 
-- The placed total is 14.1% short of the estimate of 430,000 cells at the largest accepted array (C = 6). The design is not padded to reach it.
-- Hold slack is thin: +9.8 ps in the tile and +6.3 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit. A later ECO has little room.
-- The top keeps 4,414 hold buffers, almost all on the operand, load and command inputs, whose zero minimum input delay counts from the mean clock arrival while the capturing registers sit behind clock gates and the 5% derates act on a shared trunk of about 300 ps at FF. A faster trunk to the tiles, or port registers clocked ahead of the rest of the strip, was not tried (runs/top_hold_buffers.rst).
-- The flat timing check judges the paths between registers. Port paths read up to 23.5 ps short in it, because the flat netlist's mean clock arrival at the port registers takes in the tiles' registers. Sign-off holds the port budgets on the hierarchical view, which the macro's Liberty also gives (runs/outline_58.rst). The figures of the flat check before this release were taken with ideal clocks.
-- The top's 29 clock gates are SLVT cells, left as the tree builder chose them.
-- The flat check's figure for setup between registers at SS (+547.6 ps) is not the worst such path: the query returns one path group's worst only. Its setup over all paths, +10.1 ps, is quoted instead, and runs/timing_paths.rst holds the flat hold paths only.
-- The whole runs in `make signoff` found no locked limits beside the fresh clone, so their lock check was not applicable. The limits in `signoff/` are the locked ones, and a whole tile run in the working checkout passed the lock check.
+- The top's `clk` spread at SS by the own clock-tree check is 140.2 ps against the 50 ps target of this release (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own 273 to 312 ps inside would still leave about 75 ps.
+- The top keeps 2,742 hold buffers against the 1,500 target of this release (`signoff/pending`), about 2,270 of them on paths from the input ports into the queue. The minimum input delay of 0 counts from the mean arrival through a reference pin, with no reconvergence credit, so the 5% derates act on the whole insertion delay; the port skew limit of 50 ps bounds how far ahead the queue can be clocked, and clocking it earlier moves the buffers onto the paths from the queue to the staging registers. A faster tree inside the tile was tried and dropped, because it doubled the tile's hold buffers.
+- The placed total is 14.5% short of the estimate of 430,000 cells at the largest accepted array (C = 6). The design is not padded to reach it.
+- Hold slack is thin: +9.8 ps in the tile and +7.5 ps (1.0: +6.3) at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit. A later ECO has little room.
+- The tile's own tree (281.4 to 337.2 ps by the own check, its input registers latest) was not changed; its inverter-based variant was tried and dropped (runs/clock_distribution.rst).
+- The balance is set with the placement's wire estimate and trimmed on the extracted layout by Vt flavour alone, which can only make a group earlier. A group whose own subtree is later than its target, with no faster flavour left, stays late; on the release layout each group ends within -4.5 to +6.9 ps of its target.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
 
 ## Documents
@@ -54,6 +87,7 @@ COLS_PER_TILE is 6, the largest that the architects accept, because the tile syn
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
+| [runs/clock_distribution.rst](runs/clock_distribution.rst) | The top's clock distribution: causes in 1.0, the trunk, balance and trim, the figures before and after, and the picture of the clock nets |
 | [runs/timing_paths.rst](runs/timing_paths.rst) | Worst setup and hold paths of each level, mode and the flat check |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
 
