@@ -97,7 +97,7 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 17 minutes): model self-test, testbench, coverage and mutants at both levels, the tile through placement with its flow checks, equivalence of the placed tile with the RTL and early sign-off, the top placed with the routed tile's views with its floorplan and flow checks and early sign-off, the scan shift and reset simulations, and every check on its bad input |
+| `make ci` | The test command (22 minutes from a fresh clone at 804c64c): model self-test, testbench, coverage and mutants at both levels, the tile through placement with its flow checks, equivalence of the placed tile with the RTL and early sign-off, the top placed with the routed tile's views with its floorplan and flow checks and early sign-off, the scan shift and reset simulations, and every check on its bad input |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS with Vt recovery, the hand-off views (`make handoff`, checked by `make check-views`), runs `signoff` on the tile and then the top, and the project's own checks on the final layouts |
 | `make help` | Every stage target of both levels |
 
