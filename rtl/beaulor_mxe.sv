@@ -256,7 +256,7 @@ module beaulor_mxe
   logic        req;
   logic [2:0]  req_index;
   logic        req_write;
-  logic [1:0]  req_wdata;
+  logic [3:0]  req_wdata;
   logic        ack;
   logic [31:0] rdata;
 
@@ -270,6 +270,7 @@ module beaulor_mxe
     .event_beat(event_beat),
     .event_stall(cmd_valid & ~cmd_ready),
     .tile_saturated(tile_saturated),
+    .command_acc(command_acc),
     .req(req),
     .req_index(req_index),
     .req_write(req_write),

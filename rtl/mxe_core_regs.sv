@@ -12,10 +12,11 @@ module mxe_core_regs
   input  logic                              event_beat,
   input  logic                              event_stall,
   input  logic [ARRAY_TILE_COLS-1:0][ARRAY_TILE_ROWS-1:0] tile_saturated,
+  input  logic                              command_acc,
   input  logic                              req,
   input  logic [2:0]                        req_index,
   input  logic                              req_write,
-  input  logic [1:0]                        req_wdata,
+  input  logic [3:0]                        req_wdata,
   output logic                              ack,
   output logic [31:0]                       rdata
 );
@@ -40,6 +41,20 @@ module mxe_core_regs
       end
       saturated_q <= |saturated_row_q;
     end
+  end
+
+  // The accumulator tile of the command at the issue stage, delayed to line
+  // up with saturated_q. A MAC issued at edge I writes at edge I + 4, where
+  // the tiles register its saturation; saturated_row_q and saturated_q take
+  // it at edges I + 5 and I + 6, and acc_q[ACC_DELAY-1] holds its tile from
+  // edge I + 6. Only a MAC saturates, and saturated_q is low until a MAC
+  // issued after reset reaches it, so the delay line needs no reset.
+  localparam int ACC_DELAY = 7;
+
+  logic [ACC_DELAY-1:0] acc_q;
+
+  always_ff @(posedge clk) begin
+    acc_q <= {acc_q[ACC_DELAY-2:0], command_acc};
   end
 
   // counters: MAC_COUNT, LOAD_COUNT, STORE_BEATS, DROP_COUNT, STALL_CYCLES
@@ -90,7 +105,7 @@ module mxe_core_regs
   logic       req_seen;
   logic       serve;
   logic       clear_flags;
-  logic [1:0] flags;
+  logic [3:0] flags;
 
   mxe_sync u_req_sync (
     .clk(clk),
@@ -116,6 +131,8 @@ module mxe_core_regs
     end else begin
       flags[0] <= (flags[0] & ~(clear_flags & req_wdata[0])) | saturated_q;
       flags[1] <= (flags[1] & ~(clear_flags & req_wdata[1])) | event_q[3];
+      flags[2] <= (flags[2] & ~(clear_flags & req_wdata[2])) | (saturated_q & ~acc_q[ACC_DELAY-1]);
+      flags[3] <= (flags[3] & ~(clear_flags & req_wdata[3])) | (saturated_q & acc_q[ACC_DELAY-1]);
     end
   end
 
@@ -131,7 +148,7 @@ module mxe_core_regs
 
   always_ff @(posedge read_clock) begin
     case (req_index)
-      3'd0: rdata <= {30'd0, flags};
+      3'd0: rdata <= {28'd0, flags};
       3'd1: rdata <= counter[0];
       3'd2: rdata <= counter[1];
       3'd3: rdata <= counter[2];
