@@ -14,13 +14,18 @@ TOP_SDC := constraints/beaulor_mxe.sdc
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/beaulor_mxe.v
 
+# The layout is built from release 1.1's RTL, and the change since then is
+# applied by the ECO stage (eco/eco.mk). eco/base holds the 1.1 text of the
+# files that the change touched; every other file is read from rtl/.
+TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(file)))
+
 $(TOP_STAMPS)/synth: FORCE
-	$(call update_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
+	$(call update_stamp,$(TOP_BASE_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
 
 $(TOP_NETLIST): export SYNTH_BLACKBOXES = mxe_tile
 $(TOP_NETLIST): THREADS = $(TOP_THREADS)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth
-	$(call run_synthesis,beaulor_mxe,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC))
+	$(call run_synthesis,beaulor_mxe,$(TOP_SYNTH),$(TOP_BASE_RTL),$(TOP_SDC))
 
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
