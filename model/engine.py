@@ -13,6 +13,14 @@ ISSUE_TO_UPDATE = 4
 CAPTURE_TO_PORT = 2
 
 COUNTER_NAMES = ("MAC_COUNT", "LOAD_COUNT", "STORE_BEATS", "DROP_COUNT", "STALL_CYCLES")
+FLAG_NAMES = ("SATURATED", "DROPPED", "SAT_ACC0", "SAT_ACC1")
+
+ID_PART = 0x4D58
+ID_REVISION = 0x02
+
+
+def id_value():
+    return ID_PART << 16 | ID_REVISION << 8 | arith.COLS_PER_TILE
 
 
 @dataclass
@@ -138,6 +146,7 @@ class Engine:
         self.pending = {}
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.saturated = 0
+        self.saturated_tile = [0, 0]
         self.dropped = 0
 
     def _schedule(self, edge, action):
@@ -195,8 +204,12 @@ class Engine:
                                                     command.shift, command.zero)
                 if hit:
                     self.saturated = 1
-                elif hit is None and self.saturated == 0:
-                    self.saturated = None
+                    self.saturated_tile[command.acc] = 1
+                elif hit is None:
+                    if self.saturated == 0:
+                        self.saturated = None
+                    if self.saturated_tile[command.acc] == 0:
+                        self.saturated_tile[command.acc] = None
             elif kind == "load":
                 command = payload
                 for word, (i, j) in enumerate(arith.slice_elements(command.direction, command.slice)):
@@ -205,9 +218,12 @@ class Engine:
                 beat = payload
         return beat
 
-    def step(self, rst_n=1, cmd_valid=0, cmd_data=0, op_row=None, op_col=None, ld_data=None, enable=True):
+    def step(self, rst_n=1, cmd_valid=0, cmd_data=0, op_row=None, op_col=None, ld_data=None, enable=True,
+             flags_clear=0):
         """Advance over one rising edge. Inputs are those held before the edge.
 
+        flags_clear holds the FLAGS bits that a write clears at this edge. An
+        event at the same edge sets its flag again.
         Returns (cmd_ready, st_valid, st_addr, st_data) for the cycle after it.
         """
         edge = self.edge
@@ -223,6 +239,7 @@ class Engine:
                 self._cut()
             self._clear()
         else:
+            self._clear_flags(flags_clear)
             if cmd_valid and not self.cmd_ready:
                 self.counters["STALL_CYCLES"] += 1
             if self.waiting and self._may_issue(self.waiting[0], edge):
@@ -274,5 +291,22 @@ class Engine:
                 return count
         return None
 
+    def _clear_flags(self, mask):
+        if mask & 1:
+            self.saturated = 0
+        if mask & 2:
+            self.dropped = 0
+        for tile in range(2):
+            if mask & (4 << tile):
+                self.saturated_tile[tile] = 0
+
     def flags(self):
-        return {"SATURATED": self.saturated, "DROPPED": self.dropped}
+        return {"SATURATED": self.saturated, "DROPPED": self.dropped,
+                "SAT_ACC0": self.saturated_tile[0], "SAT_ACC1": self.saturated_tile[1]}
+
+    def flags_word(self):
+        """FLAGS as read, or None while a flag is undecided."""
+        values = self.flags()
+        if any(values[name] is None for name in FLAG_NAMES):
+            return None
+        return sum(values[name] << bit for bit, name in enumerate(FLAG_NAMES))

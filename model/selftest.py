@@ -3,7 +3,7 @@
 import sys
 
 from model import arith
-from model.engine import OP_LOAD, OP_MAC, OP_MAC_STORE, OP_STORE, Engine, encode
+from model.engine import OP_LOAD, OP_MAC, OP_MAC_STORE, OP_STORE, Engine, encode, id_value
 
 failures = 0
 
@@ -170,6 +170,99 @@ def test_reset_cut():
     check("no prefix explains a skipped LOAD", engine.reset_prefix(mixed), None)
 
 
+def started_engine():
+    engine = Engine()
+    for _ in range(4):
+        engine.step(rst_n=0)
+    run(engine, 3)
+    return engine
+
+
+def settle(engine, cycles=12, flags_clear=0):
+    engine.step(flags_clear=flags_clear)
+    for _ in range(cycles - 1):
+        engine.step()
+
+
+# per-tile saturation flags and their clearing
+def test_flags():
+    print("flags")
+    check("ID", id_value(), 0x4D580200 | arith.COLS_PER_TILE)
+    if arith.COLS_PER_TILE == 6:
+        check("ID at six columns per tile", id_value(), 0x4D580206)
+    big_row = [-32768] * arith.ROWS
+    big_col = [-32768] * arith.COLS
+    small_row = [1] * arith.ROWS
+    small_col = [1] * arith.COLS
+
+    # one saturating MAC per tile, the other tile staying in range
+    for tile in range(2):
+        engine = started_engine()
+        run(engine, 12, [(encode(OP_MAC, acc=tile, zero=1), big_row, big_col, None),
+                         (encode(OP_MAC, acc=1 - tile, zero=1), small_row, small_col, None)])
+        check(f"tile {tile} in range", engine.flags_word(), 0)
+        run(engine, 12, [(encode(OP_MAC, acc=tile), big_row, big_col, None),
+                         (encode(OP_MAC, acc=1 - tile), small_row, small_col, None)])
+        check(f"tile {tile} saturates", engine.flags_word(), 1 | 4 << tile)
+
+    # MACs alternating tiles every cycle, the fourth one saturating
+    engine = started_engine()
+    commands = [(encode(OP_MAC, acc=k % 2, zero=k != 3), big_row, big_col, None) for k in range(8)]
+    run(engine, 20, commands)
+    check("alternating tiles, tile 1 saturates", engine.flags_word(), 0b1001)
+    check("alternating tiles issued back to back", [entry[1] - engine.issued[0][1] for entry in engine.issued],
+          list(range(8)))
+
+    # MAC with STORE saturating tile 0 while tile 1 drains
+    engine = started_engine()
+    run(engine, 12, [(encode(OP_MAC, acc=0, zero=1), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1, zero=1), big_row, big_col, None)])
+    beats = run(engine, 40, [(encode(OP_MAC_STORE, acc=0, direction=1, first=0, count=4, addr=0), big_row, big_col, None),
+                             (encode(OP_MAC, acc=0, zero=1), small_row, small_col, None)])
+    check("drain of tile 1", [beat[2][0] for beat in beats], [1 << 30] * 4)
+    check("MAC with STORE saturates tile 0", engine.flags_word(), 0b0101)
+
+    # clear each bit alone
+    engine = started_engine()
+    run(engine, 12, [(encode(OP_MAC, acc=0, zero=1), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1, zero=1), big_row, big_col, None)])
+    for bit in range(4):
+        run(engine, 12, [(encode(OP_MAC, acc=0), big_row, big_col, None),
+                         (encode(OP_MAC, acc=1), big_row, big_col, None),
+                         (encode(0), None, None, None)])
+        check(f"every flag set before clearing bit {bit}", engine.flags_word(), 0b1111)
+        settle(engine, flags_clear=1 << bit)
+        check(f"bit {bit} cleared alone", engine.flags_word(), 0b1111 ^ 1 << bit)
+
+    # a clear at the edge of the update keeps the flag
+    engine = started_engine()
+    run(engine, 12, [(encode(OP_MAC, acc=0, zero=1), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1, zero=1), big_row, big_col, None)])
+    run(engine, 1, [(encode(OP_MAC, acc=1), big_row, big_col, None)])
+    for _ in range(4):
+        engine.step()
+    check("update still due", engine.flags_word(), 0)
+    settle(engine, flags_clear=0b1111)
+    check("clear at the update's edge", engine.flags_word(), 0b1001)
+    settle(engine, flags_clear=0b1000)
+    check("clear after the update", engine.flags_word(), 0b0001)
+
+    # a core reset clears every flag
+    run(engine, 12, [(encode(OP_MAC, acc=0), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1), big_row, big_col, None),
+                     (encode(5), None, None, None)])
+    check("every flag set before the reset", engine.flags_word(), 0b1111)
+    for _ in range(4):
+        engine.step(rst_n=0)
+    check("reset clears every flag", engine.flags_word(), 0)
+
+    # an unknown base leaves its own tile's flag undecided
+    engine = started_engine()
+    run(engine, 12, [(encode(OP_MAC, acc=0, zero=1), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1), big_row, big_col, None)])
+    check("undecided tile 1", (engine.flags()["SAT_ACC0"], engine.flags()["SAT_ACC1"]), (0, None))
+
+
 def main():
     test_round()
     test_saturate()
@@ -177,6 +270,7 @@ def main():
     test_slices()
     test_engine()
     test_reset_cut()
+    test_flags()
     if failures:
         print(f"model self-test FAILED, {failures} checks")
         return 1
