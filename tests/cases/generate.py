@@ -155,7 +155,9 @@ def main():
         header + "\n// cmd_valid, cmd_data, op_row, op_col, ld_data per cycle\n" + "\n".join(stimulus) + "\n")
     (args.out / "replay_expected.hex").write_text(
         header + "\n// cmd_ready, st_valid, known words, st_addr, st_data per cycle\n" + "\n".join(expected) + "\n")
-    registers = [engine.flags()["SATURATED"] | engine.flags()["DROPPED"] << 1]
+    if engine.flags_word() is None:
+        sys.exit(f"flags undecided at the end of the run: {engine.flags()}")
+    registers = [engine.flags_word()]
     registers += [engine.counters[name] for name in COUNTER_NAMES]
     (args.out / "replay_registers.hex").write_text(
         header + "\n// FLAGS, MAC_COUNT, LOAD_COUNT, STORE_BEATS, DROP_COUNT, STALL_CYCLES after the run\n"
