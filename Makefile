@@ -195,6 +195,7 @@ clean-tile:
 include flow/beaulor_mxe/top.mk
 include scripts/checks.mk
 include flow/vt_recovery.mk
+include eco/eco.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed

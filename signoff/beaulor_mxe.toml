@@ -4,10 +4,26 @@ design = "design.json"
 # the top with 16 tiles runs several times longer than a block
 patience = 3
 
+# the 1.2 RTL synthesized, and the 1.1 layout with the 1.2 ECO applied
 [files]
-synth = "build/beaulor_mxe/synth/beaulor_mxe.v"
-def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
-gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.gds"
+synth = "build/beaulor_mxe/eco/synth/beaulor_mxe.v"
+def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.def"
+gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.gds"
+
+# The ECO keeps the 1.1 layout, rebuilt from eco/base, in place. Removed:
+# the old read-multiplexer gates of rdata bits 2 and 3 and the old ID
+# gates of hrdata bits 8 and 9, whose registers now take new cones. Added
+# as clock sinks: the new registers of FLAGS bits 2 and 3, their
+# accumulator-select delay line and the handshake's write data bits 2 and 3.
+[frozen]
+start = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_20993_", "_20994_", "_20995_", "_20996_", "_21064_", "_21065_", "_21066_", "_21069_", "_21070_", "_21071_",
+    "u_ahb_regs.req_wdata[2]$_DFFE_PP_", "u_ahb_regs.req_wdata[3]$_DFFE_PP_",
+    "u_core_regs.acc_q[*]$_DFF_P_", "u_core_regs.flags[2]$_DFF_P_", "u_core_regs.flags[3]$_DFF_P_",
+]
+reason = "release 1.2 ECO: the listed gates of the 1.1 layout drove only the changed D inputs of rdata[3:2] and hrdata[9:8] and were swept; the listed registers are new sinks on the clock branches of their nearest 1.1 neighbours"
 
 [[mode]]
 name = "func"
@@ -52,8 +68,8 @@ reason = "registers are 32 bits wide and addressed by haddr[11:2], every access 
 
 [[allow]]
 what = "unread_input"
-names = ["hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the only writable fields are CTRL bit 0 and FLAGS bits 1 and 0, so a write reads hwdata[1:0] alone"
+names = ["hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the only writable fields are CTRL bit 0 and FLAGS bits 3 to 0, so a write reads hwdata[3:0] alone"
 
 [[crossing]]
 scheme = "synchroniser"

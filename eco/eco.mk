@@ -1,0 +1,78 @@
+# Release 1.2 ECO on the routed 1.1 top
+
+ECO_BUILD := $(TOP_BUILD)/eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+
+# Synthesize the changed RTL
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/beaulor_mxe.v
+
+$(ECO_STAMPS)/synth: FORCE
+	$(call update_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
+
+$(ECO_NETLIST): export SYNTH_BLACKBOXES = mxe_tile
+$(ECO_NETLIST): THREADS = $(TOP_THREADS)
+$(ECO_NETLIST): $(ECO_STAMPS)/synth
+	$(call run_synthesis,beaulor_mxe,$(ECO_SYNTH),$(TOP_RTL),$(TOP_SDC))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# Derive the patch against the 1.1 netlist
+# The committed patch must equal the one derived from the current RTL.
+ECO_PATCH := eco/patch_1_2.tcl
+ECO_DERIVED := $(ECO_BUILD)/patch_1_2.tcl
+
+$(ECO_DERIVED): $(ECO_NETLIST) $(TOP_NETLIST) eco/derive_patch.py scripts/netlist.py
+	python3 eco/derive_patch.py --base $(TOP_NETLIST) --new $(ECO_NETLIST) --patch $@
+
+.PHONY: eco-patch eco-patch-update
+eco-patch: $(ECO_DERIVED)
+	@cmp -s $(ECO_DERIVED) $(ECO_PATCH) || { diff $(ECO_PATCH) $(ECO_DERIVED) | head -20; \
+	    echo "eco: $(ECO_PATCH) is not the patch of the current RTL; make eco-patch-update writes it"; exit 1; }
+	@echo "eco: $(ECO_PATCH) matches the patch derived from the current RTL"
+
+eco-patch-update: $(ECO_DERIVED)
+	cp $(ECO_DERIVED) $(ECO_PATCH)
+
+# Apply the patch to the routed 1.1 top
+ECO_VARIANT := eco
+ECO_RESULTS := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/$(ECO_VARIANT)
+ECO_LOGS := $(TOP_LAYOUT)/logs/asap7/beaulor_mxe/$(ECO_VARIANT)
+ECO_REPORTS := $(TOP_LAYOUT)/reports/asap7/beaulor_mxe/$(ECO_VARIANT)
+ECO_INPUTS := $(ECO_PATCH) eco/apply_patch.tcl $(TOP_FLOW)/strip_join.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_CONFIG)
+ECO_VARS := $(TOP_FLOW_VARS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath eco/apply_patch.tcl) RUN_LOG_NAME_STEM=eco_apply \
+    ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_LAYER_RC=$(abspath $(TOP_FLOW)/layer_rc.tcl) \
+    ECO_STRIP_JOIN=$(abspath $(TOP_FLOW)/strip_join.tcl) ECO_SCAN_BASE=$(abspath $(TOP_BUILD)/scan) \
+    ECO_SCAN_DIR=$(abspath $(ECO_BUILD)/scan) ECO_REPORT=$(abspath $(ECO_BUILD)/eco.rpt) ECO_REPORT_DIR=$(abspath $(ECO_BUILD))
+
+$(ECO_STAMPS)/apply: $(TOP_RESULTS)/6_final.gds FORCE
+	$(call update_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(wildcard $(TOP_BUILD)/scan/chain*.txt) $(ECO_INPUTS),$(TOP_STAGE_SETTINGS))
+
+$(ECO_RESULTS)/6_1_fill.odb: THREADS = $(TOP_THREADS)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply
+	rm -rf $(ECO_RESULTS) $(ECO_BUILD)/scan $(ECO_BUILD)/eco.rpt
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_base.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_base.sdc
+	@date +%s > $(ECO_BUILD)/start_time
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),run,$(ECO_VARS))
+	@grep -q "^eco: done" $(ECO_LOGS)/eco_apply.log || { tail -20 $(ECO_LOGS)/eco_apply.log; echo "eco: the patch did not apply"; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Final reports, database, DEF and GDS of the patched top
+# The final stage runs without Vt recovery and clock trim, which would
+# change cells of the base.
+$(ECO_RESULTS)/6_final.gds: THREADS = $(TOP_THREADS)
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $@
+	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-6_report do-gds,$(TOP_FLOW_VARS) FLOW_VARIANT=$(ECO_VARIANT) \
+	    PRE_FINAL_REPORT_TCL=$(abspath $(TOP_FLOW)/layer_rc.tcl))
+	@echo "eco: run time $$(( $$(date +%s) - $$(cat $(ECO_BUILD)/start_time) )) s from the base layout to the patched GDS" \
+	    | tee $(ECO_BUILD)/run_time.txt
+
+.PHONY: eco eco-apply
+eco-apply: $(ECO_RESULTS)/6_1_fill.odb
+eco: eco-patch $(ECO_RESULTS)/6_final.gds
+
+TOP_FINAL := $(ECO_RESULTS)
