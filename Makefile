@@ -240,7 +240,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_FINAL := CHECK_TILE_DEF=$(TILE_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_FINAL)/6_final.def \
     CHECK_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
     CHECK_TOP_TREE_DEF=$(TOP_FINAL)/6_final.def CHECK_TOP_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
-    CHECK_FLAT_PROPAGATED=1
+    CHECK_TOP_SCAN_DIR=$(ECO_BUILD)/scan CHECK_FLAT_PROPAGATED=1
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 signoff: signoff-tile signoff-top signoff-checks
@@ -251,7 +251,7 @@ signoff-tile:
 	signoff run signoff/mxe_tile.toml --out $(SIGNOFF_OUT)/mxe_tile
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final top-vt-recovery top-image handoff check-views
+	$(MAKE) --no-print-directory top-final top-vt-recovery eco top-image eco-image handoff check-views
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top

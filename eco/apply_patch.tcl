@@ -474,6 +474,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+set handle [open $::env(ECO_REPORT_DIR)/eco_cells.txt w]
+foreach inst $new_insts {
+    puts $handle "[plain_name [$inst getName]] [[$inst getMaster] getName]"
+}
+close $handle
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 say "done: [llength $new_insts] cells added, [llength $removed] removed, $rerouted nets rerouted"

@@ -37,7 +37,7 @@ eco-patch-update: $(ECO_DERIVED)
 
 # Apply the patch to the routed 1.1 top
 ECO_VARIANT := eco
-ECO_RESULTS := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/$(ECO_VARIANT)
+ECO_RESULTS := $(TOP_FINAL)
 ECO_LOGS := $(TOP_LAYOUT)/logs/asap7/beaulor_mxe/$(ECO_VARIANT)
 ECO_REPORTS := $(TOP_LAYOUT)/reports/asap7/beaulor_mxe/$(ECO_VARIANT)
 ECO_INPUTS := $(ECO_PATCH) eco/apply_patch.tcl $(TOP_FLOW)/strip_join.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_CONFIG)
@@ -75,4 +75,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco-apply: $(ECO_RESULTS)/6_1_fill.odb
 eco: eco-patch $(ECO_RESULTS)/6_final.gds
 
-TOP_FINAL := $(ECO_RESULTS)
+
+# Picture of the patched region, the added cells highlighted
+doc/images/beaulor_mxe_eco_1_2.png: $(ECO_RESULTS)/6_final.gds eco/eco_image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO_RESULTS)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
+	    ECO_CELLS=$(abspath $(ECO_BUILD)/eco_cells.txt) IMAGE=$(abspath $@) \
+	    timeout 600 openroad -gui -no_init -no_splash -exit eco/eco_image.tcl \
+	    > $(ECO_BUILD)/image.log 2>&1 || { tail -20 $(ECO_BUILD)/image.log; exit 1; }
+
+.PHONY: eco-image
+eco-image: doc/images/beaulor_mxe_eco_1_2.png

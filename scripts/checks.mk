@@ -25,7 +25,8 @@ CHECK_TILE_TREE_SPEF ?= $(CHECK_TILE_RESULTS)/6_final.spef
 CHECK_TOP_TREE_DEF ?= $(CHECKS)/beaulor_mxe/4_cts.def
 CHECK_TOP_TREE_SPEF ?=
 CHECK_TILE_CHAINS ?= $(sort $(wildcard $(CHECK_TILE_BUILD)/scan/chain*.txt))
-CHECK_TOP_CHAINS ?= $(sort $(wildcard $(CHECK_TOP_BUILD)/scan/chain*.txt))
+CHECK_TOP_SCAN_DIR ?= $(CHECK_TOP_BUILD)/scan
+CHECK_TOP_CHAINS ?= $(sort $(wildcard $(CHECK_TOP_SCAN_DIR)/chain*.txt))
 CHECK_TILE_SPEF ?=
 CHECK_TOP_SPEF ?=
 

@@ -68,6 +68,8 @@ top-plan: $(TOP_STAMPS)/views
 TOP_LAYOUT := $(TOP_BUILD)/layout
 TOP_RESULTS := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/base
 TOP_CONFIG := $(TOP_FLOW)/config.mk
+# The layout that is signed off and handed over: the base with the 1.2 ECO
+TOP_FINAL := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/eco
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,plan.mk pins.tcl post_floorplan.tcl keepout.tcl \
     scan_swap.tcl tiles.tcl strip.tcl pdn.tcl) $(TOP_LAYOUT_TOOL_SCRIPT)
 TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW)/,scan_stitch.tcl repair_place.tcl strip_join.tcl repair_legal.tcl)
@@ -177,16 +179,16 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/layer_rc.tcl
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # Top picture
-doc/images/beaulor_mxe.png: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/image.tcl
+doc/images/beaulor_mxe.png: $(TOP_FINAL)/6_final.gds $(TOP_FLOW)/image.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_RESULTS)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_FINAL)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
 	    IMAGE=$(abspath $@) timeout 600 openroad -no_init -no_splash -exit $(TOP_FLOW)/image.tcl \
 	    > $(TOP_BUILD)/image.log 2>&1 || { tail -20 $(TOP_BUILD)/image.log; exit 1; }
 
 # Top clock tree picture: the clock nets of clk over the floorplan
-doc/images/beaulor_mxe_clock.png: $(TOP_RESULTS)/6_final.gds $(TOP_FLOW)/clock_image.tcl
+doc/images/beaulor_mxe_clock.png: $(TOP_FINAL)/6_final.gds $(TOP_FLOW)/clock_image.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_RESULTS)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(TOP_FINAL)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
 	    IMAGE=$(abspath $@) timeout 600 openroad -no_init -no_splash -exit $(TOP_FLOW)/clock_image.tcl \
 	    > $(TOP_BUILD)/clock_image.log 2>&1 || { tail -20 $(TOP_BUILD)/clock_image.log; exit 1; }
 
@@ -195,9 +197,9 @@ top-image: doc/images/beaulor_mxe.png doc/images/beaulor_mxe_clock.png
 
 # Top sign-off
 .PHONY: top-signoff-timing
-top-signoff-timing: $(TOP_RESULTS)/6_final.gds
+top-signoff-timing: $(TOP_FINAL)/6_final.gds
 	signoff run signoff/beaulor_mxe.toml --only slack,electrical,clocks --out $(BUILD)/signoff-dev/top-timing
 
 .PHONY: top-signoff
-top-signoff: $(TOP_RESULTS)/6_final.gds
+top-signoff: $(TOP_FINAL)/6_final.gds
 	signoff run signoff/beaulor_mxe.toml --out $(BUILD)/signoff/beaulor_mxe
