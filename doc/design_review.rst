@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and again later on the clocking and reset rules. Each row gives a case that failed on the plan as it then stood, the fix now in the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it. Bench runs are named by their plusargs (``test=hazards``).
 
+The last rows come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 34 28
@@ -63,3 +65,27 @@ The plan was reviewed against the requirements before design work, by readers wh
      - Serious
      - ``ENABLE`` resets to 1, and ``ENABLE`` = 0 only lowers ``cmd_ready``. Accepted commands and running STOREs complete, also when ``hresetn`` clears the bit.
      - Bench runs ``test=reset_fabric`` (``hresetn`` alone in a stream of MACs) and ``test=ahb`` (``ENABLE`` cleared and set).
+   * - A MAC's saturation reaches the flag register 7 edges after its issue, while the issue stage takes a new command every cycle. A tile taken one edge early or late is that of the neighbouring MAC, so with tiles alternating every cycle the other tile's flag is set.
+     - Serious
+     - The tile of the command at the issue stage passes through a delay line of 7 registers (``ACC_DELAY``) that lines up with the registered saturation.
+     - Bench run ``test=mac``: ten back-to-back MACs with tiles alternating every MAC, every second MAC and at random, one saturating at each position. Mutants ``acc_delay_6`` and ``acc_delay_8``.
+   * - A MAC on the tile that a MAC with STORE drains is held at the issue stage, with its tile there, until the drain ends. Its saturation must be credited to the tile at the edge where it issues, not where it waits.
+     - Minor
+     - The delay line samples the issue stage every edge, and only an issued MAC saturates, so the held cycles carry no saturation.
+     - Bench run ``test=mac``: a MAC with STORE saturating one tile while the other drains, and a held MAC on the draining tile saturating after the drain.
+   * - The 1.1 handshake carried only ``hwdata[1:0]`` to the core domain, so a write of 1 to bit 2 or 3 would not clear ``SAT_ACC0`` or ``SAT_ACC1``, and a write to bit 0 or 1 could clear them if the bits were reused.
+     - Serious
+     - The handshake's write data is 4 bits wide, and each flag is cleared only by its own bit.
+     - Bench run ``test=mac``: each of the four bits cleared alone while the others stay set, writes of 0 and of bits 31 to 4 clearing nothing. Mutants ``wdata_high_bits_from_low``, ``sat_acc0_cleared_by_bit3``, ``sat_acc1_cleared_by_bit2``, ``sat_acc0_clear_ungated`` and ``sat_acc1_clear_ungated``.
+   * - A saturation at the edge where software's write clears the flags is lost if the clear takes priority, and software that clears the flags after reading them never learns of it.
+     - Serious
+     - Each flag is set by its event after the clear is applied, so an event in the same cycle as the clear leaves the flag set.
+     - Bench run ``test=mac``: a saturating MAC moved one cycle at a time across a write that clears ``SATURATED`` and the tile's flag, which must agree at every distance. Mutants ``sat_acc0_clear_wins``, ``sat_acc1_clear_wins`` and ``saturated_clear_wins``.
+   * - With new flag bits outside the reset term, a core reset would leave ``SAT_ACC0`` or ``SAT_ACC1`` set from before it.
+     - Minor
+     - All four flags are cleared by the core reset.
+     - Bench run ``test=reset_core``: every flag set and saturating MACs in flight when ``rst_n`` falls, ``FLAGS`` read from the first cycle after it. Bench run ``test=reset_fabric``: all four flags kept through ``hresetn``, read and ``SAT_ACC0`` cleared in the first cycle after it. Mutant ``sat_acc_kept_by_reset``.
+   * - Software tells 1.2 from 1.1 only by the ``ID`` revision, and the 1.1 testbench built the expected ``ID`` from the RTL package, so a revision left at 0x01 would have passed.
+     - Minor
+     - The revision is 0x02 and the testbench types in the expected ``ID`` from the register map.
+     - Every ``ID`` read in every bench run, 0x4D580206 in ``test=ahb``. Mutant ``id_revision_01``.
