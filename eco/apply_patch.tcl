@@ -69,8 +69,30 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -start_incremental
 
 # Resolve a signal of the patch to a net of the layout
-# A port is taken behind its input buffers, where the base layout reads it.
+# A 1.1 register drives the patch through a buffer of its own beside it, so
+# that its net, which may be critical, sees one small pin and no long wire.
+# A port is taken behind its input buffer, and a port that had none gets
+# one beside its pin, as the flow buffers every port.
+set new_insts {}
+set new_names [dict create]
 set patch_nets [dict create]
+set taps [dict create]
+set anchored [dict create]
+proc new_buffer {name input xy} {
+    set buffer [odb::dbInst_create $::block [$::db findMaster $::env(ECO_TAP_BUF_CELL)] $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lassign $xy x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch $input
+    touch $output
+    lappend ::new_insts $buffer
+    dict set ::new_names [$buffer getName] 1
+    dict set ::anchored [$buffer getName] 1
+    return $output
+}
 proc patch_net {word} {
     set kind [lindex $word 0]
     if {[llength $word] == 1} {
@@ -78,6 +100,9 @@ proc patch_net {word} {
             dict set ::patch_nets $kind [odb::dbNet_create $::block $kind]
         }
         return [dict get $::patch_nets $kind]
+    }
+    if {[dict exists $::taps $word]} {
+        return [dict get $::taps $word]
     }
     switch -- $kind {
         reg - macro - gate {
@@ -87,7 +112,11 @@ proc patch_net {word} {
             if {$net eq "NULL"} {
                 error "eco: [lindex $word 1]/[lindex $word 2] drives no net"
             }
-            return $net
+            if {$kind eq "reg"} {
+                set net [dict get $::tap_points $word]
+                set tap_driver [driver_of $net]
+                set net [new_buffer eco_tap_[dict size $::taps] $net [[$tap_driver getInst] getLocation]]
+            }
         }
         port {
             set bterm [$::block findBTerm [lindex $word 1]]
@@ -95,23 +124,65 @@ proc patch_net {word} {
                 error "eco: no port [lindex $word 1]"
             }
             set net [$bterm getNet]
-            while {1} {
-                set loads [loads_of $net]
-                if {[llength $loads] != 1} {
-                    break
+            set loads [loads_of $net]
+            if {[llength $loads] == 0} {
+                set box [$bterm getBBox]
+                set net [new_buffer eco_input_[dict size $::taps] $net [list [$box xMin] [$box yMin]]]
+            } else {
+                while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+                    set loads [loads_of $net]
                 }
-                set inst [[lindex $loads 0] getInst]
-                if {![string match BUF* [[$inst getMaster] getName]]} {
-                    break
-                }
-                set net [[$inst findITerm Y] getNet]
             }
-            return $net
         }
         default {
             error "eco: patch signal '$word' is not supported"
         }
     }
+    dict set ::taps $word $net
+    return $net
+}
+
+# Choose where the patch reads each 1.1 register: the net of its buffer
+# tree, through buffers alone, whose driver has the most setup slack with
+# the base layout's extracted parasitics, so that no critical branch gets
+# the new load
+read_spef -corner slow $::env(RESULTS_DIR)/eco_base.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_base.spef
+set tap_points [dict create]
+set words {}
+foreach cell $eco_cells {
+    dict for {pin word} [lindex $cell 2] {
+        lappend words $word
+    }
+}
+foreach register $eco_registers {
+    lappend words [lindex $register 3] [lindex $register 4]
+}
+foreach word [lsort -unique $words] {
+    if {[lindex $word 0] ne "reg"} {
+        continue
+    }
+    set inst [find_inst [lindex $word 1]]
+    set pending [list [[$inst findITerm [lindex $word 2]] getNet]]
+    set best ""
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [driver_of $net]
+        set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+        if {$best eq "" || $slack > $best_slack} {
+            set best $net
+            set best_slack $slack
+        }
+        foreach load [loads_of $net] {
+            if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+                lappend pending [[[$load getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    dict set tap_points $word $best
+    say "tap: [lindex $word 1] read at [plain_name [$best getName]], setup slack [format %.1f $best_slack] ps"
 }
 
 proc scan_master {master_name} {
@@ -122,8 +193,6 @@ proc scan_master {master_name} {
 }
 
 # Create the gates and registers of the patch
-set new_insts {}
-set new_names [dict create]
 foreach cell $eco_cells {
     lassign $cell name master_name pins
     set master [$db findMaster $master_name]
@@ -219,6 +288,10 @@ foreach inst $new_insts {
 }
 for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_insts {
+        if {[dict exists $anchored [$inst getName]]} {
+            dict set positions [$inst getName] [$inst getLocation]
+            continue
+        }
         set sum_x 0.0
         set sum_y 0.0
         set count 0

@@ -44,10 +44,11 @@ ECO_INPUTS := $(ECO_PATCH) eco/apply_patch.tcl $(TOP_FLOW)/strip_join.tcl $(TOP_
 ECO_VARS := $(TOP_FLOW_VARS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath eco/apply_patch.tcl) RUN_LOG_NAME_STEM=eco_apply \
     ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_LAYER_RC=$(abspath $(TOP_FLOW)/layer_rc.tcl) \
     ECO_STRIP_JOIN=$(abspath $(TOP_FLOW)/strip_join.tcl) ECO_SCAN_BASE=$(abspath $(TOP_BUILD)/scan) \
-    ECO_SCAN_DIR=$(abspath $(ECO_BUILD)/scan) ECO_REPORT=$(abspath $(ECO_BUILD)/eco.rpt) ECO_REPORT_DIR=$(abspath $(ECO_BUILD))
+    ECO_SCAN_DIR=$(abspath $(ECO_BUILD)/scan) ECO_REPORT=$(abspath $(ECO_BUILD)/eco.rpt) ECO_REPORT_DIR=$(abspath $(ECO_BUILD)) \
+    ECO_TAP_BUF_CELL=BUFx2_ASAP7_75t_R
 
 $(ECO_STAMPS)/apply: $(TOP_RESULTS)/6_final.gds FORCE
-	$(call update_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(wildcard $(TOP_BUILD)/scan/chain*.txt) $(ECO_INPUTS),$(TOP_STAGE_SETTINGS))
+	$(call update_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(wildcard $(TOP_BUILD)/scan/chain*.txt) $(ECO_INPUTS),$(TOP_STAGE_SETTINGS))
 
 $(ECO_RESULTS)/6_1_fill.odb: THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply
@@ -55,6 +56,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_base.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_base.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_base.spef
 	@date +%s > $(ECO_BUILD)/start_time
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),run,$(ECO_VARS))
 	@grep -q "^eco: done" $(ECO_LOGS)/eco_apply.log || { tail -20 $(ECO_LOGS)/eco_apply.log; echo "eco: the patch did not apply"; exit 1; }
@@ -86,3 +88,14 @@ doc/images/beaulor_mxe_eco_1_2.png: $(ECO_RESULTS)/6_final.gds eco/eco_image.tcl
 
 .PHONY: eco-image
 eco-image: doc/images/beaulor_mxe_eco_1_2.png
+
+# The patch checks on bad inputs: a patch that is not the current RTL's,
+# and netlists given the wrong way round, so that registers are lost
+.PHONY: check-eco-bad-inputs
+check-eco-bad-inputs: $(ECO_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(CHECK_BAD)/eco
+	sed 's/^\(    {eco_cell_0 \)INVx1_/\1BUFx2_/' $(ECO_PATCH) > $(CHECK_BAD)/eco/stale_patch.tcl
+	$(call expect_failure,eco_patch_stale,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-patch \
+	    ECO_PATCH=$(CHECK_BAD)/eco/stale_patch.tcl,is not the patch of the current RTL)
+	$(call expect_failure,eco_patch_reversed,python3 eco/derive_patch.py --base $(ECO_NETLIST) --new $(TOP_NETLIST) \
+	    --patch $(CHECK_BAD)/eco/reversed.tcl,registers removed)
