@@ -24,6 +24,11 @@ help:
 	@echo "  tile-equivalence      prove the synthesized tile equal to its RTL"
 	@echo "  tile-early            early sign-off of the placed tile"
 	@echo "  clean-tile            remove $(TILE_BUILD)"
+	@echo "  eco-synth             synthesize the 1.2 RTL of the top ($(BUILD)/beaulor_mxe/eco/synth)"
+	@echo "  eco-patch             derive the 1.2 patch against the 1.1 netlist and compare it with eco/patch_1_2.tcl"
+	@echo "  eco                   apply the patch to the routed 1.1 top and write its final database, DEF and GDS"
+	@echo "  eco-image             picture of the patched region (doc/images/beaulor_mxe_eco_1_2.png)"
+	@echo "  flag-mutants          mutants of the FLAGS and ID logic of release 1.2 ($(BUILD)/flag_mutants)"
 
 # Content stamps
 # A stamp holds a hash of its inputs and is rewritten only when that hash
@@ -196,6 +201,7 @@ include flow/beaulor_mxe/top.mk
 include scripts/checks.mk
 include flow/vt_recovery.mk
 include eco/eco.mk
+include scripts/flag_mutants.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed
@@ -231,6 +237,8 @@ ci-top: ci-tile
 ci-checks: ci-top
 	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs
+	@echo "ci: the release 1.2 patch against the RTL, its checks on bad inputs, and the FLAGS and ID mutants"
+	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants FLAG_MUTANTS_JOBS=6
 
 include scripts/handoff.mk
 

@@ -3,6 +3,11 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.2
+-----------
+
+Release 1.2 adds two sticky flags to ``FLAGS``: bit 2 ``SAT_ACC0`` and bit 3 ``SAT_ACC1`` are set by a saturating update of accumulator tile 0 or 1, and are cleared by writing 1, as bits 0 and 1 are. ``ID`` reads 0x4D580206 (revision 0x02), so software can tell the releases apart. A write to ``FLAGS`` now reads ``hwdata[3:0]``. Ports, clocks, modes, budgets and the footprint are those of 1.1, and the macro's outline, pins and tile placement have not moved, so a floorplan built for 1.1 takes 1.2 unchanged. The change was made by an ECO on the 1.1 layout, described in the design plan.
+
 Views
 -----
 

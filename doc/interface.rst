@@ -134,7 +134,7 @@ A complex MAC treats rows 2p and 2p+1 as the real and imaginary part of row elem
 
 Both sums are exact (33 bits) before the shift. Elements in odd rows are not changed by a complex MAC, and the zero flag applies only to the elements that the MAC writes.
 
-An update saturates when the exact value of ``base + round(x, s)`` lies outside the 32-bit range. This sets the sticky flag ``SATURATED``.
+An update saturates when the exact value of ``base + round(x, s)`` lies outside the 32-bit range. This sets the sticky flags ``SATURATED`` and ``SAT_ACC0`` or ``SAT_ACC1`` of the tile T that it updates.
 
 The accumulators are not cleared by any reset. Their content after power-up is undefined, so a program starts each tile with a MAC with the zero flag or with LOADs. A reset of ``rst_n`` leaves them as they are, except that the commands accepted before the reset takes effect are cut at one point in their order: each takes its full effect on every element or none, and none takes effect after one that does not.
 
@@ -305,8 +305,8 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D580106
-     - Part 0x4D58, revision 0x01, C in bits [7:0]
+     - 0x4D580206
+     - Part 0x4D58, revision 0x02, C in bits [7:0]
    * - 0x004
      - ``CTRL``
      - RW
@@ -321,7 +321,7 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
      - ``FLAGS``
      - RO, W1C
      - 0
-     - Bit 0 ``SATURATED``, bit 1 ``DROPPED``, both sticky; writing 1 clears a bit
+     - Bit 0 ``SATURATED``, bit 1 ``DROPPED``, bit 2 ``SAT_ACC0``, bit 3 ``SAT_ACC1``, all sticky; writing 1 clears a bit
    * - 0x014
      - ``MAC_COUNT``
      - RO
@@ -350,7 +350,7 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
 
 ``ID``, ``CTRL`` and ``STATUS`` are held on ``hclk`` and answer with no wait state. The registers from 0x010 to 0x024 are held on ``clk``. An access to them is carried to the core domain by a request and acknowledge handshake, and ``hreadyout`` is low until the answer returns. A read returns a snapshot of the register taken in the core domain after the request arrived. A write to ``FLAGS`` clears its bits there. With both clocks at their nominal frequencies an access completes within 12 ``hclk`` cycles. While ``STATUS.CORE_RESET`` is 1 an access to these registers completes within 3 ``hclk`` cycles, reads return 0 and writes are ignored.
 
-Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``DROPPED`` by any dropped command. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
+Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``SAT_ACC0`` and ``SAT_ACC1`` by a saturating update of accumulator tile 0 or 1 alone, and ``DROPPED`` by any dropped command. In a double-buffered program you can therefore tell whether the tile that is being drained or the one that is accumulating saturated. For one update, ``SATURATED`` and the tile's ``SAT_ACC0`` or ``SAT_ACC1`` are set at the same edge. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
 
 Resets
 ------

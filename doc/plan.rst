@@ -281,9 +281,24 @@ Vt mix and power
 
 Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure in the final stage of each level's flow (``flow/vt_recovery.tcl``), on the routed database, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so recovery swaps in batches in order of slack and keeps 10 ps of setup slack in the tile and 30 ps at the top in the flow's own timing, which reads the strip-to-tile wires up to 26 ps better than sign-off.
 
+Functional ECO
+--------------
+
+Release 1.2 changes the RTL after tape-out of the 1.1 layout (``FLAGS`` bits 2 and 3, ``ID`` revision 0x02), and the change is made by an ECO on the routed 1.1 top, not by a new run from the RTL. The tile does not change.
+
+The base is the 1.1 layout rebuilt by ``make`` from committed files. ``eco/base`` holds the 1.1 text of the four RTL files that the change touched, and the top's synthesis reads them in place of their 1.2 versions, so the top's flow gives the 1.1 netlist (the same content hash) and from it the 1.1 layout. No netlist or database is committed. The ECO stage (``eco/eco.mk``, ``make eco``) then runs these steps:
+
+#. Synthesize the 1.2 RTL with the top's settings.
+#. Derive the patch (``eco/derive_patch.py``). Both synthesized netlists are simulated from the same random values of every register, port and tile output, and a register whose next state differs, or that is new, is a target. The patch holds the targets' fan-in cones from the 1.2 netlist, cut at registers, ports and tile outputs, with every register named as in the RTL. It is committed as ``eco/patch_1_2.tcl``, and ``make eco-patch`` fails if it is not the patch of the current RTL.
+#. Apply the patch to the 1.1 database (``eco/apply_patch.tcl``). Filler cells are removed and the incremental global route is opened. The new cells are created, the changed registers' D inputs moved to their new cones, and gates that drive nothing after that are removed. Each new cell is placed at the mean of the pins that it connects, and the legalizer runs with every 1.1 cell locked. Each new register takes the clock leaf, scan enable and scan chain position of the nearest 1.1 register on the same clock, so its chain gets longer by the registers inserted there. Hold buffers go only before patched register pins that miss the flow's 15 ps hold margin. The wires of every net whose pins changed are removed and routed again, filler cells are placed, and the final stage writes the reports, database, DEF, GDS and SPEF without Vt recovery, which would change 1.1 cells.
+
+The top's sign-off reads the patched layout with the 1.2 netlist as its synthesis, so ``equiv`` proves the patch and ``rtl`` compares it with the RTL, and its ``frozen`` check compares the result with the 1.1 layout: ports, pins, pin order, outline, placement and clock tree must be kept, except for the removed gates and the new registers, which are listed by name. runs/eco_1_2.rst gives the patch and its figures.
+
+The 1.1 layout has no spare cells, so this is not a metal-only change: new cells take free sites in the base layers. A metal-only change would need spare gates and registers placed in the strip before routing (a few of each kind that a patch uses, with inputs tied and kept from the tree builder), a patch mapped onto those spares, and a route that leaves the base layers as they are. The ``frozen`` check's ``base_layers`` would then hold the change to metal.
+
 Verification and sign-off
 -------------------------
 
 The testbench checks every store beat, ``cmd_ready`` in every cycle, the hold edges of the interface's pair table, the registers and each reset against a predictor that the reference model checks, in twelve runs. The workload run is a double-buffered program over 158 swap periods and gives the activity for power. The sign-off command runs at both levels from ``signoff/mxe_tile.toml`` and ``signoff/beaulor_mxe.toml``, the tile first, since the top's level check reads the tile's run. Flat timing across the hierarchy, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix and leakage, the placed cell total, utilization, skew and insertion delay are the project's own checks (``make check-all``).
 
-The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since then is the release 1.2 change request for per-tile saturation flags, made by the ECO above.
