@@ -124,6 +124,7 @@ def main():
     if not selected or (args.only and len(selected) != len(args.only.split(","))):
         log(f"FAIL flag mutants: unknown names in --only {args.only}")
         return 2
+    args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
     results = []
     start = time.time()
