@@ -238,7 +238,7 @@ ci-checks: ci-top
 	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs
 	@echo "ci: the release 1.2 patch against the RTL, its checks on bad inputs, and the FLAGS and ID mutants"
-	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants FLAG_MUTANTS_JOBS=6
+	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants
 
 include scripts/handoff.mk
 

@@ -2,6 +2,7 @@
 """Flag and ID mutants."""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import pathlib
@@ -110,7 +111,8 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "flag_mutants")
     parser.add_argument("--runs", nargs="+", default=DEFAULT_RUNS, help="plusargs of the runs, each one quoted")
     parser.add_argument("--only", default="", help="comma-separated mutant names")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="build jobs of each simulator build")
+    parser.add_argument("--parallel", type=int, default=1, help="mutants built and run at a time")
     args = parser.parse_args()
 
     # check the tools and the selection
@@ -142,23 +144,31 @@ def main():
                 raise StepError(f"{plusargs} fails on the unchanged RTL")
         shutil.rmtree(work / "obj")
 
-        # each mutant until a run catches it
-        for index, mutant in enumerate(selected, 1):
+        # each mutant until a run catches it, several at a time
+        def judge(index, mutant):
             name = mutant[0]
-            log(f"mutant {index}/{len(selected)} {name}: {mutant[2].strip()} -> {mutant[3].strip()}")
             work = args.out / name
             prepare(work, mutant)
             build(work, args.jobs)
+            lines = [f"mutant {index}/{len(selected)} {name}: {mutant[2].strip()} -> {mutant[3].strip()}"]
             verdict, caught_by, error = "survived", "", ""
             for plusargs in args.runs:
                 outcome, error = run(work, plusargs)
-                log(f"  {plusargs}: {outcome} {error}")
+                lines.append(f"  {plusargs}: {outcome} {error}")
                 if outcome == "FAIL":
                     verdict, caught_by = "caught", plusargs
                     break
-            results.append((name, verdict, caught_by, error))
-            log(f"mutant {name}: {verdict}{' by ' + caught_by if caught_by else ''}")
+            lines.append(f"mutant {name}: {verdict}{' by ' + caught_by if caught_by else ''}")
             shutil.rmtree(work / "obj")
+            return (name, verdict, caught_by, error), lines
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
+            futures = [pool.submit(judge, index, mutant) for index, mutant in enumerate(selected, 1)]
+            for future in futures:
+                result, lines = future.result()
+                for line in lines:
+                    log(line)
+                results.append(result)
     except StepError as error:
         log(f"FAIL flag mutants: {error}")
         return 2
