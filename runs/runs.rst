@@ -127,3 +127,36 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 5,910
      - clock_distribution.rst
+   * - top-eco-1.2-direct
+     - beaulor_mxe
+     - 6
+     - ECO of release 1.2 on the rebuilt 1.1 top, the patch reading each 1.1 register and port directly, sign-off of slack and electrical (stopped there)
+     - -71.3
+     - -254.9
+     - -
+     - 0
+     - -
+     - -
+     - eco_1_2.rst
+   * - top-eco-1.2-pins
+     - beaulor_mxe
+     - 6
+     - ECO of release 1.2, the patch reading each 1.1 register through a buffer at its output pin, sign-off without the bench
+     - +5.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 5,920
+     - eco_1_2.rst
+   * - top-eco-1.2
+     - beaulor_mxe
+     - 6
+     - ECO of release 1.2 with taps at the slackest point of each register's buffer tree and input buffers on the new ports, whole sign-off in make signoff
+     - +16.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,920
+     - eco_1_2.rst
