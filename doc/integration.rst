@@ -123,7 +123,7 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
 
-Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout of 1.1 the mean insertion delay of ``clk`` is 546.7 ps at SS, 387.6 ps at TT and 295.9 ps at FF, and that of ``hclk`` 33.7 ps, 24.7 ps and 19.5 ps (1.0: 679.0, 485.4 and 375.0 ps for ``clk``, 71.8, 51.0 and 38.9 ps for ``hclk``). The registers that capture the operand, load and command inputs are clocked about 40 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow; the budgets themselves are unchanged.
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout of 1.2 the mean insertion delay of ``clk`` is 546.7 ps at SS, 387.6 ps at TT and 295.9 ps at FF, as in 1.1, and that of ``hclk`` 34.2 ps, 25.0 ps and 19.8 ps (1.1: 33.7, 24.7 and 19.5 ps), since two new registers joined its tree. The registers that capture the operand, load and command inputs are clocked about 40 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow; the budgets themselves are unchanged.
 
 Resets
 ------
@@ -206,7 +206,7 @@ The macro has 56 scan chains, from ``scan_in[55:0]`` to ``scan_out[55:0]``.
    * - 55
      - The top's ``hclk`` registers
 
-No chain holds more than 1,000 registers. On the released layout the tile's chains hold 817 or 818 registers and the top's chains between 48 and 698. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
+No chain holds more than 1,000 registers. On the released layout the tile's chains hold 817 or 818 registers and the top's chains between 50 and 707. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
 
 The constraints cover two modes, functional (``beaulor_mxe_func.sdc``, ``scan_en`` at 0) and scan shift (``beaulor_mxe_shift.sdc``, ``scan_en`` at 1). The timing models are of the functional mode. To time scan shift, use the netlists and parasitics with the shift SDC.
 
