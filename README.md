@@ -6,35 +6,59 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.1. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 033937b, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe` (whose level check reads the tile's run), with the lock check passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst) and [runs/timing_paths.rst](runs/timing_paths.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. Two targets of this release are not met and stand in `signoff/pending`: the top's clock spread and its hold buffers (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL is frozen at commit fb9dc3b, and the testbench is that of 1.0.
+Release 1.2. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 6470f8a, rebuilt the tile and the 1.1 top from RTL to GDS, applied the 1.2 change to the routed top by ECO, and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe` (whose run includes `frozen` against the rebuilt 1.1 layout, and `equiv` and `rtl` on the patched layout), with the lock check passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the ECO in [runs/eco_1_2.rst](runs/eco_1_2.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. Two targets of release 1.1 are still not met and stand in `signoff/pending`: the top's clock spread and its hold buffers (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its one change since, the per-tile saturation flags of 1.2, is commit 96eaf57.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +15.5 ps | +16.0 ps (1.0: +14.0) |
-| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +9.8 ps | +7.5 ps (1.0: +6.3) |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +15.5 ps | +16.0 ps (1.1: +16.0) |
+| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +9.8 ps | +7.7 ps (1.1: +7.5) |
 | Fabric clock 400 MHz, AHB-Lite at 1.1 ns, both modes | setup and hold met | | met in the same runs |
-| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group (and over all paths), hold +10.0 ps at FF over all paths, port paths included (functional), shift hold +12.3 ps over all paths and +18.6 ps between registers |
+| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group (and over all paths), hold +10.0 ps at FF over all paths, port paths included (functional), shift hold +12.9 ps over all paths and +18.3 ps between registers (1.1: +12.3 and +18.6) |
 | Sustained rate while a store streams | 1 outer product a cycle | | 192 of 192 MACs a cycle (bench run `test=workload`) |
 | Static IR drop, each rail | 1.0% tile, 2.0% top | 0.34%, fed at the 168 M8 crossings of each rail | 1.70%, fed at the bumps |
-| Vt mix after recovery (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.4%, RVT 84.5% | SLVT 0.4%, RVT 98.5% (own cells) |
-| Leakage at TT, before and after Vt recovery (own check) | reported | 19.13 to 8.99 uW a tile | 46.55 to 8.79 uW own cells, 152.6 uW after recovery with 16 tiles (1.0: 12.23 and 156.1 uW) |
-| Power at TT, bench workload | reported | 11.1 mW (clock network 1.04 mW) | 207.1 mW (1.0: 208.1) with 16 tiles (the top's own cells 29.1 mW, 1.0: 30.2, clock network 3.32 mW, 1.0: 3.56) |
-| Placed cells (own check `check-cell-total`) | about 430,000 | 20,149 a tile | 45,073 own, 367,457 in all (-14.5%) |
+| Vt mix after recovery (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.4%, RVT 84.5% | SLVT 0.4%, RVT 98.5% (own cells, 166 SLVT of 45,173) |
+| Leakage at TT, before and after Vt recovery (own check) | reported | 19.13 to 8.99 uW a tile | 46.55 to 8.79 uW own cells on the 1.1 base, 8.82 uW on the patched layout |
+| Power at TT, bench workload | reported | 11.1 mW (clock network 1.04 mW) | 207.1 mW with 16 tiles (the top's own cells 29.2 mW, 1.1: 29.1, clock network 3.32 mW) |
+| Placed cells (own check `check-cell-total`) | about 430,000 | 20,149 a tile | 45,173 own (1.1: 45,073), 367,557 in all (-14.5%) |
 | Die area | at most 123,700 um2 | 77.112 x 64.8 um | 406.08 x 304.56 um, 123,677 um2, aspect 1.333 |
 | Tile start utilization (own floorplan check) | 58% | 57.995% (63.4% after placement repair) | |
 | Channels between tiles (own floorplan check) | at most 12 um | | 11.016 um in a row, 10.8 um between rows |
 | Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check) |
-| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | bounded | 281.4 to 337.2 ps (55.8 ps) | 496.1 to 636.3 ps (140.2 ps; 1.0: 653.9 to 789.9, 136.0) |
-| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 10.0 ps, mean 308 ps | skew 64.0 ps, mean 575 ps (1.0: 752), port registers up to 41 ps from it |
-| Hold buffers at the top (own script `scripts/hold_buffers.py`) | reported | | 2,742 (1.0: 4,414) |
-| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 817 to 818 | 56 chains, top chains of 48 to 698 |
+| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | bounded | 281.4 to 337.2 ps (55.8 ps) | 496.1 to 637.7 ps (141.6 ps; 1.1: 496.1 to 636.3, 140.2) |
+| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 10.0 ps, mean 308 ps | skew 63.7 ps, mean 575 ps, port registers up to 41 ps from it |
+| Hold buffers at the top (own script `scripts/hold_buffers.py`) | reported | | 2,742 of 1.1 and 4 on the ECO's patched nets |
+| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 817 to 818 | 56 chains, top chains of 50 to 707 |
 | Four-state reset (own check) | no control output unknown after reset | | RTL and netlist pass |
 | DRC, LVS, routing | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 |
 | Coverage (lines / branches), mutants caught (all and control) | 90% / 90%, 85% and 70% | 100% / 100%, mutants 93% and 90% | 99.8% / 99.3%, mutants 100% and 95% |
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 71 minutes on this machine (8 threads, the top's layout on 4): the tile's flow to GDS with recovery, views and picture 3 minutes, its sign-off 8, the top's flow, pictures and hand-off views 5.5, its sign-off 25, and the project's own checks 30, most of them the flat timing at four corners and modes.
+`make signoff` took 115 minutes on this machine for release 1.2 (8 threads, the top's layout on 4), with a CI run beside it for its first 37 minutes; 1.1's took 71 minutes alone. Most of it is the two sign-off runs (the top's DRC alone 37 minutes) and the project's own checks, most of them the flat timing at four corners and modes. The ECO itself takes 77 s.
+
+## Changes since 1.1
+
+Release 1.1 is commit 804c64c (its `make signoff` ran at 033937b). Release 1.2 is a functional change made the way a taped-out block takes one: `FLAGS` bit 2 `SAT_ACC0` and bit 3 `SAT_ACC1` are sticky flags set by a saturating update of accumulator tile 0 or 1, cleared by writing 1, and `ID` reads 0x4D580206 (revision 0x02). Ports, clocks, modes, budgets and commands are unchanged, and so is the tile. The change went into the RTL (commit 96eaf57) and from there into the routed 1.1 top by an ECO, not by a new run from the RTL:
+
+- `eco/base` keeps the 1.1 text of the four RTL files that the change touched, so `make` rebuilds the 1.1 top layout from committed files (same netlist hash, same layout) as the ECO's start.
+- `eco/derive_patch.py` finds, by simulating both synthesized netlists from the same random register, port and tile-output values, the 11 new registers and the 4 whose next state changed, and writes their fan-in cones from the 1.2 netlist as the committed patch `eco/patch_1_2.tcl` (66 gates); `make eco-patch` fails if it is not the current RTL's.
+- `eco/apply_patch.tcl` applies it to the routed database: 10 old gates swept, 110 cells added (the patch, 27 buffers that read the 1.1 registers at the slackest point of their buffer trees, 2 input buffers, 4 hold buffers on patched ends), placed beside their pins with every 1.1 cell locked, each new register on the clock leaf and scan chain of its nearest neighbour, only the touched nets routed again. Application, route, final stage and GDS take under a minute. The 1.1 layout has no spare cells, so this is not a metal-only change (doc/plan.rst, Functional ECO).
+- The top's sign-off reads the patched layout with the synthesized 1.2 RTL as its netlist, and its `frozen` check holds ports, pins, pin order, outline, placement and clock tree to the rebuilt 1.1 layout, with only the 10 removed gates and the 11 new registers excepted.
+- The testbench checks the new bits in the runs `mac`, `reset_core`, `reset_fabric` and `ahb` (tb/README.rst lists each changed 1.1 check and its reason), and `make flag-mutants` runs 16 mutants of the new logic, all caught.
+
+![The patched region, the added cells highlighted](doc/images/beaulor_mxe_eco_1_2.png)
+
+| Figure | 1.1 (release run at 033937b) | 1.2 (release run at 6470f8a) | 1.2 target |
+|---|---|---|---|
+| Top setup / hold WNS, every corner and mode (sign-off `slack`) | +16.0 / +7.5 ps | +16.0 / +7.7 ps | setup >= 0, hold >= +7.5 ps: met |
+| Tile | SIGNOFF PASS, +15.5 / +9.8 ps | SIGNOFF PASS, +15.5 / +9.8 ps, the same layout | unchanged: met |
+| 1.1 cells moved (`frozen`) | | 0 | 0: met |
+| Cells added, removed, resized; nets rerouted (`frozen`) | | 110, 10, 0; 209 | reported |
+| Top hold buffers (`scripts/hold_buffers.py`) | 2,742 | 2,742 of 1.1, and 4 on patched nets | not above 1.1's plus the new: met |
+| Power at TT, bench workload (sign-off `power`) | 207.1 mW | 207.1 mW, the top's own cells 29.2 mW (1.1: 29.1), clock network 3.32 mW | reported |
+| ECO run time against the top's whole flow | | 77 s from the 1.2 RTL to the patched GDS (synthesis 9 s, patch 13 s, application, route, final stage and GDS 54 s), against 5.0 minutes for the top's own flow from synthesis to GDS, Vt recovery included | reported |
+
+The reset path to the tiles went from +28.2 to +21.8 ps, because five new registers joined the clock leaf of the reset register (runs/eco_1_2.rst).
 
 ## Changes since 1.0
 
@@ -70,12 +94,16 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 
 ### Open items
 
-- The top's `clk` spread at SS by the own clock-tree check is 140.2 ps against the 50 ps target of this release (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own 273 to 312 ps inside would still leave about 75 ps.
-- The top keeps 2,742 hold buffers against the 1,500 target of this release (`signoff/pending`), about 2,270 of them on paths from the input ports into the queue. The minimum input delay of 0 counts from the mean arrival through a reference pin, with no reconvergence credit, so the 5% derates act on the whole insertion delay; the port skew limit of 50 ps bounds how far ahead the queue can be clocked, and clocking it earlier moves the buffers onto the paths from the queue to the staging registers. A faster tree inside the tile was tried and dropped, because it doubled the tile's hold buffers.
+- The top's `clk` spread at SS by the own clock-tree check is 141.6 ps (1.1: 140.2) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own 273 to 312 ps inside would still leave about 75 ps.
+- The top keeps 2,742 hold buffers of 1.1, and 4 more on the ECO's patched nets, against the 1,500 target of release 1.1 (`signoff/pending`), about 2,270 of them on paths from the input ports into the queue. The minimum input delay of 0 counts from the mean arrival through a reference pin, with no reconvergence credit, so the 5% derates act on the whole insertion delay; the port skew limit of 50 ps bounds how far ahead the queue can be clocked, and clocking it earlier moves the buffers onto the paths from the queue to the staging registers.
+- The 1.2 ECO put five new registers on the clock leaf of the core reset register, whose path to the tiles lost 6.4 ps (+28.2 to +21.8 ps); the top's worst setup path is elsewhere and unchanged. The patch takes free sites in the base layers: the 1.1 layout has no spare cells, so a metal-only change was not possible (doc/plan.rst, Functional ECO).
+- The patch is derived by random simulation of both netlists, not by proof. Sign-off's `equiv` proves the patched layout against the synthesized 1.2 RTL, and `rtl` compares it with the RTL.
+- The same-edge clear of the new flags is reached only where the `hclk` phase puts the clear on the event's edge; it caught every clear-priority mutant, but is not certain to (tb/README.rst). `DROPPED` has no such test, as in 1.1.
+- CI aims at 20 minutes and took 46 beside a release run; the 16 flag mutants take about 13 of them. `make signoff` does not run the flag mutants; CI does.
 - The placed total is 14.5% short of the estimate of 430,000 cells at the largest accepted array (C = 6). The design is not padded to reach it.
-- Hold slack is thin: +9.8 ps in the tile and +7.5 ps (1.0: +6.3) at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit. A later ECO has little room.
+- Hold slack is thin: +9.8 ps in the tile and +7.7 ps at the top at TT, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
 - The tile's own tree (281.4 to 337.2 ps by the own check, its input registers latest) was not changed; its inverter-based variant was tried and dropped (runs/clock_distribution.rst).
-- The balance is set with the placement's wire estimate and trimmed on the extracted layout by Vt flavour alone, which can only make a group earlier. A group whose own subtree is later than its target, with no faster flavour left, stays late; on the release layout each group ends within -4.5 to +6.9 ps of its target.
+- The balance is set with the placement's wire estimate and trimmed on the extracted layout by Vt flavour alone, which can only make a group earlier.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
 
 ## Documents
@@ -87,6 +115,7 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
+| [runs/eco_1_2.rst](runs/eco_1_2.rst) | The release 1.2 ECO: the change, the base, the patch by cell type, the patched region's picture, the frozen figures, timing before and after, the run time |
 | [runs/clock_distribution.rst](runs/clock_distribution.rst) | The top's clock distribution: causes in 1.0, the trunk, balance and trim, the figures before and after, and the picture of the clock nets |
 | [runs/timing_paths.rst](runs/timing_paths.rst) | Worst setup and hold paths of each level, mode and the flat check |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
@@ -97,8 +126,10 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (22 minutes from a fresh clone at 804c64c): model self-test, testbench, coverage and mutants at both levels, the tile through placement with its flow checks, equivalence of the placed tile with the RTL and early sign-off, the top placed with the routed tile's views with its floorplan and flow checks and early sign-off, the scan shift and reset simulations, and every check on its bad input |
+| `make ci` | The test command (46 minutes from a fresh clone at ac81ace with an empty HOME, while a `make signoff` ran beside it; 22 minutes at 804c64c alone): model self-test, testbench, coverage and mutants at both levels, the tile through placement with its flow checks, equivalence of the placed tile with the RTL and early sign-off, the top placed with the routed tile's views with its floorplan and flow checks and early sign-off, the scan shift and reset simulations, every check on its bad input, the release 1.2 patch compared with the RTL and the 16 flag mutants |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS with Vt recovery, the hand-off views (`make handoff`, checked by `make check-views`), runs `signoff` on the tile and then the top, and the project's own checks on the final layouts |
+| `make eco` | Synthesizes the 1.2 RTL, checks the committed patch against it and applies it to the routed 1.1 top, to the patched GDS (`make signoff` runs it) |
+| `make flag-mutants` | The 16 mutants of the release 1.2 flag and ID logic against the testbench (also run by `make ci`) |
 | `make help` | Every stage target of both levels |
 
 Each stage saves its database under `build/` and is redone only when the content of its inputs changes.
