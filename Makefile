@@ -24,10 +24,13 @@ help:
 	@echo "  tile-equivalence      prove the synthesized tile equal to its RTL"
 	@echo "  tile-early            early sign-off of the placed tile"
 	@echo "  clean-tile            remove $(TILE_BUILD)"
-	@echo "  eco-synth             synthesize the 1.2 RTL of the top ($(BUILD)/beaulor_mxe/eco/synth)"
-	@echo "  eco-patch             derive the 1.2 patch against the 1.1 netlist and compare it with eco/patch_1_2.tcl"
-	@echo "  eco                   apply the patch to the routed 1.1 top and write its final database, DEF and GDS"
-	@echo "  eco-image             picture of the patched region (doc/images/beaulor_mxe_eco_1_2.png)"
+	@echo "  eco-synth             synthesize the current RTL of the top ($(BUILD)/beaulor_mxe/eco/synth)"
+	@echo "  eco-patch             derive the patch against the top's base netlist (empty unless ECO_PATCH names one)"
+	@echo "  eco                   apply ECO_PATCH to the routed top and write its final database, DEF and GDS"
+	@echo "  eco-image             picture of the patched region ($(BUILD)/beaulor_mxe/eco/eco.png)"
+	@echo "  check-spare-cells     reach of the spare cells at both levels, and the fit of the 1.2 patch at the top"
+	@echo "  spare-netlists        synthesized netlists with the layout's spare cells, which sign-off compares"
+	@echo "  spare-images          pictures of both levels with the spare cells marked"
 	@echo "  flag-mutants          mutants of the FLAGS and ID logic of release 1.2 ($(BUILD)/flag_mutants)"
 
 # Content stamps
@@ -75,7 +78,7 @@ TILE_LAYOUT := $(TILE_BUILD)/layout
 TILE_RESULTS := $(TILE_LAYOUT)/results/asap7/mxe_tile/base
 TILE_CONFIG := flow/mxe_tile/config.mk
 TILE_FLOORPLAN_INPUTS := $(TILE_CONFIG) $(addprefix flow/mxe_tile/,plan.mk pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
-TILE_PLACE_INPUTS := $(TILE_CONFIG) flow/mxe_tile/scan_stitch.tcl
+TILE_PLACE_INPUTS := $(TILE_CONFIG) flow/mxe_tile/post_global_place.tcl flow/spare_cells.tcl flow/mxe_tile/scan_stitch.tcl
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
 TILE_FLOW_VARS := TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_BUILD=$(abspath $(TILE_BUILD)) \
     DONT_USE_CELLS='$(TILE_DONT_USE)'
@@ -201,6 +204,7 @@ include flow/beaulor_mxe/top.mk
 include scripts/checks.mk
 include flow/vt_recovery.mk
 include eco/eco.mk
+include scripts/spare_cells.mk
 include scripts/flag_mutants.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
@@ -237,8 +241,8 @@ ci-top: ci-tile
 ci-checks: ci-top
 	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs
-	@echo "ci: the release 1.2 patch against the RTL, its checks on bad inputs, and the FLAGS and ID mutants"
-	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants
+	@echo "ci: the ECO patch against the RTL, its checks on bad inputs, the FLAGS and ID mutants and the spare-cell check"
+	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
 
 include scripts/handoff.mk
 
@@ -248,19 +252,58 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_FINAL := CHECK_TILE_DEF=$(TILE_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_FINAL)/6_final.def \
     CHECK_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
     CHECK_TOP_TREE_DEF=$(TOP_FINAL)/6_final.def CHECK_TOP_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
-    CHECK_TOP_SCAN_DIR=$(ECO_BUILD)/scan CHECK_FLAT_PROPAGATED=1
+    CHECK_FLAT_PROPAGATED=1
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 signoff: signoff-tile signoff-top signoff-checks
 	@echo "signoff: every level and every check passed"
 
 signoff-tile:
-	$(MAKE) --no-print-directory tile-final tile-vt-recovery tile-views tile-image
+	$(MAKE) --no-print-directory tile-final tile-vt-recovery tile-views tile-image doc/images/mxe_tile_spares.png \
+	    $(TILE_SPARE_NETLIST)
 	signoff run signoff/mxe_tile.toml --out $(SIGNOFF_OUT)/mxe_tile
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final top-vt-recovery eco top-image eco-image handoff check-views
+	$(MAKE) --no-print-directory top-final top-vt-recovery top-image doc/images/beaulor_mxe_spares.png \
+	    $(TOP_SPARE_NETLIST) handoff check-views
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all
+	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells
+
+# Pictures of the spare cells at each level
+# $(1) DEF, $(2) picture, $(3) pixels across, $(4) log, $(5) further variables
+define spare_image
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(1)) IMAGE=$(abspath $(2)) IMAGE_PIXELS=$(3) $(5) \
+	    timeout 600 openroad -gui -no_init -no_splash -exit flow/spare_image.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	@tail -n 1 $(4)
+endef
+
+doc/images/mxe_tile_spares.png: $(TILE_RESULTS)/6_final.gds flow/spare_image.tcl
+	$(call spare_image,$(TILE_RESULTS)/6_final.def,$@,700,$(TILE_BUILD)/spare_image.log,)
+
+doc/images/beaulor_mxe_spares.png: $(TOP_FINAL)/6_final.gds flow/spare_image.tcl
+	$(call spare_image,$(TOP_FINAL)/6_final.def,$@,1000,$(TOP_BUILD)/spare_image.log,TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef))
+
+.PHONY: spare-images
+spare-images: doc/images/mxe_tile_spares.png doc/images/beaulor_mxe_spares.png
+
+# Synthesized netlists with the layout's spare cells
+# Sign-off's equivalence check compares the final netlist with these: a
+# spare flop is matched by name, and its clock by the gate or port that the
+# layout's tree hangs it on.
+SPARE_CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(TILE_LEFS)
+TILE_SPARE_NETLIST := $(TILE_SYNTH)/mxe_tile_spares.v
+TOP_SPARE_NETLIST := $(TOP_SYNTH)/beaulor_mxe_spares.v
+
+$(TILE_SPARE_NETLIST): $(TILE_NETLIST) $(TILE_RESULTS)/6_final.gds scripts/spare_netlist.py
+	python3 scripts/spare_netlist.py --netlist $(TILE_NETLIST) --top mxe_tile --def $(TILE_RESULTS)/6_final.def \
+	    --lef $(SPARE_CELL_LEFS) --out $@
+
+$(TOP_SPARE_NETLIST): $(TOP_NETLIST) $(TOP_FINAL)/6_final.gds scripts/spare_netlist.py
+	python3 scripts/spare_netlist.py --netlist $(TOP_NETLIST) --top beaulor_mxe --def $(TOP_FINAL)/6_final.def \
+	    --lef $(SPARE_CELL_LEFS) $(TOP_VIEWS)/mxe_tile.lef --out $@
+
+.PHONY: spare-netlists
+spare-netlists: $(TILE_SPARE_NETLIST) $(TOP_SPARE_NETLIST)

@@ -1,4 +1,4 @@
-# Release 1.2 ECO on the routed top
+# Functional ECO on the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_base.odb eco_base.sdc
@@ -69,7 +69,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 global_route -start_incremental
 
 # Resolve a signal of the patch to a net of the layout
-# A 1.1 register drives the patch through a buffer of its own beside it, so
+# A base register drives the patch through a buffer of its own beside it, so
 # that its net, which may be critical, sees one small pin and no long wire.
 # A port is taken behind its input buffer, and a port that had none gets
 # one beside its pin, as the flow buffers every port.
@@ -143,7 +143,7 @@ proc patch_net {word} {
     return $net
 }
 
-# Choose where the patch reads each 1.1 register: the net of its buffer
+# Choose where the patch reads each base register: the net of its buffer
 # tree, through buffers alone, whose driver has the most setup slack with
 # the base layout's extracted parasitics, so that no critical branch gets
 # the new load

@@ -4,26 +4,11 @@ design = "design.json"
 # the top with 16 tiles runs several times longer than a block
 patience = 3
 
-# the 1.2 RTL synthesized, and the 1.1 layout with the 1.2 ECO applied
+# the synthesized netlist with the spare cells that the layout places
 [files]
-synth = "build/beaulor_mxe/eco/synth/beaulor_mxe.v"
-def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.def"
-gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.gds"
-
-# The ECO keeps the 1.1 layout, rebuilt from eco/base, in place. Removed:
-# the old read-multiplexer gates of rdata bits 2 and 3 and the old ID
-# gates of hrdata bits 8 and 9, whose registers now take new cones. Added
-# as clock sinks: the new registers of FLAGS bits 2 and 3, their
-# accumulator-select delay line and the handshake's write data bits 2 and 3.
-[frozen]
-start = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    "_20993_", "_20994_", "_20995_", "_20996_", "_21064_", "_21065_", "_21066_", "_21069_", "_21070_", "_21071_",
-    "u_ahb_regs.req_wdata[2]$_DFFE_PP_", "u_ahb_regs.req_wdata[3]$_DFFE_PP_",
-    "u_core_regs.acc_q[*]$_DFF_P_", "u_core_regs.flags[2]$_DFF_P_", "u_core_regs.flags[3]$_DFF_P_",
-]
-reason = "release 1.2 ECO: the listed gates of the 1.1 layout drove only the changed D inputs of rdata[3:2] and hrdata[9:8] and were swept; the listed registers are new sinks on the clock branches of their nearest 1.1 neighbours"
+synth = "build/beaulor_mxe/synth/beaulor_mxe_spares.v"
+def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
+gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,7 +4,8 @@ include = ["signoff/mxe_tile.limits.toml", "flow/mxe_tile/ir_feed_points.toml"]
 design = "designs/mxe_tile.json"
 
 [files]
-synth = "build/mxe_tile/synth/mxe_tile.v"
+# the synthesized netlist with the spare cells that the layout places
+synth = "build/mxe_tile/synth/mxe_tile_spares.v"
 def = "build/mxe_tile/layout/results/asap7/mxe_tile/base/6_final.def"
 gds = "build/mxe_tile/layout/results/asap7/mxe_tile/base/6_final.gds"
 

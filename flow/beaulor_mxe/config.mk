@@ -48,7 +48,17 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Spare cells: 30 groups over the strip, 12 more among the registers of the
+# issue stage, the core register block with its flags and the AHB register
+# block, and a group without a flop in the channel north of each tile of the
+# lower rows
+export SPARE_LATTICE = $(TOP_STRIP) 3 10
+export SPARE_CONTROL = u_issue.* 4 u_core_regs.* 4 u_ahb_regs.* 4
+export SPARE_CHANNELS = 1
+export SPARE_KEEPOUT = $(TOP_KEEPOUT)
+
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/strip_join.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_legal.tcl

@@ -36,8 +36,11 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export TILE_SCAN_DIR = $(TILE_BUILD)/scan
+
+# Spare cells: 20 groups of 14 over the core, which the logic fills
+export SPARE_LATTICE = $(CORE_AREA) 5 4
 
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
