@@ -25,6 +25,7 @@ def columns_per_tile():
 
 PHYSICAL_CELLS = re.compile(r"^(TAPCELL\w*|FILLER\w*|DECAPx\w*)_ASAP7_75t_\w+$")
 FILL_CELLS = re.compile(r"^(FILLER\w*|DECAPx\w*)_ASAP7_75t_\w+$")
+SPARE_PREFIX = "spare_g"
 
 
 def level_figures(design, sizes, sites, block):
@@ -37,8 +38,9 @@ def level_figures(design, sizes, sites, block):
     if unknown:
         raise LayoutError(f"no LEF size for {' '.join(unknown[:5])}")
     blocks = {name: item for name, item in components.items() if item["master"] == block}
-    logic = [item for item in components.values()
-             if item["master"] != block and not PHYSICAL_CELLS.match(item["master"])]
+    logic = {name: item for name, item in components.items()
+             if item["master"] != block and not PHYSICAL_CELLS.match(item["master"])}
+    spares = {name: item for name, item in logic.items() if name.startswith(SPARE_PREFIX)}
     taps = sum(1 for item in components.values() if item["master"].startswith("TAPCELL"))
 
     # Take the rows' area, less what the blocks cover of it
@@ -65,9 +67,12 @@ def level_figures(design, sizes, sites, block):
     cell_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1]
                     for item in components.values()
                     if item["master"] != block and not FILL_CELLS.match(item["master"]))
+    spare_area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in spares.values())
     free_area = row_area - covered
-    return {"cells": len(logic), "taps": taps, "blocks": len(blocks), "cell_area": cell_area,
-            "free_area": free_area, "utilization": 100.0 * cell_area / free_area}
+    return {"cells": len(logic) - len(spares), "spares": len(spares), "taps": taps, "blocks": len(blocks),
+            "cell_area": cell_area, "spare_area": spare_area, "free_area": free_area,
+            "utilization": 100.0 * cell_area / free_area,
+            "function_utilization": 100.0 * (cell_area - spare_area) / free_area}
 
 
 def main():
@@ -102,17 +107,25 @@ def main():
     if top["blocks"] != args.tiles:
         failures.append(f"the top places {top['blocks']} {args.block} instances, not {args.tiles}")
     total = args.tiles * tile["cells"] + top["cells"]
-    say("Taps, fill and decap cells are left out of the counts. Utilization counts taps against the rows' area "
-        "less what the tiles cover.")
-    say(f"figure: tile_placed_cells {tile['cells']} ({tile['taps']} taps left out)")
-    say(f"figure: tile_utilization_pct {tile['utilization']:.1f} ({tile['cell_area']:.0f} of "
-        f"{tile['free_area']:.0f} um2)")
-    say(f"figure: top_placed_cells {top['cells']} ({top['taps']} taps left out)")
-    say(f"figure: top_utilization_pct {top['utilization']:.1f} ({top['cell_area']:.0f} of "
-        f"{top['free_area']:.0f} um2)")
+    spare_total = args.tiles * tile["spares"] + top["spares"]
+    say("Taps, fill and decap cells are left out of the counts. Spare cells (named spare_g*) are counted apart "
+        "and never toward the planned total. Utilization counts taps against the rows' area less what the tiles "
+        "cover, with spares and then without them.")
+    for level, figures in (("tile", tile), ("top", top)):
+        say(f"figure: {level}_placed_cells {figures['cells']} ({figures['taps']} taps and "
+            f"{figures['spares']} spares left out)")
+        say(f"figure: {level}_spare_cells {figures['spares']} ({figures['spare_area']:.1f} um2)")
+        say(f"figure: {level}_utilization_pct {figures['utilization']:.1f} ({figures['cell_area']:.0f} of "
+            f"{figures['free_area']:.0f} um2, spares included)")
+        say(f"figure: {level}_utilization_without_spares_pct {figures['function_utilization']:.1f} "
+            f"({figures['cell_area'] - figures['spare_area']:.0f} of {figures['free_area']:.0f} um2)")
+    if spare_total == 0:
+        say("No spare cells are placed at either level.")
     deviation = 100.0 * (total - PLANNED_CELLS) / PLANNED_CELLS
-    say(f"figure: placed_cells {total} ({args.tiles} x {tile['cells']} + {top['cells']}), "
+    say(f"figure: placed_cells {total} ({args.tiles} x {tile['cells']} + {top['cells']}, spares left out), "
         f"{deviation:+.1f}% against {PLANNED_CELLS}")
+    say(f"figure: spare_cells {spare_total} ({args.tiles} x {tile['spares']} + {top['spares']})")
+    say(f"figure: placed_cells_with_spares {total + spare_total}")
     # The plan's cell count is an estimate, so the array is sized to the
     # accepted column count that comes nearest it. Short of it at the largest
     # accepted count is the nearest the design can come, and passes.
@@ -133,7 +146,7 @@ def main():
     if failures:
         print("FAIL cell_total")
         return 1
-    print(f"PASS cell_total: {total} placed cells")
+    print(f"PASS cell_total: {total} placed cells, {spare_total} spare cells apart")
     return 0
 
 

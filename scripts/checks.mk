@@ -36,7 +36,7 @@ CHECK_TOP_SDC_shift := constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: check-all
-check-all: check-vt-mix check-cell-total check-clock-tree check-scan-shift check-reset check-flow check-flat-timing
+check-all: check-vt-mix check-spare-power check-cell-total check-clock-tree check-scan-shift check-reset check-flow check-flat-timing
 
 # Netlists written from the layouts, named after their DEF
 CHECK_TILE_NETLIST := $(CHECKS)/mxe_tile/$(notdir $(CHECK_TILE_DEF:.def=.v))
@@ -63,7 +63,7 @@ $(CHECKS)/beaulor_mxe/4_cts.def: $(CHECK_TOP_RESULTS)/4_cts.odb scripts/write_de
 $(CHECKS)/models/cells.f: scripts/cell_models.py
 	python3 scripts/cell_models.py --out $(dir $@)
 
-# Vt mix and leakage at TT
+# Vt mix and leakage at TT, spare cells included in the mix and also counted apart
 .PHONY: check-vt-mix
 check-vt-mix: $(CHECK_TILE_NETLIST) $(CHECK_TOP_OWN_NETLIST)
 	python3 scripts/vt_mix.py --netlist $< --top mxe_tile --level tile --leakage \
@@ -71,7 +71,17 @@ check-vt-mix: $(CHECK_TILE_NETLIST) $(CHECK_TOP_OWN_NETLIST)
 	python3 scripts/vt_mix.py --netlist $(CHECK_TOP_OWN_NETLIST) --top beaulor_mxe --level top --block mxe_tile \
 	    --leakage --report $(CHECKS)/beaulor_mxe/vt_mix.txt --timeout $(CHECK_TIMEOUT)
 
-# Placed cell total and utilization
+# Estimated power of the spare cells at TT
+# The timer's default activity is used, with every clock toggling each
+# cycle, so the figures are an estimate and not the sign-off power run.
+.PHONY: check-spare-power
+check-spare-power: $(CHECK_TILE_NETLIST) $(CHECK_TOP_OWN_NETLIST)
+	python3 scripts/spare_power.py --netlist $< --top mxe_tile --level tile --sdc $(CHECK_TILE_SDC) \
+	    --report $(CHECKS)/mxe_tile/spare_power.txt --timeout $(CHECK_TIMEOUT)
+	python3 scripts/spare_power.py --netlist $(CHECK_TOP_OWN_NETLIST) --top beaulor_mxe --level top --block mxe_tile \
+	    --sdc $(CHECK_TOP_SDC_func) --report $(CHECKS)/beaulor_mxe/spare_power.txt --timeout $(CHECK_TIMEOUT)
+
+# Placed cell total and utilization, spare cells counted apart
 .PHONY: check-cell-total
 check-cell-total:
 	python3 scripts/cell_total.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) \
@@ -184,7 +194,7 @@ define expect_failure
 endef
 
 .PHONY: check-bad-inputs
-check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def
+check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def $(CHECK_TILE_NETLIST)
 	python3 tests/cases/floorplan/widen_rows.py --def $(TILE_BUILD)/floorplan.def --out $(CHECK_BAD)/floorplan/wide_rows.def
 	$(call expect_failure,start_utilization,python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def \
 	    --floorplan-def $(CHECK_BAD)/floorplan/wide_rows.def --config $(TILE_CONFIG) --lef $(CHECK_CELL_LEFS) \
@@ -214,6 +224,10 @@ check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BU
 	$(call expect_failure,flow_check_macros,python3 scripts/flow_check.py --level bad \
 	    --def $(CHECK_BAD)/faults/top_macros.def --lef $(CHECK_TOP_LEFS) --block-lib $(CHECK_TILE_SS_LIB) \
 	    --sdc $(CHECK_TOP_SDC_func) --log $(CHECK_BAD)/flow_check_macros_run.log,overlap)
+	sed '/ spare_g00_sdfh /,/;/ s/\.CLK([^)]*)/.CLK()/' $(CHECK_TILE_NETLIST) > $(CHECK_BAD)/spare_unclocked.v
+	$(call expect_failure,spare_power,python3 scripts/spare_power.py --netlist $(CHECK_BAD)/spare_unclocked.v \
+	    --top mxe_tile --level bad --sdc $(CHECK_TILE_SDC) --report $(CHECK_BAD)/spare_power.txt \
+	    --timeout $(CHECK_TIMEOUT),spare flops have no clock at their clock pin)
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-func_SS \
 	    CHECK_TILE_SPEF=$(CHECK_BAD)/missing.spef CHECK_TOP_SPEF=$(CHECK_BAD)/missing.spef,no file)
 	$(call expect_failure,flat_timing_groups,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
