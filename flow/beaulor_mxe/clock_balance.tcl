@@ -7,7 +7,7 @@
 # tile's Liberty view, as recorded with the views. A delay that every group
 # needs goes once in front of the strip's root; the rest goes in front of
 # each group's entry pin. Delays are chains of small buffers, added one at a
-# time until the group is within half a buffer of its target.
+# time until the group is late, and then sized up to meet its target.
 #
 # Groups that capture input ports are given an earlier target
 # (::clock_balance_early, in clock_plan.tcl). The final stage trims what the
@@ -114,29 +114,65 @@ proc report_groups {title} {
 }
 report_groups before
 
-# Add delay cells before a pin until the group's mean reaches its target
+# Add delay cells before a pin until the group's mean reaches its target,
+# then size chain cells up while that brings the mean nearer. A whole cell
+# is 20 to 50 ps at SS, and stopping within half of one left the queue's
+# groups and the staging registers up to 25 ps apart for the hold repair
+# that follows. Sizes keep the cells RVT, so the final trim still has their
+# flavours to spend.
 set added 0
 proc delay_until {pin pins target name} {
     upvar 1 added added delay_cell delay_cell
     set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
     lassign [$inst getLocation] x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set step 0.0
+    set chain {}
     while {1} {
         set now [group_arrival $pins]
-        set short [expr {$target - $now}]
-        if {$short <= $step / 2.0} {
-            return $now
+        if {$now >= $target} {
+            break
         }
         insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name ${name}_$added -net_name ${name}_$added
+        # Take the new cell from the pin's driver: the tool numbers its name
+        foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend chain [$iterm getInst]
+            }
+        }
         incr added
-        set step [expr {[group_arrival $pins] - $now}]
-        if {$step <= 0.0} {
+        if {[group_arrival $pins] <= $now} {
             error "clock balance: a delay cell before $pin gained nothing"
         }
     }
+    return [size_chain $chain $pins $target]
+}
+
+# Size up the cells of a chain, one step at a time, while the group's mean
+# comes nearer its target
+proc size_chain {chain pins target} {
+    set now [group_arrival $pins]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        foreach inst $chain {
+            set at [lsearch -exact $::clock_delay_sizes [[$inst getMaster] getName]]
+            if {$at < 0 || $at == [llength $::clock_delay_sizes] - 1} {
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_delay_sizes [expr {$at + 1}]]]
+            set trial [group_arrival $pins]
+            if {abs($trial - $target) < abs($now - $target) - 0.1} {
+                set now $trial
+                set improved 1
+            } else {
+                $inst swapMaster $old
+            }
+        }
+    }
+    return $now
 }
 
 # Common delay at the strip's root, for the group that needs least

@@ -10,7 +10,9 @@
 # ahead of the target is about 34 ps ahead of the mean.
 set ::clock_balance_early {u_queue.u_skid_* 50 u_queue.u_head_* 50}
 
-# Delay cell of the balance chains, and the flavours that the final trim
-# may swap it and the trunk's cells to, fastest last
+# Delay cell of the balance chains, the sizes that the balance may give it,
+# and the flavours that the final trim may swap it and the trunk's cells
+# to, fastest last
 set ::clock_delay_cell BUFx2_ASAP7_75t_R
+set ::clock_delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R}
 set ::clock_trim_flavours {R L SL}
