@@ -49,7 +49,9 @@ if {[llength $spares]} {
         set frequencies {}
         foreach pin $clock_pins {
             lassign [get_property $pin activity] density duty origin
-            if {$origin eq "clock"} {
+            # A flop behind a clock gate sees the clock through the gate,
+            # at the rate that the gate's enable lets through
+            if {$origin eq "clock" || ($origin eq "propagated" && $density > 0)} {
                 dict incr frequencies [format %.0f [expr {$density / 2e6}]]
             } else {
                 puts "leakage: spare clock pin [get_full_name $pin] has no clock ($origin activity)"
