@@ -4,34 +4,34 @@ beaulor_mxe,bench_macs_per_cycle,192
 beaulor_mxe,bench_peak_macs_per_cycle,192
 beaulor_mxe,bench_workload_end_ns,3845.5
 beaulor_mxe,bench_workload_start_ns,53.5
-beaulor_mxe,cell_area_um2,5920.11
+beaulor_mxe,cell_area_um2,6150.6
 beaulor_mxe,core_area_um2,122145
 beaulor_mxe,die_area_um2,123676
 beaulor_mxe,excepted_endpoints,460
 beaulor_mxe,exceptions,15
-beaulor_mxe,hold_slack_ns,0.007688
+beaulor_mxe,hold_slack_ns,0.00979
 beaulor_mxe,max_delays_ns,14.2
 beaulor_mxe,period_ns,1
-beaulor_mxe,power_mw,207.077
-beaulor_mxe,setup_slack_ns,0.01601
+beaulor_mxe,power_mw,209.344
+beaulor_mxe,setup_slack_ns,0.018975
 beaulor_mxe,sustained_rate_ratio,1
-beaulor_mxe,synth_cells,15780
-beaulor_mxe,timed_endpoints,27616
-beaulor_mxe,wire_length_um,1.32992e+06
+beaulor_mxe,synth_cells,16470
+beaulor_mxe,timed_endpoints,27700
+beaulor_mxe,wire_length_um,1.47278e+06
 mxe_tile,bench_cycles,3792
 mxe_tile,bench_macs_per_cycle,192
 mxe_tile,bench_peak_macs_per_cycle,192
 mxe_tile,bench_workload_end_ns,3845.5
 mxe_tile,bench_workload_start_ns,53.5
-mxe_tile,cell_area_um2,2957.03
+mxe_tile,cell_area_um2,2968.49
 mxe_tile,core_area_um2,4694.99
 mxe_tile,die_area_um2,4996.86
 mxe_tile,excepted_endpoints,0
 mxe_tile,exceptions,2
-mxe_tile,hold_slack_ns,0.00982
+mxe_tile,hold_slack_ns,0.011797
 mxe_tile,period_ns,1
-mxe_tile,power_mw,11.1198
-mxe_tile,setup_slack_ns,0.015478
-mxe_tile,synth_cells,17606
-mxe_tile,timed_endpoints,10120
-mxe_tile,wire_length_um,116465
+mxe_tile,power_mw,11.1553
+mxe_tile,setup_slack_ns,0.014317
+mxe_tile,synth_cells,17866
+mxe_tile,timed_endpoints,10160
+mxe_tile,wire_length_um,116331
