@@ -3,6 +3,11 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of both levels from the 1.2 RTL, with spare cells placed in the tile and in the top, so that a later change can be made in the metal layers alone. The function, ports, pins and pin order, clocks, modes, budgets, the outline and the tile placement are those of 1.2, so a floorplan built for 1.2 takes 1.3 unchanged. Every view of the macro (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) is rebuilt from the new layout and must be taken as a set. The spare cells are counted in the netlists and the Vt record. Each spare flop sits on a clock leaf and a scan chain, so the chains are longer than in 1.2 and the insertion delays differ (below).
+
 Release 1.2
 -----------
 
@@ -123,7 +128,7 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
 
-Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout of 1.2 the mean insertion delay of ``clk`` is 546.7 ps at SS, 387.6 ps at TT and 295.9 ps at FF, as in 1.1, and that of ``hclk`` 34.2 ps, 25.0 ps and 19.8 ps (1.1: 33.7, 24.7 and 19.5 ps), since two new registers joined its tree. The registers that capture the operand, load and command inputs are clocked about 40 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow; the budgets themselves are unchanged.
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout of 1.3 the mean insertion delay of ``clk`` is 541.0 ps at SS, 383.3 ps at TT and 292.5 ps at FF (1.2: 546.7, 387.6 and 295.9 ps), and that of ``hclk`` 67.7 ps, 48.3 ps and 37.0 ps (1.2: 34.2, 25.0 and 19.8 ps), because the tree builder gave its 55 sinks, five of them spare flops, two levels of buffers where the 50 registers of 1.2 had one. The registers that capture the operand, load and command inputs are clocked about 40 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow; the budgets themselves are unchanged.
 
 Resets
 ------
@@ -206,7 +211,7 @@ The macro has 56 scan chains, from ``scan_in[55:0]`` to ``scan_out[55:0]``.
    * - 55
      - The top's ``hclk`` registers
 
-No chain holds more than 1,000 registers. On the released layout the tile's chains hold 817 or 818 registers and the top's chains between 50 and 707. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
+No chain holds more than 1,000 registers. On the released layout of 1.3 the tile's chains hold 824 registers each and the top's chains between 55 and 705, spare flops included. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
 
 The constraints cover two modes, functional (``beaulor_mxe_func.sdc``, ``scan_en`` at 0) and scan shift (``beaulor_mxe_shift.sdc``, ``scan_en`` at 1). The timing models are of the functional mode. To time scan shift, use the netlists and parasitics with the shift SDC.
 

@@ -281,24 +281,74 @@ Vt mix and power
 
 Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure in the final stage of each level's flow (``flow/vt_recovery.tcl``), on the routed database, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so recovery swaps in batches in order of slack and keeps 10 ps of setup slack in the tile and 30 ps at the top in the flow's own timing, which reads the strip-to-tile wires up to 26 ps better than sign-off.
 
+Spare cells
+-----------
+
+Both levels hold spare cells from release 1.3 on, so that a later change can be made in the metal layers alone. Spares are placed in groups, and each group holds one cell of each kind that the design's changes use. The 1.2 patch used scan flops, buffers, inverters and AND, OR, AO, OA, NAND and NOR gates, and a third of its cells were inverters, because every register of ASAP7 gives only QN. A wider spare serves a narrower function when its extra inputs are tied, so the gates are the three- and four-input forms of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Use
+   * - Scan flop
+     - SDFHx1
+     - 1
+     - A new register. It sits on a clock leaf and a scan chain.
+   * - Buffer
+     - BUFx2
+     - 1
+     - A tap or a repeater on a changed net
+   * - Inverter
+     - INVx1
+     - 4
+     - The polarity of a register's QN, and the complement of any input
+   * - AND, OR
+     - AND3x1, OR3x1
+     - 1 each
+     - Two- and three-input functions, the unused input tied high (AND) or low (OR)
+   * - AO, OA
+     - AO22x1, OA22x2
+     - 1 each
+     - A multiplexer or a set and clear term, and AO21 or OA21 with one input tied
+   * - NAND, NOR
+     - NAND2x1, NOR2x1
+     - 1 each
+     - Any small function with the inverters
+   * - Tie
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - The low tie holds every spare input, the high tie is free for a changed input
+
+Every spare is RVT, so the Vt mix and leakage gain from it. The inputs of each gate and the flop's D are tied low by the group's TIELO, and the outputs are open. The gates and ties are dont_touch, so repair, buffer removal and Vt recovery leave them as placed. The flop is not, because the tree builder stops on a dont_touch sink.
+
+Each spare flop takes the clock leaf of the nearest register of its level, behind that register's clock gate if it has one (``clk``, or ``hclk`` beside the register block), and the scan enable, and the stitching after global placement puts it on a scan chain like every other flop. It therefore shifts in every scan test, since every clock gate is open while ``scan_en`` is 1, and captures 0 in functional mode. Its clock pin costs clock power, which runs/spare_cells.rst gives. A first layout hung the spare flops on the clock port's net instead, and the tile's insertion delay fell from 286 to 235 ps at SS, which the top's balance then had to follow. The other choice, a flop with its clock tied, costs no clock power, but a later change would then have to route a clock leaf to it, which moves the skew of that leaf, and the new register would not be on a chain until the chain was cut and joined again in metal. With the flop already on a leaf and a chain, a change connects only D and QN. A change that needs a register on another enable, or an ungated one, moves the spare's clock pin to another leaf in metal.
+
+``flow/spare_cells.tcl`` places the groups after global placement and before the clock tree, and finds the level's registers and blocks by query:
+
+- In the tile, 20 groups on a staggered lattice of 5 by 4 over the whole core, which the logic fills.
+- At the top, 30 groups on a staggered lattice of 3 by 10 over the strip, 12 among the registers of the issue stage, the core register block with the flags and the AHB register block (4 each, at the mean of each of four bands of their registers), and a group without a flop in the channel north of each tile of the lower three rows. The top has no register in the channels, and a flop there would pull the strip's ungated clock tree out over the array. No group is placed in the keep-out, and the tiles' halos have no rows.
+
+This gives 280 spare cells in the tile and 744 at the top. Spare cells are counted apart from the function's cells in every report, and never toward the placed-cell estimate. ``scripts/spare_cells.py`` checks each final layout: every register of the level must lie within 20 um (tile) or 30 um (top) of a complete group, measured to the group's farthest cell, and at the top it also fits the 1.2 patch onto the spares near its fan-in, as a measure of whether the mix suits the changes that this design takes.
+
 Functional ECO
 --------------
 
-Release 1.2 changes the RTL after tape-out of the 1.1 layout (``FLAGS`` bits 2 and 3, ``ID`` revision 0x02), and the change is made by an ECO on the routed 1.1 top, not by a new run from the RTL. The tile does not change.
+A functional change after a release is made on the routed top of that release, not by a new run from the RTL. The ECO stage (``eco/eco.mk``) runs these steps:
 
-The base is the 1.1 layout rebuilt by ``make`` from committed files. ``eco/base`` holds the 1.1 text of the four RTL files that the change touched, and the top's synthesis reads them in place of their 1.2 versions, so the top's flow gives the 1.1 netlist (the same content hash) and from it the 1.1 layout. No netlist or database is committed. The ECO stage (``eco/eco.mk``, ``make eco``) then runs these steps:
+#. Synthesize the changed RTL with the top's settings.
+#. Derive the patch against the release's synthesized netlist (``eco/derive_patch.py``). Both netlists are simulated from the same random values of every register, port and tile output, and a register whose next state differs, or that is new, is a target. The patch holds the targets' fan-in cones from the new netlist, cut at registers, ports and tile outputs, with every register named as in the RTL. It is committed with the change, and ``make eco-patch ECO_PATCH=FILE`` fails if it is not the patch of the current RTL. Without ``ECO_PATCH`` the derived patch must be empty, as it is for release 1.3.
+#. Apply the patch to the routed database (``eco/apply_patch.tcl``). This is the step that release 1.2 ran on the 1.1 layout, which had no spares, so new cells took free sites in the base layers (runs/eco_1_2.rst).
 
-#. Synthesize the 1.2 RTL with the top's settings.
-#. Derive the patch (``eco/derive_patch.py``). Both synthesized netlists are simulated from the same random values of every register, port and tile output, and a register whose next state differs, or that is new, is a target. The patch holds the targets' fan-in cones from the 1.2 netlist, cut at registers, ports and tile outputs, with every register named as in the RTL. It is committed as ``eco/patch_1_2.tcl``, and ``make eco-patch`` fails if it is not the patch of the current RTL.
-#. Apply the patch to the 1.1 database (``eco/apply_patch.tcl``). Filler cells are removed and the incremental global route is opened. The new cells are created, the changed registers' D inputs moved to their new cones, and gates that drive nothing after that are removed. Each new cell is placed at the mean of the pins that it connects, and the legalizer runs with every 1.1 cell locked. Each new register takes the clock leaf, scan enable and scan chain position of the nearest 1.1 register on the same clock, so its chain gets longer by the registers inserted there. Hold buffers go only before patched register pins that miss the flow's 15 ps hold margin. The wires of every net whose pins changed are removed and routed again, filler cells are placed, and the final stage writes the reports, database, DEF, GDS and SPEF without Vt recovery, which would change 1.1 cells.
+On the 1.3 layout a change is mapped onto the spares instead. Each gate of the patch takes a spare of its kind near its fan-in, each new register a spare flop on the same clock. The spare's pins are cut from the TIELO net and wired to the patch's nets, and only those nets are routed again, on M2 to M7 at the top (M2 to M5 in the tile) with the vias down to the cell pins. No cell is added, moved, resized or removed, and fill stays as it is. Sign-off then takes the new netlist as its synthesis, so ``equiv`` proves the patch, and a ``[frozen]`` entry whose start is this release's final DEF keeps ``base_layers``, ports, pins, pin order and outline.
 
-The top's sign-off reads the patched layout with the 1.2 netlist as its synthesis, so ``equiv`` proves the patch and ``rtl`` compares it with the RTL, and its ``frozen`` check compares the result with the 1.1 layout: ports, pins, pin order, outline, placement and clock tree must be kept, except for the removed gates and the new registers, which are listed by name. runs/eco_1_2.rst gives the patch and its figures.
-
-The 1.1 layout has no spare cells, so this is not a metal-only change: new cells take free sites in the base layers. A metal-only change would need spare gates and registers placed in the strip before routing (a few of each kind that a patch uses, with inputs tied and kept from the tree builder), a patch mapped onto those spares, and a route that leaves the base layers as they are. The ``frozen`` check's ``base_layers`` would then hold the change to metal.
+Release 1.2 was signed off with a ``[frozen]`` entry against the rebuilt 1.1 layout, rebuilt from the 1.1 text of the changed RTL files. Release 1.3 is a new layout of both levels from the current RTL, with spares designed in, so there is no earlier layout that it must keep, and its sign-off has no ``[frozen]`` entry. The 1.1 base and the 1.2 patch are no longer stages of the build. They remain at tag v1.2, and ``eco/patch_1_2.tcl`` is kept as the reference patch of the spare-cell fit.
 
 Verification and sign-off
 -------------------------
 
 The testbench checks every store beat, ``cmd_ready`` in every cycle, the hold edges of the interface's pair table, the registers and each reset against a predictor that the reference model checks, in twelve runs. The workload run is a double-buffered program over 158 swap periods and gives the activity for power. The sign-off command runs at both levels from ``signoff/mxe_tile.toml`` and ``signoff/beaulor_mxe.toml``, the tile first, since the top's level check reads the tile's run. Flat timing across the hierarchy, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix and leakage, the placed cell total, utilization, skew and insertion delay are the project's own checks (``make check-all``).
 
-The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since then is the release 1.2 change request for per-tile saturation flags, made by the ECO above.
+The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since then is the release 1.2 change request for per-tile saturation flags. Release 1.3 changes no RTL.

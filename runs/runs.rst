@@ -160,3 +160,69 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 5,920
      - eco_1_2.rst
+   * - tile-1.3-root
+     - mxe_tile
+     - 6
+     - routed, sign-off slack and electrical only. Spare cells on the clock port's net, lattice rows shifted by half a column
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - spare_cells.rst
+   * - tile-1.3
+     - mxe_tile
+     - 6
+     - whole sign-off, development build. Spare flops on the clock leaf of their nearest register, lattice rows aligned
+     - +14.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,968
+     - spare_cells.rst
+   * - top-1.3-root
+     - beaulor_mxe
+     - 6
+     - routed with tile-1.3-root's views, sign-off slack and electrical only. 3,177 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - spare_cells.rst
+   * - top-1.3-leaf
+     - beaulor_mxe
+     - 6
+     - routed with tile-1.3's views. 3,826 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - spare_cells.rst
+   * - top-1.3-sized
+     - beaulor_mxe
+     - 6
+     - whole sign-off, development build. Balance chains filled until late and sized up. 3,085 hold buffers
+     - +19.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6,151
+     - spare_cells.rst
+   * - top-1.3-stage20
+     - beaulor_mxe
+     - 6
+     - routed. As top-1.3-sized, with the staging registers 20 ps ahead and balance rounds. 4,257 hold buffers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - spare_cells.rst
