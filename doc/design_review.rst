@@ -92,7 +92,7 @@ The rows on spare cells come from the release 1.3 plan, which places spares in b
    * - A spare group placed by position alone can land in the keep-out in the north-east corner, which the SoC reserves, or in a tile's halo.
      - Serious
      - Group positions in the keep-out are dropped before any cell is created, channel groups sit in the middle of channels at least 5 um high, and the tiles' halos have no rows, so the legalizer cannot put a spare there.
-     - ``scripts/spare_cells.py`` on the final top fails on any spare in the keep-out or in a tile's outline with its halo, and its bad input ``spare_keepout`` was seen to fail.
+     - ``scripts/spare_cells.py`` on the final top fails on any spare in the keep-out or in a tile's outline with its halo, and its bad input ``spare_cells_keepout`` was seen to fail.
    * - A dont_touch spare flop stops the tree builder, and a spare flop with its clock tied is an unclocked register for the timer.
      - Serious
      - The spare flop is left free of dont_touch and is placed on the clock of the nearest register, so it is an ordinary sink of the tree and an ordinary member of a scan chain.
@@ -100,11 +100,11 @@ The rows on spare cells come from the release 1.3 plan, which places spares in b
    * - Repair, buffer removal or Vt recovery removes a spare gate whose output drives nothing, or resizes it, so the group no longer holds its kind.
      - Serious
      - Spare gates and ties are dont_touch, and Vt recovery skips dont_touch cells.
-     - ``scripts/spare_cells.py`` counts the spares by kind from their cells on the final layout, compares the count with the placement's, and measures the reach to complete groups only. Its bad input ``spare_missing_kind`` was seen to fail.
+     - ``scripts/spare_cells.py`` counts the spares by kind from their cells on the final layout, compares the count with the placement's, and measures the reach to complete groups only. Its bad inputs ``spare_cells_kind`` and ``spare_cells_count`` were seen to fail.
    * - A spare input left without a net floats in silicon and draws current, and no check of the router sees an unconnected pin.
      - Serious
      - Every input of a spare gate and the flop's D are tied to the group's TIELO, and the flop's clock, scan enable and scan input are connected by the flow.
-     - ``scripts/spare_cells.py`` fails if an input pin of a spare is on no net in the final DEF. Sign-off's ``structure`` check finds no undriven net.
+     - ``scripts/spare_cells.py`` fails if an input pin of a spare is on no net in the final DEF, and its bad input ``spare_cells_floating`` was seen to fail. Sign-off's ``structure`` check finds no undriven net.
    * - Spare cells counted as placed cells would move the placed-cell figure toward the 430,000 estimate without any function behind them.
      - Minor
      - Spares are named ``spare_g*`` and every report counts them apart. The placed-cell check compares the function's cells alone with the estimate.

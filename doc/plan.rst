@@ -349,6 +349,6 @@ Release 1.2 was signed off with a ``[frozen]`` entry against the rebuilt 1.1 lay
 Verification and sign-off
 -------------------------
 
-The testbench checks every store beat, ``cmd_ready`` in every cycle, the hold edges of the interface's pair table, the registers and each reset against a predictor that the reference model checks, in twelve runs. The workload run is a double-buffered program over 158 swap periods and gives the activity for power. The sign-off command runs at both levels from ``signoff/mxe_tile.toml`` and ``signoff/beaulor_mxe.toml``, the tile first, since the top's level check reads the tile's run. Flat timing across the hierarchy, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix and leakage, the placed cell total, utilization, skew and insertion delay are the project's own checks (``make check-all``).
+The testbench checks every store beat, ``cmd_ready`` in every cycle, the hold edges of the interface's pair table, the registers and each reset against a predictor that the reference model checks, in twelve runs. The workload run is a double-buffered program over 158 swap periods and gives the activity for power. The sign-off command runs at both levels from ``signoff/mxe_tile.toml`` and ``signoff/beaulor_mxe.toml``, the tile first, since the top's level check reads the tile's run. Flat timing across the hierarchy, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix and leakage, the placed cell total, utilization, skew and insertion delay are the project's own checks (``make check-all``), and so are the spare cells' reach and fit (``make check-spare-cells``).
 
 The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since then is the release 1.2 change request for per-tile saturation flags. Release 1.3 changes no RTL.
