@@ -209,8 +209,16 @@ include scripts/flag_mutants.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed
-tile-equivalence-placed: $(CHECK_TILE_NETLIST)
-	$(call run_equivalence,mxe_tile,$(TILE_BUILD)/equivalence_placed,$(TILE_RTL),$(abspath $(CHECK_TILE_NETLIST)),$(abspath $(TILE_SYNTH)/stages),scan_out)
+# The spare cells are taken out first: the RTL has no partner for a spare
+# flop, and the proof found no relation between the registers with them in.
+# Sign-off's equiv and rtl checks compare the spares on the final layout.
+CHECK_TILE_FUNCTION_NETLIST := $(CHECK_TILE_NETLIST:.v=_function.v)
+
+$(CHECK_TILE_FUNCTION_NETLIST): $(CHECK_TILE_NETLIST) scripts/strip_spares.py
+	python3 scripts/strip_spares.py --netlist $< --top mxe_tile --out $@
+
+tile-equivalence-placed: $(CHECK_TILE_FUNCTION_NETLIST)
+	$(call run_equivalence,mxe_tile,$(TILE_BUILD)/equivalence_placed,$(TILE_RTL),$(abspath $(CHECK_TILE_FUNCTION_NETLIST)),$(abspath $(TILE_SYNTH)/stages),scan_out)
 
 # Continuous integration
 CI_OUT := $(BUILD)/ci
