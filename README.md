@@ -6,35 +6,66 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.2. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 6470f8a, rebuilt the tile and the 1.1 top from RTL to GDS, applied the 1.2 change to the routed top by ECO, and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe` (whose run includes `frozen` against the rebuilt 1.1 layout, and `equiv` and `rtl` on the patched layout), with the lock check passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the ECO in [runs/eco_1_2.rst](runs/eco_1_2.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. Two targets of release 1.1 are still not met and stand in `signoff/pending`: the top's clock spread and its hold buffers (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its one change since, the per-tile saturation flags of 1.2, is commit 96eaf57.
+Release 1.3. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 471e379, rebuilt the tile and the top from RTL to GDS with spare cells placed in both, and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels (limits and testbench) and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the spare cells in [runs/spare_cells.rst](runs/spare_cells.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. A first run at 3aacdb6, with CI beside it, passed the tile and every check of the top but `rtl`, whose RTL reader the kernel killed for memory (11.5 GB); the run was repeated alone, and it is the one reported. Two targets are still not met and stand in `signoff/pending`: the top's clock spread and its hold buffers (below, and in [runs/spare_cells.rst](runs/spare_cells.rst) and [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its one change since, the per-tile saturation flags of 1.2, is commit 96eaf57. Release 1.3 changes no RTL.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +15.5 ps | +16.0 ps (1.1: +16.0) |
-| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +9.8 ps | +7.7 ps (1.1: +7.5) |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +14.3 ps | +19.0 ps |
+| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +9.8 ps |
 | Fabric clock 400 MHz, AHB-Lite at 1.1 ns, both modes | setup and hold met | | met in the same runs |
-| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group (and over all paths), hold +10.0 ps at FF over all paths, port paths included (functional), shift hold +12.9 ps over all paths and +18.3 ps between registers (1.1: +12.3 and +18.6) |
+| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group (and over all paths), hold +11.9 ps at FF over all paths, port paths included (functional), shift hold +16.5 ps over all paths and between registers (1.2: +12.9 and +18.3) |
 | Sustained rate while a store streams | 1 outer product a cycle | | 192 of 192 MACs a cycle (bench run `test=workload`) |
-| Static IR drop, each rail | 1.0% tile, 2.0% top | 0.34%, fed at the 168 M8 crossings of each rail | 1.70%, fed at the bumps |
-| Vt mix after recovery (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.4%, RVT 84.5% | SLVT 0.4%, RVT 98.5% (own cells, 166 SLVT of 45,173) |
-| Leakage at TT, before and after Vt recovery (own check) | reported | 19.13 to 8.99 uW a tile | 46.55 to 8.79 uW own cells on the 1.1 base, 8.82 uW on the patched layout |
-| Power at TT, bench workload | reported | 11.1 mW (clock network 1.04 mW) | 207.1 mW with 16 tiles (the top's own cells 29.2 mW, 1.1: 29.1, clock network 3.32 mW) |
-| Placed cells (own check `check-cell-total`) | about 430,000 | 20,149 a tile | 45,173 own (1.1: 45,073), 367,557 in all (-14.5%) |
+| Static IR drop, each rail | 1.0% tile, 2.0% top | 0.30%, fed at the 168 M8 crossings of each rail | 1.71%, fed at the bumps |
+| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.3%, RVT 85.7% | SLVT 0.7%, RVT 94.3% (own cells, 339 SLVT of 46,156) |
+| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.86 uW a tile, the spares 0.026 uW | 44.78 to 12.82 uW own cells, the spares 0.068 uW |
+| Power at TT, bench workload | reported | 11.2 mW (clock network 1.07 mW) | 209.3 mW with 16 tiles (the top's own cells 30.9 mW, 1.2: 29.2, clock network 3.45 mW) |
+| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 45,412 own and 744 spare cells, 361,364 in all (-16.0%) and 5,224 spare cells apart |
+| Spare cells, each level (own check `check-spare-cells`) | 1% to 2% of the placed function cells | 280 (1.42%), 20 groups | 744 (1.64%), 54 groups |
+| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top | 16.4 um | 22.2 um |
+| The 1.2 patch fitted onto spares within 30 um of its fan-in (same check) | every cell | | 77 of 77 |
 | Die area | at most 123,700 um2 | 77.112 x 64.8 um | 406.08 x 304.56 um, 123,677 um2, aspect 1.333 |
-| Tile start utilization (own floorplan check) | 58% | 57.995% (63.4% after placement repair) | |
+| Tile start utilization (own floorplan check) | 58% | 57.995% (61.4% after placement, 60.9% without the spares) | |
 | Channels between tiles (own floorplan check) | at most 12 um | | 11.016 um in a row, 10.8 um between rows |
-| Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check) |
-| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | bounded | 281.4 to 337.2 ps (55.8 ps) | 496.1 to 637.7 ps (141.6 ps; 1.1: 496.1 to 636.3, 140.2) |
-| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 10.0 ps, mean 308 ps | skew 63.7 ps, mean 575 ps, port registers up to 41 ps from it |
-| Hold buffers at the top (own script `scripts/hold_buffers.py`) | reported | | 2,742 of 1.1 and 4 on the ECO's patched nets |
-| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 817 to 818 | 56 chains, top chains of 50 to 707 |
+| Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check and `check-spare-cells`) |
+| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | bounded | 268.2 to 319.0 ps (50.8 ps) | 491.1 to 629.6 ps (138.6 ps; 1.2: 141.6) |
+| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 62.3 ps, mean 569 ps, port registers up to 39 ps from it |
+| Hold buffers at the top (own script `scripts/hold_buffers.py`) | at most 2,746 | | 3,085, not met (pending) |
+| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 824 | 56 chains, top chains of 55 to 705 |
 | Four-state reset (own check) | no control output unknown after reset | | RTL and netlist pass |
 | DRC, LVS, routing | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 |
 | Coverage (lines / branches), mutants caught (all and control) | 90% / 90%, 85% and 70% | 100% / 100%, mutants 93% and 90% | 99.8% / 99.3%, mutants 100% and 95% |
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 115 minutes on this machine for release 1.2 (8 threads, the top's layout on 4), with a CI run beside it for its first 37 minutes; 1.1's took 71 minutes alone. Most of it is the two sign-off runs (the top's DRC alone 37 minutes) and the project's own checks, most of them the flat timing at four corners and modes. The ECO itself takes 77 s.
+`make signoff` took {SIGNOFF_MINUTES} minutes on this machine for release 1.3 (8 threads, the top's layout on 4), alone. Most of it is the two sign-off runs (the top's DRC alone about half an hour) and the project's own checks, most of them the flat timing at four corners and modes.
+
+## Changes since 1.2
+
+Release 1.2 is commit 29a7aa4 (tag v1.2; its `make signoff` ran at 6470f8a). Release 1.3 is a new base layer: both levels are laid out again from the 1.2 RTL with spare cells designed in, so that the next change can be made in the metal layers alone. The function, ports, pins, clocks, modes, budgets, die, channels, keep-out, layers and limits are unchanged, and so is the testbench (locked as in 1.2).
+
+![The top with its spare groups highlighted](doc/images/beaulor_mxe_spares.png)
+
+- `flow/spare_cells.tcl` places groups of 14 RVT cells after global placement and before the tree: a scan flop, a buffer, four inverters, AND3, OR3, AO22, OA22, NAND2, NOR2 and both ties, inputs tied low, outputs open, gates and ties dont_touch. The tile has 20 groups on a lattice over its core. The top has 30 over the strip, 12 more among the issue, core register and AHB register blocks, and 12 without a flop in the channels. Each spare flop takes the clock leaf of its nearest register and joins a scan chain (doc/plan.rst, Spare cells).
+- `scripts/spare_cells.py` checks every register's reach to a complete group, the keep-out and the halos, floating spare inputs and the count by kind on both final layouts, and fits the 1.2 patch onto the top's spares. It runs in `make signoff`, and on a small generated case and nine bad inputs in CI. The placed-cell, Vt and leakage reports count the spares apart, and `check-spare-power` estimates their power.
+- The top is built from the current RTL. `eco/base`, the 1.1 layout and the 1.2 ECO stage are gone from the build (they remain at v1.2), and with them the `frozen` entry against the 1.1 layout (doc/plan.rst, Functional ECO). The ECO tools take the current release as their base.
+- Sign-off compares each final netlist with its synthesized netlist plus the layout's spare cells (`scripts/spare_netlist.py`), because a spare flop with no counterpart is an undecided point for `equiv`.
+- The strip's clock balance fills each delay chain until its group is late and then sizes the chain up to the target, where it stopped within half a delay cell before. This took the top from 3,826 to 3,085 hold buffers (runs/spare_cells.rst).
+
+| Figure | 1.2 (release run at 6470f8a) | 1.3 (release run at 471e379) | 1.3 target |
+|---|---|---|---|
+| Spare cells, each level | none | tile 280 (1.42%), top 744 (1.64%) | 1% to 2%: met |
+| Reach to a complete group (`check-spare-cells`) | | tile 16.4 um, top 22.2 um | 20 and 30 um: met |
+| Fit of the 1.2 patch within 30 um (same check) | | 77 of 77 cells | every cell: met |
+| Setup / hold WNS, every corner and mode (sign-off `slack`) | tile +15.5 / +9.8 ps, top +16.0 / +7.7 ps | tile +14.3 / +11.8 ps, top +19.0 ps / +9.8 ps | at least 0: met |
+| Vt mix, spares included (`check-vt-mix`) | tile SLVT 2.4% / RVT 84.5%, top 0.4% / 98.5% | tile 2.3% / 85.7%, top 0.7% / 94.3% | met |
+| Leakage at TT after Vt recovery (own check) | tile 8.99 uW, top own 8.82 uW | tile 8.86 uW (spares 0.026), top own 12.82 uW (spares 0.068) | reported |
+| Power at TT, bench workload (sign-off `power`) | 207.1 mW | 209.3 mW, the top's own cells 30.9 mW (1.2: 29.2); the spares about 0.19 mW (16 x 0.0104 + 0.0190) by the timer's estimate (`check-spare-power`) | reported |
+| Top hold buffers (`scripts/hold_buffers.py`) | 2,742 + 4 | 3,085 | at most 2,746: not met, pending |
+| Top `clk` spread (own clock-tree check) | 141.6 ps | 138.6 ps | pending row measured |
+| Tile utilization after placement, with and without spares | 63.4% without | 61.4% and 60.9% | reported |
+| DRC, LVS, routing, IR, die area, channels, keep-out | met | met | met |
+
+The top's own leakage after recovery rose from 8.82 to 12.82 uW: Vt recovery left 2,305 LVT cells (5.0%) where 1.2 had 505. Of that, the spares take 0.068 uW.
 
 ## Changes since 1.1
 
@@ -94,15 +125,16 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 
 ### Open items
 
-- The top's `clk` spread at SS by the own clock-tree check is 141.6 ps (1.1: 140.2) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own 273 to 312 ps inside would still leave about 75 ps.
-- The top keeps 2,742 hold buffers of 1.1, and 4 more on the ECO's patched nets, against the 1,500 target of release 1.1 (`signoff/pending`), about 2,270 of them on paths from the input ports into the queue. The minimum input delay of 0 counts from the mean arrival through a reference pin, with no reconvergence credit, so the 5% derates act on the whole insertion delay; the port skew limit of 50 ps bounds how far ahead the queue can be clocked, and clocking it earlier moves the buffers onto the paths from the queue to the staging registers.
-- The 1.2 ECO put five new registers on the clock leaf of the core reset register, whose path to the tiles lost 6.4 ps (+28.2 to +21.8 ps); the top's worst setup path is elsewhere and unchanged. The patch takes free sites in the base layers: the 1.1 layout has no spare cells, so a metal-only change was not possible (doc/plan.rst, Functional ECO).
-- The patch is derived by random simulation of both netlists, not by proof. Sign-off's `equiv` proves the patched layout against the synthesized 1.2 RTL, and `rtl` compares it with the RTL.
-- The same-edge clear of the new flags is reached only where the `hclk` phase puts the clear on the event's edge; it caught every clear-priority mutant, but is not certain to (tb/README.rst). `DROPPED` has no such test, as in 1.1.
-- CI aims at 20 minutes and took 46 beside a release run; the 16 flag mutants take about 13 of them. `make signoff` does not run the flag mutants; CI does.
-- The placed total is 14.5% short of the estimate of 430,000 cells at the largest accepted array (C = 6). The design is not padded to reach it.
-- Hold slack is thin: +9.8 ps in the tile and +7.7 ps at the top at TT, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
-- The tile's own tree (281.4 to 337.2 ps by the own check, its input registers latest) was not changed; its inverter-based variant was tried and dropped (runs/clock_distribution.rst).
+- The top needs 3,085 hold buffers against the 1.3 target of at most 2,746, after three attempts (`signoff/pending`, runs/spare_cells.rst). Hold repair runs on the tree stage's estimate of the clock, where the strip's groups stand up to about 20 ps from their targets, and the final trim balances them to within 5 ps only on the extracted layout, after the buffers are in. A trim before the repair after global route was not tried. The 1,500 target of release 1.1 stays far off for the reasons in runs/clock_distribution.rst.
+- The top's `clk` spread at SS by the own clock-tree check is 138.6 ps (1.2: 141.6) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
+- No metal-only change has been made on the spares. The fit of the 1.2 patch is an analysis: it counts a wider gate of the patch as one spare of its family, and its decomposition into the mix's cells (103 spares for 77 cells) was not fitted.
+- The spare flops behind clock gates clock only when their gate is enabled, and capture 0 until a change connects their D input, which no test reaches before then.
+- The top's own leakage after recovery is 12.82 uW against 8.82 uW in 1.2, with 5.0% LVT cells left by Vt recovery (1.2: 1.1%).
+- The patch derivation of the ECO tools is by random simulation of both netlists, not by proof. Sign-off's `equiv` proves a patched layout against the resynthesized RTL.
+- The same-edge clear of the 1.2 flags is reached only where the `hclk` phase puts the clear on the event's edge; it caught every clear-priority mutant, but is not certain to (tb/README.rst). `DROPPED` has no such test.
+- CI aims at 20 minutes and took 57 beside a release run (at 471e379). The 16 flag mutants take about 13 of them. `make signoff` does not run the flag mutants; CI does.
+- The placed total is 16.0% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
+- Hold slack is thin: +11.8 ps in the tile and +9.8 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
 - The balance is set with the placement's wire estimate and trimmed on the extracted layout by Vt flavour alone, which can only make a group earlier.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
 
@@ -115,7 +147,8 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
-| [runs/eco_1_2.rst](runs/eco_1_2.rst) | The release 1.2 ECO: the change, the base, the patch by cell type, the patched region's picture, the frozen figures, timing before and after, the run time |
+| [runs/spare_cells.rst](runs/spare_cells.rst) | The release 1.3 spare cells: the mix and count at each level, their pictures, reach and fit, cost in area, leakage and power, timing before and after, the top's hold buffers |
+| [runs/eco_1_2.rst](runs/eco_1_2.rst) | The release 1.2 ECO on the 1.1 layout: the change, the base, the patch by cell type, the patched region's picture, the frozen figures, timing before and after, the run time |
 | [runs/clock_distribution.rst](runs/clock_distribution.rst) | The top's clock distribution: causes in 1.0, the trunk, balance and trim, the figures before and after, and the picture of the clock nets |
 | [runs/timing_paths.rst](runs/timing_paths.rst) | Worst setup and hold paths of each level, mode and the flat check |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and which step each runs |
@@ -126,9 +159,9 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (46 minutes from a fresh clone at ac81ace with an empty HOME, while a `make signoff` ran beside it; 22 minutes at 804c64c alone): model self-test, testbench, coverage and mutants at both levels, the tile through placement with its flow checks, equivalence of the placed tile with the RTL and early sign-off, the top placed with the routed tile's views with its floorplan and flow checks and early sign-off, the scan shift and reset simulations, every check on its bad input, the release 1.2 patch compared with the RTL and the 16 flag mutants |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS with Vt recovery, the hand-off views (`make handoff`, checked by `make check-views`), runs `signoff` on the tile and then the top, and the project's own checks on the final layouts |
-| `make eco` | Synthesizes the 1.2 RTL, checks the committed patch against it and applies it to the routed 1.1 top, to the patched GDS (`make signoff` runs it) |
+| `make ci` | The test command (57 minutes from a fresh clone at 471e379 with an empty HOME, while a `make signoff` ran beside it): model self-test, testbench, coverage and mutants at both levels, the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, the top placed with the routed tile's views with its floorplan and flow checks and early sign-off, the scan shift and reset simulations, every check on its bad input, the ECO patch of the current RTL (empty), the 16 flag mutants, and the spare-cell check on a small case and its bad inputs |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells and Vt recovery, the hand-off views (`make handoff`, checked by `make check-views`), the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts, `check-spare-cells` among them |
+| `make eco ECO_PATCH=FILE` | For a later change: synthesizes the RTL, checks the named patch against it and applies it to the routed top of this release (doc/plan.rst, Functional ECO). `make eco-patch` alone checks that the RTL equals the layout's |
 | `make flag-mutants` | The 16 mutants of the release 1.2 flag and ID logic against the testbench (also run by `make ci`) |
 | `make help` | Every stage target of both levels |
 
