@@ -37,7 +37,7 @@ Release 1.3. Both levels are signed off: one run of `make signoff` from a fresh 
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took {SIGNOFF_MINUTES} minutes on this machine for release 1.3 (8 threads, the top's layout on 4), alone. Most of it is the two sign-off runs (the top's DRC alone about half an hour) and the project's own checks, most of them the flat timing at four corners and modes.
+`make signoff` took 131 minutes on this machine for release 1.3 (8 threads, the top's layout on 4), alone. Most of it is the two sign-off runs (the top's DRC alone about half an hour) and the project's own checks, most of them the flat timing at four corners and modes.
 
 ## Changes since 1.2
 
