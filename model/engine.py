@@ -13,10 +13,11 @@ ISSUE_TO_UPDATE = 4
 CAPTURE_TO_PORT = 2
 
 COUNTER_NAMES = ("MAC_COUNT", "LOAD_COUNT", "STORE_BEATS", "DROP_COUNT", "STALL_CYCLES")
-FLAG_NAMES = ("SATURATED", "DROPPED", "SAT_ACC0", "SAT_ACC1")
+FLAG_NAMES = ("SATURATED", "DROPPED", "SAT_ACC0", "SAT_ACC1", "STALL_WRAP")
+COUNTER_MASK = 0xFFFFFFFF
 
 ID_PART = 0x4D58
-ID_REVISION = 0x02
+ID_REVISION = 0x03
 
 
 def id_value():
@@ -148,6 +149,11 @@ class Engine:
         self.saturated = 0
         self.saturated_tile = [0, 0]
         self.dropped = 0
+        self.stall_wrap = 0
+
+    def _count(self, name):
+        self.counters[name] = (self.counters[name] + 1) & COUNTER_MASK
+        return self.counters[name]
 
     def _schedule(self, edge, action):
         self.pending.setdefault(edge, []).append(action)
@@ -170,14 +176,14 @@ class Engine:
         self.issued.append((command.accepted, edge, command.word))
         if command.dropped:
             self.dropped = 1
-            self.counters["DROP_COUNT"] += 1
+            self._count("DROP_COUNT")
             return
         update = edge + ISSUE_TO_UPDATE
         if command.has_mac:
-            self.counters["MAC_COUNT"] += 1
+            self._count("MAC_COUNT")
             self._schedule(update, ("mac", command))
         if command.opcode == OP_LOAD:
-            self.counters["LOAD_COUNT"] += 1
+            self._count("LOAD_COUNT")
             self._schedule(update, ("load", command))
         if command.has_store:
             tile = command.store_tile
@@ -240,8 +246,8 @@ class Engine:
             self._clear()
         else:
             self._clear_flags(flags_clear)
-            if cmd_valid and not self.cmd_ready:
-                self.counters["STALL_CYCLES"] += 1
+            if cmd_valid and not self.cmd_ready and self._count("STALL_CYCLES") == 0:
+                self.stall_wrap = 1
             if self.waiting and self._may_issue(self.waiting[0], edge):
                 self._issue(self.waiting.pop(0), edge)
             if accepted:
@@ -255,7 +261,7 @@ class Engine:
                 self.waiting.append(command)
             beat = self._access(edge)
             if beat is not None:
-                self.counters["STORE_BEATS"] += 1
+                self._count("STORE_BEATS")
 
         self.sync = [not rst_n, self.sync[0]]
         held_in_reset = self.sync[1]
@@ -299,10 +305,13 @@ class Engine:
         for tile in range(2):
             if mask & (4 << tile):
                 self.saturated_tile[tile] = 0
+        if mask & 16:
+            self.stall_wrap = 0
 
     def flags(self):
         return {"SATURATED": self.saturated, "DROPPED": self.dropped,
-                "SAT_ACC0": self.saturated_tile[0], "SAT_ACC1": self.saturated_tile[1]}
+                "SAT_ACC0": self.saturated_tile[0], "SAT_ACC1": self.saturated_tile[1],
+                "STALL_WRAP": self.stall_wrap}
 
     def flags_word(self):
         """FLAGS as read, or None while a flag is undecided."""

@@ -187,9 +187,9 @@ def settle(engine, cycles=12, flags_clear=0):
 # per-tile saturation flags and their clearing
 def test_flags():
     print("flags")
-    check("ID", id_value(), 0x4D580200 | arith.COLS_PER_TILE)
+    check("ID", id_value(), 0x4D580300 | arith.COLS_PER_TILE)
     if arith.COLS_PER_TILE == 6:
-        check("ID at six columns per tile", id_value(), 0x4D580206)
+        check("ID at six columns per tile", id_value(), 0x4D580306)
     big_row = [-32768] * arith.ROWS
     big_col = [-32768] * arith.COLS
     small_row = [1] * arith.ROWS
@@ -263,6 +263,63 @@ def test_flags():
     check("undecided tile 1", (engine.flags()["SAT_ACC0"], engine.flags()["SAT_ACC1"]), (0, None))
 
 
+def stall(engine, cycles, flags_clear=0):
+    engine.step(cmd_valid=1, enable=False, flags_clear=flags_clear)
+    for _ in range(cycles - 1):
+        engine.step(cmd_valid=1, enable=False)
+
+
+def rest(engine, cycles=12):
+    for _ in range(cycles):
+        engine.step(enable=False)
+
+
+# STALL_WRAP at the wrap of STALL_CYCLES
+def test_stall_wrap():
+    print("stall wrap")
+    big_row = [-32768] * arith.ROWS
+    big_col = [-32768] * arith.COLS
+
+    # count up to the last value, which sets nothing, then wrap and count on
+    engine = started_engine()
+    engine.step(enable=False)
+    engine.counters["STALL_CYCLES"] = 0xFFFFFFFD
+    stall(engine, 2)
+    check("STALL_CYCLES at its last value", engine.counters["STALL_CYCLES"], 0xFFFFFFFF)
+    rest(engine)
+    check("no flag at the last value", engine.flags_word(), 0)
+    stall(engine, 1)
+    check("STALL_CYCLES wraps to 0", engine.counters["STALL_CYCLES"], 0)
+    check("STALL_WRAP after the wrap", engine.flags_word(), 0x10)
+    stall(engine, 5)
+    check("STALL_CYCLES counts on", engine.counters["STALL_CYCLES"], 5)
+    check("STALL_WRAP stays set", engine.flags_word(), 0x10)
+
+    # bit 4 alone clears STALL_WRAP, bits 3 to 0 leave it
+    run(engine, 12, [(encode(OP_MAC, acc=0, zero=1), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1, zero=1), big_row, big_col, None),
+                     (encode(OP_MAC, acc=0), big_row, big_col, None),
+                     (encode(OP_MAC, acc=1), big_row, big_col, None),
+                     (encode(0), None, None, None)])
+    check("every flag set", engine.flags_word(), 0x1F)
+    settle(engine, flags_clear=0xF)
+    check("bits 3 to 0 leave STALL_WRAP", engine.flags_word(), 0x10)
+    settle(engine, flags_clear=0x10)
+    check("bit 4 clears STALL_WRAP", engine.flags_word(), 0)
+
+    # a wrap at the edge of the clear keeps the flag
+    rest(engine)
+    engine.counters["STALL_CYCLES"] = 0xFFFFFFFF
+    stall(engine, 1, flags_clear=0x10)
+    check("wrap at the clear's edge", engine.flags_word(), 0x10)
+
+    # a core reset clears it
+    for _ in range(4):
+        engine.step(rst_n=0)
+    check("reset clears STALL_WRAP", engine.flags_word(), 0)
+    check("reset clears STALL_CYCLES", engine.counters["STALL_CYCLES"], 0)
+
+
 def main():
     test_round()
     test_saturate()
@@ -271,6 +328,7 @@ def main():
     test_engine()
     test_reset_cut()
     test_flags()
+    test_stall_wrap()
     if failures:
         print(f"model self-test FAILED, {failures} checks")
         return 1
