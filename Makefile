@@ -206,6 +206,7 @@ include flow/vt_recovery.mk
 include eco/eco.mk
 include scripts/spare_cells.mk
 include scripts/flag_mutants.mk
+include scripts/stall_wrap.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed

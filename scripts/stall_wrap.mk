@@ -1,0 +1,32 @@
+# STALL_WRAP testbench
+
+STALL_WRAP_OUT ?= $(CHECKS)/stall_wrap
+STALL_WRAP_ROOT ?= .
+STALL_WRAP_NETLIST ?= $(BUILD)/beaulor_mxe/eco/synth/beaulor_mxe.v
+STALL_WRAP_TILE ?= $(BUILD)/mxe_tile/synth/mxe_tile.v
+STALL_WRAP_OLD_NETLIST ?= $(BUILD)/beaulor_mxe/synth/beaulor_mxe.v
+
+STALL_WRAP_RTL = $(abspath $(addprefix $(STALL_WRAP_ROOT)/,$(CHECK_RTL)))
+STALL_WRAP_BENCH = $(abspath $(STALL_WRAP_ROOT)/tb/stall_wrap_tb.sv)
+
+.PHONY: check-stall-wrap check-stall-wrap-rtl check-stall-wrap-netlist check-stall-wrap-bad
+check-stall-wrap: check-stall-wrap-rtl check-stall-wrap-netlist
+
+check-stall-wrap-rtl:
+	@mkdir -p $(STALL_WRAP_OUT)/rtl
+	printf '%s\n' "-v $(CHECK_GATE_MODEL)" $(STALL_WRAP_RTL) $(STALL_WRAP_BENCH) > $(STALL_WRAP_OUT)/rtl/files.f
+	$(call run_simulation,$(STALL_WRAP_OUT)/rtl,$(STALL_WRAP_OUT)/rtl/files.f,stall_wrap_tb,stall_wrap)
+
+# The top's netlist with the tile's netlist, or its RTL, in every tile
+check-stall-wrap-netlist: $(CHECKS)/models/cells.f
+	@mkdir -p $(STALL_WRAP_OUT)/netlist
+	python3 scripts/stall_wrap_cells.py --netlist $(STALL_WRAP_NETLIST) --out $(STALL_WRAP_OUT)/netlist/stall_wrap_cells.svh
+	printf '%s\n' "-f $(abspath $(CHECKS)/models/cells.f)" "+incdir+$(abspath $(STALL_WRAP_OUT)/netlist)" \
+	    "+define+STALL_WRAP_NETLIST" $(abspath $(STALL_WRAP_ROOT)/rtl/mxe_pkg.sv $(STALL_WRAP_NETLIST) $(STALL_WRAP_TILE)) \
+	    $(STALL_WRAP_BENCH) > $(STALL_WRAP_OUT)/netlist/files.f
+	$(call run_simulation,$(STALL_WRAP_OUT)/netlist,$(STALL_WRAP_OUT)/netlist/files.f,stall_wrap_tb,stall_wrap)
+
+# The release 1.3 netlist has no FLAGS bit 4 and revision 0x02, so the run must fail.
+check-stall-wrap-bad: $(CHECKS)/models/cells.f
+	$(call expect_failure,stall_wrap_1_3,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	    check-stall-wrap-netlist STALL_WRAP_NETLIST=$(STALL_WRAP_OLD_NETLIST) STALL_WRAP_OUT=$(CHECK_BAD)/stall_wrap,STALL_WRAP followed 0 of)
