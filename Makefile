@@ -248,8 +248,8 @@ ci-top: ci-tile
 	signoff run signoff/beaulor_mxe.toml --early $(BUILD)/beaulor_mxe/placed.def --out $(BUILD)/signoff-early/beaulor_mxe
 
 ci-checks: ci-top
-	@echo "ci: scan shift and reset simulations, and the checks on bad inputs"
-	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-bad-inputs
+	@echo "ci: scan shift, reset and STALL_WRAP simulations, and the checks on bad inputs"
+	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs check-stall-wrap-bad
 	@echo "ci: the ECO patch against the RTL, its checks on bad inputs, the FLAGS and ID mutants and the spare-cell check"
 	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
 

@@ -256,7 +256,7 @@ module beaulor_mxe
   logic        req;
   logic [2:0]  req_index;
   logic        req_write;
-  logic [3:0]  req_wdata;
+  logic [4:0]  req_wdata;
   logic        ack;
   logic [31:0] rdata;
 

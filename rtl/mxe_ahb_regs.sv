@@ -21,7 +21,7 @@ module mxe_ahb_regs
   output logic        req,
   output logic [2:0]  req_index,
   output logic        req_write,
-  output logic [3:0]  req_wdata,
+  output logic [4:0]  req_wdata,
   input  logic        ack,
   input  logic [31:0] rdata
 );
@@ -125,7 +125,7 @@ module mxe_ahb_regs
       req_write <= hwrite;
     end
     if (access_state == ACCESS_WAIT) begin
-      req_wdata <= hwdata[3:0];
+      req_wdata <= hwdata[4:0];
     end
   end
 

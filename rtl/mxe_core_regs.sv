@@ -16,7 +16,7 @@ module mxe_core_regs
   input  logic                              req,
   input  logic [2:0]                        req_index,
   input  logic                              req_write,
-  input  logic [3:0]                        req_wdata,
+  input  logic [4:0]                        req_wdata,
   output logic                              ack,
   output logic [31:0]                       rdata
 );
@@ -101,11 +101,28 @@ module mxe_core_regs
     assign counter[index] = {high_q, middle_q, low_q};
   end
 
+  // STALL_CYCLES wraps where its top bit falls, since the counter only
+  // counts up and a reset clears the flag as well
+  localparam int STALL_INDEX = 4;
+
+  logic stall_top_q;
+  logic stall_wrap;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      stall_top_q <= 1'b0;
+    end else begin
+      stall_top_q <= counter[STALL_INDEX][31];
+    end
+  end
+
+  assign stall_wrap = stall_top_q & ~counter[STALL_INDEX][31];
+
   // handshake from the register block
   logic       req_seen;
   logic       serve;
   logic       clear_flags;
-  logic [3:0] flags;
+  logic [4:0] flags;
 
   mxe_sync u_req_sync (
     .clk(clk),
@@ -133,6 +150,7 @@ module mxe_core_regs
       flags[1] <= (flags[1] & ~(clear_flags & req_wdata[1])) | event_q[3];
       flags[2] <= (flags[2] & ~(clear_flags & req_wdata[2])) | (saturated_q & ~acc_q[ACC_DELAY-1]);
       flags[3] <= (flags[3] & ~(clear_flags & req_wdata[3])) | (saturated_q & acc_q[ACC_DELAY-1]);
+      flags[4] <= (flags[4] & ~(clear_flags & req_wdata[4])) | stall_wrap;
     end
   end
 
@@ -148,7 +166,7 @@ module mxe_core_regs
 
   always_ff @(posedge read_clock) begin
     case (req_index)
-      3'd0: rdata <= {28'd0, flags};
+      3'd0: rdata <= {27'd0, flags};
       3'd1: rdata <= counter[0];
       3'd2: rdata <= counter[1];
       3'd3: rdata <= counter[2];

@@ -61,6 +61,6 @@ package mxe_pkg;
 
   // register block
   localparam logic [15:0] ID_PART = 16'h4D58;
-  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [7:0] ID_REVISION = 8'h03;
 
 endpackage

@@ -2,9 +2,9 @@
 
 STALL_WRAP_OUT ?= $(CHECKS)/stall_wrap
 STALL_WRAP_ROOT ?= .
-STALL_WRAP_NETLIST ?= $(BUILD)/beaulor_mxe/eco/synth/beaulor_mxe.v
-STALL_WRAP_TILE ?= $(BUILD)/mxe_tile/synth/mxe_tile.v
-STALL_WRAP_OLD_NETLIST ?= $(BUILD)/beaulor_mxe/synth/beaulor_mxe.v
+STALL_WRAP_NETLIST ?= $(ECO_NETLIST)
+STALL_WRAP_TILE ?= $(TILE_NETLIST)
+STALL_WRAP_OLD_NETLIST ?= $(TOP_NETLIST)
 
 STALL_WRAP_RTL = $(abspath $(addprefix $(STALL_WRAP_ROOT)/,$(CHECK_RTL)))
 STALL_WRAP_BENCH = $(abspath $(STALL_WRAP_ROOT)/tb/stall_wrap_tb.sv)
