@@ -13,15 +13,23 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-DEFAULT_RUNS = ["+test=mac", "+test=ahb", "+test=reset_fabric", "+test=reset_core"]
+WRAP_RUN = "stall_wrap"
+DEFAULT_RUNS = [WRAP_RUN, "+test=mac", "+test=ahb", "+test=reset_fabric", "+test=reset_core"]
 RUN_SECONDS = 300
 
 CORE = "rtl/mxe_core_regs.sv"
+AHB = "rtl/mxe_ahb_regs.sv"
+PKG = "rtl/mxe_pkg.sv"
 SET_ACC0 = "(saturated_q & ~acc_q[ACC_DELAY-1])"
 SET_ACC1 = "(saturated_q & acc_q[ACC_DELAY-1])"
 LINE_SATURATED = "flags[0] <= (flags[0] & ~(clear_flags & req_wdata[0])) | saturated_q;"
 LINE_ACC0 = f"flags[2] <= (flags[2] & ~(clear_flags & req_wdata[2])) | {SET_ACC0};"
 LINE_ACC1 = f"flags[3] <= (flags[3] & ~(clear_flags & req_wdata[3])) | {SET_ACC1};"
+LINE_WRAP = "flags[4] <= (flags[4] & ~(clear_flags & req_wdata[4])) | stall_wrap;"
+SET_WRAP = "assign stall_wrap = stall_top_q & ~counter[STALL_INDEX][31];"
+READ_FLAGS = "3'd0: rdata <= {27'd0, flags};"
+WRITE_DATA = "req_wdata <= hwdata[4:0];"
+REVISION = "localparam logic [7:0] ID_REVISION = 8'h03;"
 
 # name, file, text, replacement
 MUTANTS = [
@@ -41,12 +49,22 @@ MUTANTS = [
     ("saturated_clear_wins", CORE, LINE_SATURATED,
      "flags[0] <= (flags[0] | saturated_q) & ~(clear_flags & req_wdata[0]);"),
     ("sat_acc_kept_by_reset", CORE, "      flags <= '0;", "      flags[1:0] <= '0;"),
-    ("rdata_sat_acc_swapped", CORE, "3'd0: rdata <= {28'd0, flags};",
-     "3'd0: rdata <= {28'd0, flags[2], flags[3], flags[1:0]};"),
-    ("wdata_high_bits_from_low", "rtl/mxe_ahb_regs.sv", "req_wdata <= hwdata[3:0];",
-     "req_wdata <= {hwdata[1:0], hwdata[1:0]};"),
-    ("id_revision_01", "rtl/mxe_pkg.sv", "localparam logic [7:0] ID_REVISION = 8'h02;",
-     "localparam logic [7:0] ID_REVISION = 8'h01;"),
+    ("rdata_sat_acc_swapped", CORE, READ_FLAGS, "3'd0: rdata <= {27'd0, flags[4], flags[2], flags[3], flags[1:0]};"),
+    ("wdata_high_bits_from_low", AHB, WRITE_DATA, "req_wdata <= {hwdata[4], hwdata[1:0], hwdata[1:0]};"),
+    ("id_revision_01", PKG, REVISION, REVISION.replace("8'h03", "8'h01")),
+    ("stall_wrap_on_top_bit", CORE, SET_WRAP, "assign stall_wrap = stall_top_q;"),
+    ("stall_wrap_on_rise", CORE, SET_WRAP, "assign stall_wrap = ~stall_top_q & counter[STALL_INDEX][31];"),
+    ("stall_wrap_at_last_count", CORE, SET_WRAP,
+     "assign stall_wrap = event_q[STALL_INDEX] & (counter[STALL_INDEX] == 32'hFFFF_FFFE);"),
+    ("stall_wrap_counter_3", CORE, "localparam int STALL_INDEX = 4;", "localparam int STALL_INDEX = 3;"),
+    ("stall_wrap_clear_ungated", CORE, LINE_WRAP, LINE_WRAP.replace("~(clear_flags & req_wdata[4])", "~clear_flags")),
+    ("stall_wrap_clear_wins", CORE, LINE_WRAP, "flags[4] <= (flags[4] | stall_wrap) & ~(clear_flags & req_wdata[4]);"),
+    ("stall_wrap_cleared_by_bit3", CORE, LINE_WRAP, LINE_WRAP.replace("req_wdata[4]", "req_wdata[3]")),
+    ("stall_wrap_kept_by_reset", CORE, "      flags <= '0;", "      flags[3:0] <= '0;"),
+    ("rdata_stall_wrap_from_bit3", CORE, READ_FLAGS, "3'd0: rdata <= {27'd0, flags[3], flags[3:0]};"),
+    ("wdata_bit4_from_bit3", AHB, WRITE_DATA, "req_wdata <= {hwdata[3], hwdata[3:0]};"),
+    ("wdata_bit4_dropped", AHB, WRITE_DATA, "req_wdata <= {1'b0, hwdata[3:0]};"),
+    ("id_revision_02", PKG, REVISION, REVISION.replace("8'h03", "8'h02")),
 ]
 
 
@@ -85,8 +103,32 @@ def build(work, jobs):
         raise StepError(f"build failed with exit {status}, see {work / 'build.log'}")
 
 
-def run(work, plusargs):
+def run_wrap(work):
+    """Return (verdict, first error line) of the wrap testbench, run by make on the copy in work."""
+    out = work / WRAP_RUN
+    command = ["make", "--no-print-directory", "-C", str(ROOT), "check-stall-wrap-rtl", f"STALL_WRAP_ROOT={work}",
+               f"STALL_WRAP_OUT={out}", "SIM_THREADS=1"]
+    try:
+        with open(work / f"{WRAP_RUN}.log", "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=RUN_SECONDS).returncode
+    except subprocess.TimeoutExpired:
+        return "FAIL", f"no end after {RUN_SECONDS} s"
+    log_path = out / "rtl" / "sim.log"
+    lines = log_path.read_text(errors="replace").splitlines() if log_path.exists() else []
+    errors = [line for line in lines if line.startswith("ERROR")]
+    if status == 0 and "PASS stall_wrap" in lines:
+        return "PASS", ""
+    if any(line.startswith("FAIL stall_wrap") for line in lines):
+        return "FAIL", errors[0] if errors else f"exit {status}"
+    raise StepError(f"{WRAP_RUN} printed no PASS or FAIL line (exit {status}), see {log_path}")
+
+
+def run(work, plusargs, jobs):
     """Return (verdict, first error line) of one run, verdict PASS or FAIL."""
+    if plusargs == WRAP_RUN:
+        return run_wrap(work)
+    if not (work / "obj" / "Vtb").exists():
+        build(work, jobs)
     name = plusargs.replace("+", "").replace(" ", ",")
     log_path = work / f"{name}.log"
     command = [str(work / "obj" / "Vtb")] + plusargs.split() + ["+period_ns=1"]
@@ -109,7 +151,7 @@ def run(work, plusargs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "flag_mutants")
-    parser.add_argument("--runs", nargs="+", default=DEFAULT_RUNS, help="plusargs of the runs, each one quoted")
+    parser.add_argument("--runs", nargs="+", default=DEFAULT_RUNS, help="plusargs of the testbench runs, each one quoted, or stall_wrap for the wrap testbench")
     parser.add_argument("--only", default="", help="comma-separated mutant names")
     parser.add_argument("--jobs", type=int, default=4, help="build jobs of each simulator build")
     parser.add_argument("--parallel", type=int, default=1, help="mutants built and run at a time")
@@ -136,30 +178,28 @@ def main():
         log(f"reference: build, then {len(args.runs)} runs")
         work = args.out / "reference"
         prepare(work, None)
-        build(work, args.jobs)
         for plusargs in args.runs:
-            verdict, error = run(work, plusargs)
+            verdict, error = run(work, plusargs, args.jobs)
             log(f"reference: {plusargs} {verdict} {error}")
             if verdict != "PASS":
                 raise StepError(f"{plusargs} fails on the unchanged RTL")
-        shutil.rmtree(work / "obj")
+        shutil.rmtree(work / "obj", ignore_errors=True)
 
         # each mutant until a run catches it, several at a time
         def judge(index, mutant):
             name = mutant[0]
             work = args.out / name
             prepare(work, mutant)
-            build(work, args.jobs)
             lines = [f"mutant {index}/{len(selected)} {name}: {mutant[2].strip()} -> {mutant[3].strip()}"]
             verdict, caught_by, error = "survived", "", ""
             for plusargs in args.runs:
-                outcome, error = run(work, plusargs)
+                outcome, error = run(work, plusargs, args.jobs)
                 lines.append(f"  {plusargs}: {outcome} {error}")
                 if outcome == "FAIL":
                     verdict, caught_by = "caught", plusargs
                     break
             lines.append(f"mutant {name}: {verdict}{' by ' + caught_by if caught_by else ''}")
-            shutil.rmtree(work / "obj")
+            shutil.rmtree(work / "obj", ignore_errors=True)
             return (name, verdict, caught_by, error), lines
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.parallel) as pool:
