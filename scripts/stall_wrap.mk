@@ -5,6 +5,9 @@ STALL_WRAP_ROOT ?= .
 STALL_WRAP_NETLIST ?= $(ECO_NETLIST)
 STALL_WRAP_TILE ?= $(TILE_NETLIST)
 STALL_WRAP_OLD_NETLIST ?= $(TOP_NETLIST)
+# The register of FLAGS bit 4, where the netlist does not name it (a spare flop
+# in the patched layout)
+STALL_WRAP_FLAG_CELL ?=
 
 STALL_WRAP_RTL = $(abspath $(addprefix $(STALL_WRAP_ROOT)/,$(CHECK_RTL)))
 STALL_WRAP_BENCH = $(abspath $(STALL_WRAP_ROOT)/tb/stall_wrap_tb.sv)
@@ -20,7 +23,8 @@ check-stall-wrap-rtl:
 # The top's netlist with the tile's netlist, or its RTL, in every tile
 check-stall-wrap-netlist: $(CHECKS)/models/cells.f
 	@mkdir -p $(STALL_WRAP_OUT)/netlist
-	python3 scripts/stall_wrap_cells.py --netlist $(STALL_WRAP_NETLIST) --out $(STALL_WRAP_OUT)/netlist/stall_wrap_cells.svh
+	python3 scripts/stall_wrap_cells.py --netlist $(STALL_WRAP_NETLIST) --out $(STALL_WRAP_OUT)/netlist/stall_wrap_cells.svh \
+	    $(if $(STALL_WRAP_FLAG_CELL),--flag-cell $(STALL_WRAP_FLAG_CELL))
 	printf '%s\n' "-f $(abspath $(CHECKS)/models/cells.f)" "+incdir+$(abspath $(STALL_WRAP_OUT)/netlist)" \
 	    "+define+STALL_WRAP_NETLIST" $(abspath $(STALL_WRAP_ROOT)/rtl/mxe_pkg.sv $(STALL_WRAP_NETLIST) $(STALL_WRAP_TILE)) \
 	    $(STALL_WRAP_BENCH) > $(STALL_WRAP_OUT)/netlist/files.f

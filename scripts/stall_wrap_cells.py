@@ -8,7 +8,7 @@ from pathlib import Path
 
 PARTS = {"low_q": 8, "middle_q": 8, "high_q": 16}
 COUNTER = r"u_core_regs\.g_counter\[4\]\."
-INSTANCE = re.compile(r"^\s*\w+\s+\\(u_core_regs\.\S+)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*\w+\s+\\?(\S+)\s*\(", re.M)
 BIT = re.compile(COUNTER + r"(low_q|middle_q|high_q)\[(\d+)\]")
 FULL = re.compile(COUNTER + r"(low_full|middle_full)\$")
 WRAP_FLAG = re.compile(r"u_core_regs\.flags\[4\]\$")
@@ -22,6 +22,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="include file for the wrap testbench")
+    parser.add_argument("--flag-cell", default="",
+                        help="instance that holds FLAGS bit 4 where it is not named after it, such as a spare flop")
     args = parser.parse_args()
 
     # find the registers by instance name
@@ -36,12 +38,14 @@ def main():
             bits[(match.group(1), int(match.group(2)))] = name
         elif match := FULL.match(name):
             fulls[match.group(1)] = name
-        elif WRAP_FLAG.match(name):
+        elif WRAP_FLAG.match(name) or name == args.flag_cell:
             wrap_flag = name
-    missing = [f"{part}[{index}]" for part, width in PARTS.items() for index in range(width) if (part, index) not in bits]
-    missing += [name for name in ("low_full", "middle_full") if name not in fulls]
+    missing = [f"STALL_CYCLES {part}[{index}]" for part, width in PARTS.items() for index in range(width) if (part, index) not in bits]
+    missing += [f"STALL_CYCLES {name}" for name in ("low_full", "middle_full") if name not in fulls]
+    if args.flag_cell and wrap_flag != args.flag_cell:
+        missing.append(f"FLAGS bit 4 ({args.flag_cell})")
     if missing:
-        print(f"FAIL stall_wrap: no register in {args.netlist} for STALL_CYCLES {', '.join(missing)}")
+        print(f"FAIL stall_wrap: no register in {args.netlist} for {', '.join(missing)}")
         return 1
 
     # counter value as bits of the deposit, LSB first
