@@ -25,9 +25,10 @@ help:
 	@echo "  tile-early            early sign-off of the placed tile"
 	@echo "  clean-tile            remove $(TILE_BUILD)"
 	@echo "  eco-synth             synthesize the current RTL of the top ($(BUILD)/beaulor_mxe/eco/synth)"
-	@echo "  eco-patch             derive the patch against the top's base netlist (empty unless ECO_PATCH names one)"
-	@echo "  eco                   apply ECO_PATCH to the routed top and write its final database, DEF and GDS"
-	@echo "  eco-image             picture of the patched region ($(BUILD)/beaulor_mxe/eco/eco.png)"
+	@echo "  eco-patch             map the change onto the base's spare cells and compare it with eco/patch_1_4.tcl"
+	@echo "  eco                   make the change in metal on the routed 1.3 top: final database, DEF and GDS"
+	@echo "  check-eco-base        show that the rebuilt base equals the 1.3 release layout"
+	@echo "  eco-image             picture of the patched region (doc/images/beaulor_mxe_eco_1_4.png)"
 	@echo "  check-spare-cells     reach of the spare cells at both levels, and the fit of the 1.2 patch at the top"
 	@echo "  spare-netlists        synthesized netlists with the layout's spare cells, which sign-off compares"
 	@echo "  spare-images          pictures of both levels with the spare cells marked"
@@ -273,7 +274,7 @@ signoff-tile:
 	signoff run signoff/mxe_tile.toml --out $(SIGNOFF_OUT)/mxe_tile
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final top-vt-recovery top-image doc/images/beaulor_mxe_spares.png \
+	$(MAKE) --no-print-directory top-final top-vt-recovery check-eco-base eco top-image eco-image doc/images/beaulor_mxe_spares.png \
 	    $(TOP_SPARE_NETLIST) handoff check-views
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
@@ -304,14 +305,14 @@ spare-images: doc/images/mxe_tile_spares.png doc/images/beaulor_mxe_spares.png
 # layout's tree hangs it on.
 SPARE_CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(TILE_LEFS)
 TILE_SPARE_NETLIST := $(TILE_SYNTH)/mxe_tile_spares.v
-TOP_SPARE_NETLIST := $(TOP_SYNTH)/beaulor_mxe_spares.v
+TOP_SPARE_NETLIST := $(ECO_SYNTH)/beaulor_mxe_spares.v
 
 $(TILE_SPARE_NETLIST): $(TILE_NETLIST) $(TILE_RESULTS)/6_final.gds scripts/spare_netlist.py
 	python3 scripts/spare_netlist.py --netlist $(TILE_NETLIST) --top mxe_tile --def $(TILE_RESULTS)/6_final.def \
 	    --lef $(SPARE_CELL_LEFS) --out $@
 
-$(TOP_SPARE_NETLIST): $(TOP_NETLIST) $(TOP_FINAL)/6_final.gds scripts/spare_netlist.py
-	python3 scripts/spare_netlist.py --netlist $(TOP_NETLIST) --top beaulor_mxe --def $(TOP_FINAL)/6_final.def \
+$(TOP_SPARE_NETLIST): $(ECO_NETLIST) $(TOP_FINAL)/6_final.gds scripts/spare_netlist.py
+	python3 scripts/spare_netlist.py --netlist $(ECO_NETLIST) --top beaulor_mxe --def $(TOP_FINAL)/6_final.def \
 	    --lef $(SPARE_CELL_LEFS) $(TOP_VIEWS)/mxe_tile.lef --out $@
 
 .PHONY: spare-netlists

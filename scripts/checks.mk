@@ -31,8 +31,8 @@ CHECK_TILE_SPEF ?=
 CHECK_TOP_SPEF ?=
 
 CHECK_TILE_SDC := constraints/mxe_tile_func.sdc constraints/mxe_tile.sdc
-CHECK_TOP_SDC_func := constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc
-CHECK_TOP_SDC_shift := constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe.sdc
+CHECK_TOP_SDC_func := constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc constraints/beaulor_mxe_eco.sdc
+CHECK_TOP_SDC_shift := constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe.sdc constraints/beaulor_mxe_eco.sdc
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: check-all

@@ -60,6 +60,25 @@ def clock_source(flop, design, macros):
     raise SpareError(f"the clock of {flop} was not traced within 32 cells")
 
 
+def is_used(name, master, design, macros):
+    """A spare whose inputs left its group's tie net, or whose output drives a net."""
+    group = GROUP_NAME.match(name).group(1)
+    tie = f"{group}_tie_lo"
+    pins = macros.get(master, {}).get("pins")
+    if pins is None:
+        raise SpareError(f"no LEF pins for {master}")
+    for pin, shape in pins.items():
+        if shape["use"] in ("POWER", "GROUND") or pin in ("CLK", "SE", "SI"):
+            continue
+        net = design["pin_nets"].get((name, pin))
+        if shape["direction"] == "INPUT" and net != tie:
+            return True
+        if shape["direction"] == "OUTPUT" and net is not None and not SPARE_FLOP.match(master) \
+                and name != f"{group}_tielo":
+            return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
@@ -83,6 +102,14 @@ def main():
         spares = {name: item["master"] for name, item in design["components"].items() if SPARE_NAME.match(name)}
         if not spares:
             raise SpareError(f"no spare cells in {args.def_path}")
+
+        # Leave out the spares that a change has connected: the synthesized
+        # netlist of the changed RTL holds their logic
+        used = sorted(name for name in spares if is_used(name, spares[name], design, macros))
+        for name in used:
+            del spares[name]
+        if used:
+            print(f"spare_netlist: {len(used)} spare cells are connected and left out: {' '.join(used)}", flush=True)
         clashes = sorted(name for name in spares if name in instances)
         if clashes:
             raise SpareError(f"the synthesized netlist already holds {clashes[0]}")

@@ -4,19 +4,29 @@ design = "design.json"
 # the top with 16 tiles runs several times longer than a block
 patience = 3
 
-# the synthesized netlist with the spare cells that the layout places
+# the synthesized netlist of the 1.4 RTL with the spare cells that the
+# change leaves unused, and the 1.3 layout with the change in metal
 [files]
-synth = "build/beaulor_mxe/synth/beaulor_mxe_spares.v"
-def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
-gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.gds"
+synth = "build/beaulor_mxe/eco/synth/beaulor_mxe_spares.v"
+def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.def"
+gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.gds"
+
+# Release 1.4 is made in metal alone on the rebuilt 1.3 layout. Two spare
+# flops change clock net: stall_top_q and FLAGS bit 4 must see every clk
+# edge, and the nearest clk spare flops sat behind a counter's clock gate.
+[frozen]
+start = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g36_sdfh", "spare_g01_sdfh"]
+reason = "the spare flops that hold FLAGS bit 4 and stall_top_q are moved in metal from the clock gate of a counter to the ungated clk leaf of FLAGS bits 3 to 0, on which every clk edge reaches them"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/beaulor_mxe_func.sdc", "constraints/beaulor_mxe.sdc"]
+sdc = ["constraints/beaulor_mxe_func.sdc", "constraints/beaulor_mxe.sdc", "constraints/beaulor_mxe_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/beaulor_mxe_shift.sdc", "constraints/beaulor_mxe.sdc"]
+sdc = ["constraints/beaulor_mxe_shift.sdc", "constraints/beaulor_mxe.sdc", "constraints/beaulor_mxe_eco.sdc"]
 
 # routed tile: abstract and timing views from its own build
 [[macro]]
@@ -53,8 +63,8 @@ reason = "registers are 32 bits wide and addressed by haddr[11:2], every access 
 
 [[allow]]
 what = "unread_input"
-names = ["hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "the only writable fields are CTRL bit 0 and FLAGS bits 3 to 0, so a write reads hwdata[3:0] alone"
+names = ["hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "the only writable fields are CTRL bit 0 and FLAGS bits 4 to 0, so a write reads hwdata[4:0] alone"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -63,8 +73,8 @@ reason = "the engine enable and the request and acknowledge of the register hand
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.req_index", "u_ahb_regs.req_wdata", "u_ahb_regs.req_write"]
-to = ["u_core_regs.flags", "u_core_regs.rdata"]
+from = ["u_ahb_regs.req_index", "u_ahb_regs.req_wdata", "u_ahb_regs.req_write", "spare_g34_sdfh"]
+to = ["u_core_regs.flags", "u_core_regs.rdata", "spare_g36_sdfh"]
 reason = "the handshake's index, write data and write flag are held on hclk from before the request rises until the acknowledge is seen, and are read on clk only behind the synchronized request"
 
 [[crossing]]
