@@ -225,9 +225,9 @@ tile-equivalence-placed: $(CHECK_TILE_FUNCTION_NETLIST)
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-function ci-tile ci-top ci-checks
-ci: ci-model ci-function ci-tile ci-top ci-checks
-	@echo "ci: 5 passed, 0 failed"
+.PHONY: ci ci-model ci-function ci-tile ci-top ci-checks ci-eco
+ci: ci-model ci-function ci-tile ci-top ci-checks ci-eco
+	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
 	@echo "ci: model self-test"
@@ -251,8 +251,14 @@ ci-top: ci-tile
 ci-checks: ci-top
 	@echo "ci: scan shift, reset and STALL_WRAP simulations, and the checks on bad inputs"
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs check-stall-wrap-bad
-	@echo "ci: the ECO patch against the RTL, its checks on bad inputs, the FLAGS and ID mutants and the spare-cell check"
-	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
+	@echo "ci: the FLAGS and ID mutants and the spare-cell check"
+	$(MAKE) --no-print-directory flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
+
+ci-eco: ci-top
+	@echo "ci: the 1.3 base routed and compared with the release, the 1.4 change in metal and its checks"
+	$(MAKE) --no-print-directory top-final check-eco-base
+	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs eco eco-timing eco-route-diff check-eco-route-bad-input \
+	    check-stall-wrap-patched
 
 include scripts/handoff.mk
 

@@ -131,8 +131,8 @@ check-eco-bad-inputs: $(ECO_MAPPED)
 	$(call expect_failure,eco_patch_far_kind,python3 eco/map_spares.py assign --layout $(ECO_BASE_LAYOUT_NETLIST) \
 	    --def $(ECO_BASE_LAYOUT_DEF) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) --mapped $(ECO_MAPPED) \
 	    --reach 4 --patch $(CHECK_BAD)/eco/far_kind.tcl,past 4.0 um)
-	sed 's/^\(module eco_residual.*\)$$/\1\n  XOR2xp5_ASAP7_75t_R eco_bad_xor (.A(in_0), .B(in_1), .Y());/' $(ECO_MAPPED) \
-	    > $(CHECK_BAD)/eco/xor_mapped.v
+	awk '{ print } !done && /\);[ \t]*$$/ { print "  XOR2xp5_ASAP7_75t_R eco_bad_xor (.A(in_0), .B(in_1), .Y());"; done = 1 }' \
+	    $(ECO_MAPPED) > $(CHECK_BAD)/eco/xor_mapped.v
 	$(call expect_failure,eco_patch_missing_kind,python3 eco/map_spares.py assign --layout $(ECO_BASE_LAYOUT_NETLIST) \
 	    --def $(ECO_BASE_LAYOUT_DEF) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) \
 	    --mapped $(CHECK_BAD)/eco/xor_mapped.v --patch $(CHECK_BAD)/eco/xor.tcl,which is no spare kind)
@@ -153,3 +153,26 @@ eco-timing: $(ECO_RESULTS)/6_final.gds eco/eco_timing.tcl
 	    timeout 900 sta -no_init -no_splash -threads 1 -exit eco/eco_timing.tcl > $(ECO_BUILD)/timing/$(corner).log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/timing/$(corner).log; exit 1; }; grep -E "^(figure|FAIL|eco_timing)" $(ECO_BUILD)/timing/$(corner).log;)
 	@! grep -q "^FAIL" $(ECO_BUILD)/timing/*.log
+
+# Wiring that the change altered, and no new wire in the keep-out
+.PHONY: eco-route-diff check-eco-route-bad-input
+eco-route-diff: $(ECO_RESULTS)/6_final.gds eco/route_diff.py
+	python3 eco/route_diff.py --base $(TOP_RESULTS)/6_final.def --patched $(ECO_RESULTS)/6_final.def \
+	    --touched $(ECO_BUILD)/eco_nets.txt --keepout $(SPARE_TOP_KEEPOUT) --report $(ECO_BUILD)/route_diff.txt
+
+# A wire added to a patch net inside the keep-out must fail
+check-eco-route-bad-input: $(ECO_RESULTS)/6_final.gds eco/route_diff.py
+	@mkdir -p $(CHECK_BAD)/eco
+	awk '/^ *- eco_net_0 / { found = 1 } found && /\+ ROUTED / { sub(/\+ ROUTED /, "+ ROUTED M4 ( 380000 280000 ) ( 390000 280000 ) NEW "); found = 0 } { print }' \
+	    $(ECO_RESULTS)/6_final.def > $(CHECK_BAD)/eco/keepout_wire.def
+	$(call expect_failure,eco_route_keepout,python3 eco/route_diff.py --base $(TOP_RESULTS)/6_final.def \
+	    --patched $(CHECK_BAD)/eco/keepout_wire.def --keepout $(SPARE_TOP_KEEPOUT),new wire in the keep-out)
+
+# The wrap testbench on the patched layout's netlist, where a spare flop
+# holds FLAGS bit 4
+ECO_FLAG_CELL = $(shell sed -n 's/^    {\(spare_g[0-9]*_sdfh\) sdfh {u_core_regs\.flags\[4\]}.*/\1/p' $(ECO_PATCH))
+
+.PHONY: check-stall-wrap-patched
+check-stall-wrap-patched: $(ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-stall-wrap-netlist STALL_WRAP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    STALL_WRAP_TILE=$(TILE_RESULTS)/6_final.v STALL_WRAP_FLAG_CELL=$(ECO_FLAG_CELL) STALL_WRAP_OUT=$(CHECKS)/stall_wrap_patched

@@ -23,7 +23,7 @@ set flops {}
 foreach entry $eco_spares {
     lassign $entry spare kind label pins
     if {$kind eq "sdfh"} {
-        lappend ends [get_pins $spare/D]
+        lappend ends [get_pins $spare/D] [get_pins $spare/SI]
         lappend flops [get_cells $spare]
     }
 }

@@ -591,14 +591,36 @@ def assign(args):
         if best is None:
             raise MapError(f"no free spare of kind {item['kind']} on the clock of {item['name']}")
         cost, spare, move = best
-        if cost > args.reach:
-            raise MapError(f"{item['name']}: the nearest {item['kind']} spare is {cost:.1f} um away, past {args.reach} um")
+        distance = math.hypot(where(spare)[0] - item["position"][0], where(spare)[1] - item["position"][1])
+        if distance > args.reach:
+            raise MapError(f"{item['name']}: the nearest {item['kind']} spare is {distance:.1f} um away, "
+                           f"past {args.reach} um")
         candidates.remove(spare)
         used[item["name"]] = spare
         item["spare"] = spare
         item["distance"] = math.hypot(where(spare)[0] - item["position"][0], where(spare)[1] - item["position"][1])
         if move:
             clock_moves.append((spare, layout.instances[spare].pins["CLK"], move[0]))
+
+    # A flop moved to a later clock leaf reads its scan input through a spare
+    # buffer, which keeps the hold margin of the chain's hop into it
+    hold_buffers = []
+    for spare, old, new_net in clock_moves:
+        register = next(item for item in registers if item.get("spare") == spare)
+        candidates = free.get("buf", [])
+        if not candidates:
+            raise MapError(f"no free buffer for the scan input of {spare}")
+        point = where(spare)
+        buffer = min(candidates, key=lambda name: (math.hypot(where(name)[0] - point[0], where(name)[1] - point[1]), name))
+        candidates.remove(buffer)
+        distance = math.hypot(where(buffer)[0] - point[0], where(buffer)[1] - point[1])
+        if distance > args.reach:
+            raise MapError(f"{spare}: the nearest buf spare is {distance:.1f} um away, past {args.reach} um")
+        register["si"] = f"scan_hold_{spare}"
+        hold_buffers.append({"name": f"scan_hold_{spare}", "kind": "buf", "spare": buffer, "distance": distance,
+                             "pins": {"A": layout.instances[spare].pins["SI"], "Y": f"scan_hold_{spare}"},
+                             "layout_inputs": {"A"}})
+    objects = objects + hold_buffers
 
     # Nets: mapped signals become layout nets
     new_nets = {}
@@ -636,6 +658,8 @@ def assign(args):
     for item in sorted(objects, key=lambda entry: entry["spare"]):
         if item["kind"] == "sdfh":
             pin_words = f"D {resolve(item['d'])}"
+            if "si" in item:
+                pin_words += f" SI {resolve(item['si'])}"
             label = item["name"]
         else:
             cell, inputs, output = SPARE_KINDS[item["kind"]]
@@ -644,7 +668,10 @@ def assign(args):
             for pin in inputs + [output]:
                 if pin not in mapped_pins or not mapped_pins[pin]:
                     raise MapError(f"{item['name']}: pin {pin} is not connected in the mapping")
-                words.append(f"{pin} {resolve(mapped_pins[pin])}")
+                if pin in item.get("layout_inputs", ()):
+                    words.append(f"{pin} {mapped_pins[pin]}")
+                else:
+                    words.append(f"{pin} {resolve(mapped_pins[pin])}")
             pin_words = " ".join(words)
             label = item["name"]
         lines.append(f"    {{{item['spare']} {item['kind']} {{{label}}} {{{pin_words}}}}}")
@@ -742,6 +769,8 @@ def check(args):
         words = pin_words.split()
         given = dict(zip(words[::2], words[1::2]))
         expected = set(inputs) | ({output} if kind != "sdfh" else set())
+        if kind == "sdfh" and "SI" in given:
+            expected.add("SI")
         if set(given) != expected:
             raise MapError(f"{spare} ({kind}) connects {sorted(given)}, not {sorted(expected)}")
         for net in given.values():

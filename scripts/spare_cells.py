@@ -322,7 +322,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and block LEFs")
     parser.add_argument("--level", required=True)
     parser.add_argument("--mix", default=DEFAULT_MIX)
-    parser.add_argument("--max-reach", type=float, required=True, help="um")
+    parser.add_argument("--max-reach", type=float, help="um; without it the reach is reported only")
     parser.add_argument("--keepout", nargs=4, type=float, action="append", default=[], metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--halo", type=float, default=0.0, help="um around each hardened block")
     parser.add_argument("--patch")
@@ -440,6 +440,30 @@ def run(args, lines, failures):
     if floating:
         failures.append(f"{len(floating)} spare inputs are on no net, {floating[0]} first")
 
+    # Spares that a change has connected: an input off the group's tie net,
+    # or a gate's output on a net
+    used = set()
+    for name, spare in spares.items():
+        tie = f"{spare['group']}_tie_lo"
+        for pin, shape in macros.get(spare["master"], {}).get("pins", {}).items():
+            if shape["use"] in ("POWER", "GROUND") or pin in ("CLK", "SE", "SI"):
+                continue
+            net = design["pin_nets"].get((name, pin))
+            if shape["direction"] == "INPUT" and net is not None and net != tie:
+                used.add(name)
+            if shape["direction"] == "OUTPUT" and net is not None and spare["family"] not in ("flop", "tie"):
+                used.add(name)
+    used_kinds = {}
+    for name in used:
+        kind = re.sub(r"\d+$", "", spares[name]["kind"]) if spares[name]["kind"].startswith("inv") else spares[name]["kind"]
+        used_kinds[kind] = used_kinds.get(kind, 0) + 1
+    say(lines, f"figure: spare_used {len(used)}")
+    say(lines, f"figure: spare_left {len(spares) - len(used)}")
+    for kind in sorted(used_kinds):
+        say(lines, f"figure: spare_used_kind_{kind} {used_kinds[kind]}")
+    for name in sorted(used):
+        say(lines, f"used: {name} ({spares[name]['master']})")
+
     # Clock of every spare flop
     untraced = []
     clocks = {}
@@ -462,6 +486,11 @@ def run(args, lines, failures):
     complete = {}
     lacking = {}
     for group, names in sorted(groups.items()):
+        names = [name for name in names if name not in used]
+        if not names:
+            lacking[group] = ([], list(mix))
+            say(lines, f"group {group}: every cell used")
+            continue
         families = {spares[name]["family"] for name in names}
         absent = [family for family in mix if family not in families]
         points = [center(spares[name]["box"]) for name in names]
@@ -494,9 +523,10 @@ def run(args, lines, failures):
     reaches.sort(reverse=True)
     worst_distance, worst_name, worst_group, worst_point = reaches[0]
     mean = sum(item[0] for item in reaches) / len(reaches)
-    beyond = [item for item in reaches if item[0] > args.max_reach]
+    beyond = [item for item in reaches if args.max_reach is not None and item[0] > args.max_reach]
+    limit = f"limit {args.max_reach:g} um" if args.max_reach is not None else "reported only"
     say(lines, f"Reach is the Manhattan distance from a register's center to the farthest cell of the nearest "
-               f"complete group, limit {args.max_reach:g} um.")
+               f"complete group{' left' if used else ''}, {limit}.")
     say(lines, f"figure: reach_worst_um {worst_distance:.1f} ({worst_name} at "
                f"{worst_point[0]:.1f} {worst_point[1]:.1f}, group {worst_group})")
     say(lines, f"figure: reach_mean_um {mean:.1f}")
