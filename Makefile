@@ -256,7 +256,7 @@ ci-checks: ci-top
 
 ci-eco: ci-top
 	@echo "ci: the 1.3 base routed and compared with the release, the 1.4 change in metal and its checks"
-	$(MAKE) --no-print-directory top-final check-eco-base
+	$(MAKE) --no-print-directory top-final check-eco-base check-eco-base-bad-input
 	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs eco eco-timing eco-route-diff check-eco-route-bad-input \
 	    check-stall-wrap-patched
 

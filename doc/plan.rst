@@ -333,18 +333,21 @@ Each spare flop takes the clock leaf of the nearest register of its level, behin
 
 This gives 280 spare cells in the tile and 744 at the top. Spare cells are counted apart from the function's cells in every report, and never toward the placed-cell estimate. ``scripts/spare_cells.py`` checks each final layout: every register of the level must lie within 20 um (tile) or 30 um (top) of a complete group, measured to the group's farthest cell, and at the top it also fits the 1.2 patch onto the spares near its fan-in, as a measure of whether the mix suits the changes that this design takes.
 
-Functional ECO
---------------
+Metal-only change
+-----------------
 
-A functional change after a release is made on the routed top of that release, not by a new run from the RTL. The ECO stage (``eco/eco.mk``) runs these steps:
+A functional change after a release is made on the routed top of that release, in the metal layers alone, so that the masks of its base layers can be reused. The top is rebuilt from the release's RTL: ``eco/base`` holds the release text of every file that the change touched, and the top's synthesis reads those in place of ``rtl/``. ``make check-eco-base`` shows that the rebuilt base is the release layout, from the digests of its synthesized and layout netlists, its database and its GDS with the stream's dates cleared (``eco/base_1_3.sha256``, written from the 1.3 release run). The ECO stage (``eco/eco.mk``) then runs these steps:
 
 #. Synthesize the changed RTL with the top's settings.
-#. Derive the patch against the release's synthesized netlist (``eco/derive_patch.py``). Both netlists are simulated from the same random values of every register, port and tile output, and a register whose next state differs, or that is new, is a target. The patch holds the targets' fan-in cones from the new netlist, cut at registers, ports and tile outputs, with every register named as in the RTL. It is committed with the change, and ``make eco-patch ECO_PATCH=FILE`` fails if it is not the patch of the current RTL. Without ``ECO_PATCH`` the derived patch must be empty, as it is for release 1.3.
-#. Apply the patch to the routed database (``eco/apply_patch.tcl``). This is the step that release 1.2 ran on the 1.1 layout, which had no spares, so new cells took free sites in the base layers (runs/eco_1_2.rst).
+#. Find the targets. The release's and the new synthesized netlists are simulated from the same biased random values of every register, port and tile output, and a register that is new, or whose next state differs, is a target.
+#. Cut the targets' cones at the base layout. Each net of a new cone is simulated against every net of the routed base, and where one matches, in either polarity, the match is proved by evaluating both over every value of their joint support (at most 22 registers and ports). The cone stops at the first proved net, so the patch reads signals that the base already computes.
+#. Map the rest onto the spare kinds. Synthesis maps the residual logic for area with every cell but the spare kinds barred, and each port that the patch reads gets a spare buffer beside its pin.
+#. Assign the spares. Each mapped cell is placed at the centre of its connections and takes the nearest free spare of its kind. A new register takes a spare flop of the same clock, whose scan chain it then shares. Where it must see every edge and the nearest flops sit behind a clock gate, its clock pin moves in metal to the ungated leaf of the nearest register of that clock, and its scan input is read through a spare buffer, because the move puts it on a later leaf than the chain's previous flop. ``eco/map_spares.py`` writes the patch (``eco/patch_1_4.tcl``), which is committed, and ``make eco-patch`` fails if it is not the patch of the current RTL or names a cell that is no spare of its kind.
+#. Apply it (``eco/apply_spares.tcl``). The tie connections of the used spares are cut, their pins wired to the patch's nets, the changed registers' D pins moved to their new nets and the moved clock pins to their leaves. The wires of every net whose pins changed are removed and routed again by incremental global and detailed routing. The script stops if a cell was added, removed, moved or resized, if a used spare keeps a tie or an open input, or if an antenna violation remains, since a diode would be a new cell. Fill stays as it is. The final stage then writes the reports, database, DEF and GDS without Vt recovery or clock trim, which would change cells.
 
-On the 1.3 layout a change is mapped onto the spares instead. Each gate of the patch takes a spare of its kind near its fan-in, each new register a spare flop on the same clock. The spare's pins are cut from the TIELO net and wired to the patch's nets, and only those nets are routed again, on M2 to M7 at the top (M2 to M5 in the tile) with the vias down to the cell pins. No cell is added, moved, resized or removed, and fill stays as it is. Sign-off then takes the new netlist as its synthesis, so ``equiv`` proves the patch, and a ``[frozen]`` entry whose start is this release's final DEF keeps ``base_layers``, ports, pins, pin order and outline.
+Sign-off takes the synthesized new netlist with the spares that stay unused as its synthesis, so ``equiv`` proves the patched layout against the new RTL's netlist and ``rtl`` against the RTL. Its ``[frozen]`` entry, whose start is the rebuilt base's final DEF, keeps ``base_layers``, ports, pins, pin order, outline and the clock tree, with the moved spare flops as its only exceptions. ``eco/route_diff.py`` compares the two DEFs net by net and reports the nets and metal layers that the change touched, and fails on a changed supply net or a new wire in the keep-out.
 
-Release 1.2 was signed off with a ``[frozen]`` entry against the rebuilt 1.1 layout, rebuilt from the 1.1 text of the changed RTL files. Release 1.3 is a new layout of both levels from the current RTL, with spares designed in, so there is no earlier layout that it must keep, and its sign-off has no ``[frozen]`` entry. The 1.1 base and the 1.2 patch are no longer stages of the build. They remain at tag v1.2, and ``eco/patch_1_2.tcl`` is kept as the reference patch of the spare-cell fit.
+Release 1.2 was made by an ECO that added cells on the 1.1 layout, which had no spares (runs/eco_1_2.rst). Its patch, ``eco/patch_1_2.tcl``, is kept as the reference patch of the spare-cell fit.
 
 Verification and sign-off
 -------------------------

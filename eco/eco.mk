@@ -112,7 +112,7 @@ doc/images/beaulor_mxe_eco_1_4.png: $(ECO_RESULTS)/6_final.gds eco/eco_image.tcl
 	@mkdir -p doc/images
 	sed -n 's/^    {\(spare_g[0-9]*_[a-z0-9]*\) \([a-z0-9]*\) .*/\1 \2/p' $(ECO_PATCH) > $(ECO_BUILD)/eco_cells.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO_RESULTS)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
-	    ECO_CELLS=$(abspath $(ECO_BUILD)/eco_cells.txt) IMAGE=$(abspath $@) \
+	    ECO_CELLS=$(abspath $(ECO_BUILD)/eco_cells.txt) ECO_NETS=$(abspath $(ECO_BUILD)/eco_nets.txt) IMAGE=$(abspath $@) \
 	    timeout 600 openroad -gui -no_init -no_splash -exit eco/eco_image.tcl \
 	    > $(ECO_BUILD)/image.log 2>&1 || { tail -20 $(ECO_BUILD)/image.log; exit 1; }
 
@@ -140,6 +140,9 @@ check-eco-bad-inputs: $(ECO_MAPPED)
 	    > $(CHECK_BAD)/eco/not_spare.tcl
 	$(call expect_failure,eco_patch_not_spare,python3 eco/map_spares.py check --layout $(ECO_BASE_LAYOUT_NETLIST) \
 	    --lib-dir $(ASAP7_LIB_DIR) --patch $(CHECK_BAD)/eco/not_spare.tcl,is not a spare cell)
+	sed '0,/^    {spare_g[0-9]*_nand2 nand2 .* {A [^ ]* B/s/{A [^ ]* B/{B/' $(ECO_PATCH) > $(CHECK_BAD)/eco/tied_input.tcl
+	$(call expect_failure,eco_patch_tied_input,python3 eco/map_spares.py check --layout $(ECO_BASE_LAYOUT_NETLIST) \
+	    --lib-dir $(ASAP7_LIB_DIR) --patch $(CHECK_BAD)/eco/tied_input.tcl,connects .* not )
 
 # Timing of the new paths at the slow and fast corners, on the flow's parasitics
 ECO_TIMING_CORNERS := SS FF
@@ -176,3 +179,12 @@ ECO_FLAG_CELL = $(shell sed -n 's/^    {\(spare_g[0-9]*_sdfh\) sdfh {u_core_regs
 check-stall-wrap-patched: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-stall-wrap-netlist STALL_WRAP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    STALL_WRAP_TILE=$(TILE_RESULTS)/6_final.v STALL_WRAP_FLAG_CELL=$(ECO_FLAG_CELL) STALL_WRAP_OUT=$(CHECKS)/stall_wrap_patched
+
+# A used spare with an input left on its tie, and a base that is not the release's
+.PHONY: check-eco-base-bad-input
+check-eco-base-bad-input: $(TOP_RESULTS)/6_final.gds scripts/layout_digest.py
+	@mkdir -p $(CHECK_BAD)/eco
+	sed '0,/^[0-9a-f]/s/^\([0-9a-f]\)/0/;0,/^0[0-9a-f]/s/^0\([0-9a-f]\)/f\1/' eco/base_1_3.sha256 > $(CHECK_BAD)/eco/other_base.sha256
+	$(call expect_failure,eco_base_other,python3 scripts/layout_digest.py --compare $(CHECK_BAD)/eco/other_base.sha256 \
+	    --netlist $(TOP_NETLIST) --layout-netlist $(TOP_RESULTS)/6_final.v --odb $(TOP_RESULTS)/6_final.odb \
+	    --gds $(TOP_RESULTS)/6_final.gds --tile-gds $(TILE_RESULTS)/6_final.gds,differs from the release)

@@ -10,7 +10,7 @@ read_lef $::env(TILE_LEF)
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-# Highlight the cells that the ECO added
+# Highlight the cells of the change
 set handle [open $::env(ECO_CELLS)]
 set names {}
 foreach line [split [string trim [read $handle]] \n] {
@@ -33,6 +33,18 @@ foreach name $names {
         set y1 [expr {max($y1, [$box yMax])}]
     }
     gui::highlight_inst [$inst getName] 0
+}
+
+# Highlight the nets that the change routed again
+if {[info exists ::env(ECO_NETS)]} {
+    set handle [open $::env(ECO_NETS)]
+    foreach name [split [string trim [read $handle]] \n] {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match *_tie_lo $name]} {
+            gui::highlight_net [$net getName] 1
+        }
+    }
+    close $handle
 }
 
 # Draw the region around them, with 5 um to spare
