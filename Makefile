@@ -225,8 +225,17 @@ tile-equivalence-placed: $(CHECK_TILE_FUNCTION_NETLIST)
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
+# The testbench, coverage and mutant runs read only the sources, so they run
+# beside the layout steps, with their log shown when both have ended.
 .PHONY: ci ci-model ci-function ci-tile ci-top ci-checks ci-eco
-ci: ci-model ci-function ci-tile ci-top ci-checks ci-eco
+ci: ci-model
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
+	    $(MAKE) --no-print-directory ci-tile ci-top ci-checks ci-eco; layout=$$?; \
+	    wait $$function; status=$$?; cat $(CI_OUT)/function.log; \
+	    if [ $$status -ne 0 ]; then echo "ci: the testbench, coverage or mutants failed"; fi; \
+	    if [ $$layout -ne 0 ]; then echo "ci: a layout step or check failed"; fi; \
+	    if [ $$status -ne 0 ] || [ $$layout -ne 0 ]; then exit 1; fi
 	@echo "ci: 6 passed, 0 failed"
 
 ci-model:
