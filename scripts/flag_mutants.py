@@ -30,6 +30,7 @@ SET_WRAP = "assign stall_wrap = stall_top_q & ~counter[STALL_INDEX][31];"
 READ_FLAGS = "3'd0: rdata <= {27'd0, flags};"
 WRITE_DATA = "req_wdata <= hwdata[4:0];"
 REVISION = "localparam logic [7:0] ID_REVISION = 8'h03;"
+CAPTURE_DATA = "    if (access_state == ACCESS_WAIT) begin\n      req_wdata <= hwdata[4:0];\n    end"
 
 # name, file, text, replacement
 MUTANTS = [
@@ -65,6 +66,9 @@ MUTANTS = [
     ("wdata_bit4_from_bit3", AHB, WRITE_DATA, "req_wdata <= {hwdata[3], hwdata[3:0]};"),
     ("wdata_bit4_dropped", AHB, WRITE_DATA, "req_wdata <= {1'b0, hwdata[3:0]};"),
     ("id_revision_02", PKG, REVISION, REVISION.replace("8'h03", "8'h02")),
+    ("wdata_all_ones_in_fabric_reset", AHB, CAPTURE_DATA,
+     "    if (!hresetn) begin\n      req_wdata <= 5'h1F;\n    end else if (access_state == ACCESS_WAIT) begin\n"
+     "      req_wdata <= hwdata[4:0];\n    end"),
 ]
 
 

@@ -379,6 +379,52 @@ module stall_wrap_tb;
     join
   endtask
 
+  // A write of bit 4 to FLAGS with hresetn asserted for 2 cycles from cycle
+  // start, where cycle 0 is the address phase. The answer is the data-phase
+  // cycle in which hreadyout was high before the reset was sampled, or -1.
+  task automatic write_cut_by_fabric_reset(int start, output int answer);
+    answer = -1;
+    @(posedge hclk);
+    #(DRIVE);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = REG_FLAGS;
+    hwrite = 1'b1;
+    hsize = 3'b010;
+    for (int cycle = 0; cycle < start + 2; cycle++) begin
+      if (cycle == start)
+        hresetn = 1'b0;
+      @(negedge hclk);
+      if (cycle > 0 && cycle <= start && answer < 0 && hreadyout === 1'b1)
+        answer = cycle;
+      @(posedge hclk);
+      #(DRIVE);
+      if (cycle == 0) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = 32'(1) << STALL_WRAP;
+      end
+    end
+    hresetn = 1'b1;
+  endtask
+
+  // one cut write, judged from the first hclk cycle after hresetn
+  task automatic cut_clear(int start, logic [3:0] others, output bit kept, output int answer);
+    logic [31:0] value;
+    string where = $sformatf("after a write of bit 4 cut by hresetn from cycle %0d", start);
+    write_cut_by_fabric_reset(start, answer);
+    read_register(REG_FLAGS, value, WAIT_CORE + WAIT_AFTER_FABRIC_RESET, 1'b1);
+    if (value[31:STALL_WRAP+1] !== 0 || value[STALL_WRAP-1:0] !== others || $isunknown(value[STALL_WRAP]))
+      fail($sformatf("FLAGS 0x%08h %s, bits 3 to 0 must stay 0x%h", value, where, others));
+    kept = value[STALL_WRAP] === 1'b1;
+    write_register(REG_CTRL, 32'h0);
+    expect_register(REG_CTRL, 32'h0, $sformatf("CTRL written %s", where));
+    if (kept) begin
+      write_register(REG_FLAGS, 32'(1) << STALL_WRAP);
+      expect_register(REG_FLAGS, {28'h0, others}, $sformatf("FLAGS after a second write of bit 4 %s", where));
+    end
+  endtask
+
   // watchdog
   initial begin
     #(400000 * CLK_PERIOD);
@@ -393,6 +439,7 @@ module stall_wrap_tb;
     int outcomes [2];
     int kept_in_row;
     int first_kept;
+    int answer;
 
     // release both resets, with an access in the first hclk cycle after each
     $display("stall_wrap: %s, clk %0.3f ns, hclk %0.4f ns",
@@ -502,6 +549,30 @@ module stall_wrap_tb;
     reset_fabric_mid_traffic();
     wait_edges(20);
     expect_register(REG_FLAGS, 32'h1F, "FLAGS after hresetn");
+
+    // Bits 1 and 3 are cleared first, so a cut write that clears bits 3 to 0
+    // or sets them is seen. The loop ends once the reset starts in the answer.
+    $display("stall_wrap: a write of bit 4 cut by hresetn in each cycle of its handshake");
+    write_register(REG_FLAGS, 32'hA);
+    expect_register(REG_FLAGS, 32'h15, "FLAGS before the cut writes");
+    outcomes = '{0, 0};
+    answer = -1;
+    for (int start = 0; start < 2 * WAIT_CORE && answer < 0; start++) begin
+      if (start > 0) begin
+        set_enable(1'b0);
+        park_at_last_count();
+        stall(1);
+        wait_edges(8);
+        expect_register(REG_FLAGS, 32'h15, $sformatf("FLAGS before the write cut from cycle %0d", start));
+      end
+      cut_clear(start, 4'h5, kept, answer);
+      outcomes[kept]++;
+      $display("stall_wrap: reset from cycle %0d: STALL_WRAP %s%s", start, kept ? "kept" : "cleared",
+               answer < 0 ? "" : $sformatf(", answer in cycle %0d", answer));
+    end
+    if (answer < 0)
+      fail("the write cut by hresetn was never answered");
+    $display("stall_wrap: cut writes cleared STALL_WRAP %0d times and kept it %0d times", outcomes[0], outcomes[1]);
 
     $display("stall_wrap: rst_n alone during traffic clears every flag");
     monitor_on = 1'b0;
