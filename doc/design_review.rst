@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and again later on the clocking and reset rules. Each row gives a case that failed on the plan as it then stood, the fix now in the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it. Bench runs are named by their plusargs (``test=hazards``).
 
-The rows on spare cells come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
+The last rows come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,31 @@ The rows on spare cells come from the release 1.3 plan, which places spares in b
      - Minor
      - Spares are named ``spare_g*`` and every report counts them apart. The placed-cell check compares the function's cells alone with the estimate.
      - ``scripts/cell_total.py`` on both final layouts, which reports the spares in a line of their own.
+   * - A spare flop that takes a new register but sits behind a counter's clock gate clocks only when that counter counts, so ``STALL_WRAP`` would miss its set, its clear and the core reset, and ``stall_top_q`` would miss the fall of the counter's top bit.
+     - Serious
+     - ``eco/map_spares.py`` gives a new register only a spare flop of its own clock, and moves the flop's clock pin in metal to the ungated leaf of the nearest register of that clock when the flop sits behind a gate. The two flops of 1.4 moved to the leaf of ``FLAGS`` bits 3 to 0, and ``frozen`` lists exactly these two as changes of the clock tree.
+     - ``make check-stall-wrap-patched``: the wrap testbench on the patched layout's netlist, with the set, the clear swept across the wrap, ``rst_n`` and ``hresetn``. Sign-off's ``equiv`` on the patched layout, which compares clocks and enables.
+   * - A used spare keeps one input on its tie, so the gate computes a different function, and no router or DRC check sees it.
+     - Serious
+     - The patch names every input of each used spare. The application cuts each named pin from the tie net and stops if any input of a used spare is still on a tie.
+     - ``make eco-patch`` checks each spare's pins against its kind, and its bad input ``eco_patch_tied_input`` (an input left out) was seen to fail. Sign-off's ``equiv`` would fail on the wrong function.
+   * - A used spare with an input left open floats in silicon.
+     - Serious
+     - The application stops on an open input of a used spare, and inputs are moved from the tie net to a patch net, never only disconnected.
+     - ``scripts/spare_cells.py`` on the patched layout finds no spare input on no net (bad input ``spare_cells_floating``), and sign-off's ``structure`` finds no undriven net.
+   * - Rerouting the touched nets puts a new wire over the keep-out in the north-east corner, which the SoC reserves.
+     - Serious
+     - The change lies in the strip at the south-west, and every net whose wiring changed is compared with the base.
+     - ``eco/route_diff.py`` (``make eco-route-diff``) fails on a new wire piece in the keep-out or a changed supply net, and its bad input ``eco_route_keepout`` was seen to fail. The hand-off check of the LEF finds the keep-out obstructed on M1 to M7.
+   * - A new path misses hold and no spare buffer is near to pad it. In the first application, the two spare flops moved to the ungated leaf missed hold by 4.5 ps on their scan hops from the counter's gated leaf.
+     - Serious
+     - A flop whose clock moves reads its scan input through the nearest free spare buffer, and the mapping fails if no spare of a needed kind lies within its reach.
+     - Sign-off's ``slack`` at every corner and mode, ``make eco-timing`` for the new paths, and the bad input ``eco_patch_far_kind`` (a reach of 4 um) of the mapping.
+   * - The rebuilt base differs from the 1.3 layout, so the change is made on a layout whose masks are not the ones in fabrication.
+     - Serious
+     - ``eco/base`` keeps the 1.3 text of the changed files, and the base's synthesized netlist, layout netlist, database and GDS (dates cleared) are compared with the 1.3 release run's digests.
+     - ``make check-eco-base`` in ``make signoff`` and CI, and its bad input ``eco_base_other`` was seen to fail.
+   * - A write of 1 to bit 4 whose handshake ``hresetn`` cuts could leave the handshake or the other flags in a wrong state.
+     - Minor
+     - As for the other flags, such a write may or may not take effect, and ``hresetn`` leaves the core domain's flags alone.
+     - The wrap testbench's case with ``hresetn`` at each cycle of the clearing handshake (tb/README.rst), on the RTL and on the patched netlist.

@@ -340,9 +340,9 @@ A functional change after a release is made on the routed top of that release, i
 
 #. Synthesize the changed RTL with the top's settings.
 #. Find the targets. The release's and the new synthesized netlists are simulated from the same biased random values of every register, port and tile output, and a register that is new, or whose next state differs, is a target.
-#. Cut the targets' cones at the base layout. Each net of a new cone is simulated against every net of the routed base, and where one matches, in either polarity, the match is proved by evaluating both over every value of their joint support (at most 22 registers and ports). The cone stops at the first proved net, so the patch reads signals that the base already computes.
+#. Cut the targets' cones at the base layout. Each net of a new cone is simulated against every net of the routed base, and where one matches, in either polarity, the match is proved by evaluating both over every value of their joint support (at most 22 registers and ports). The cone stops at the first proved net, so the patch reads signals that the base already computes. A register that the cone reads is taken the same way, from its own output or from any net of its buffer tree. Where several nets qualify, the base is timed at SS with its extracted parasitics (``eco/tap_slack.tcl``), and the net whose driver has the most setup slack is tapped, so that the new load falls on a net that can carry it rather than on a register's weak output.
 #. Map the rest onto the spare kinds. Synthesis maps the residual logic for area with every cell but the spare kinds barred, and each port that the patch reads gets a spare buffer beside its pin.
-#. Assign the spares. Each mapped cell is placed at the centre of its connections and takes the nearest free spare of its kind. A new register takes a spare flop of the same clock, whose scan chain it then shares. Where it must see every edge and the nearest flops sit behind a clock gate, its clock pin moves in metal to the ungated leaf of the nearest register of that clock, and its scan input is read through a spare buffer, because the move puts it on a later leaf than the chain's previous flop. ``eco/map_spares.py`` writes the patch (``eco/patch_1_4.tcl``), which is committed, and ``make eco-patch`` fails if it is not the patch of the current RTL or names a cell that is no spare of its kind.
+#. Assign the spares. Each mapped cell is placed at the centre of its connections and takes the nearest free spare of its kind. A new register takes a spare flop of the same clock, whose scan chain it then shares. Where it must see every edge and the nearest flops sit behind a clock gate, its clock pin moves in metal to the ungated leaf of the nearest register of that clock, and its scan input is read through a spare buffer and an inverter pair, because the move puts it on a later leaf than the chain's previous flop. ``eco/map_spares.py`` writes the patch (``eco/patch_1_4.tcl``), which is committed, and ``make eco-patch`` fails if it is not the patch of the current RTL or names a cell that is no spare of its kind.
 #. Apply it (``eco/apply_spares.tcl``). The tie connections of the used spares are cut, their pins wired to the patch's nets, the changed registers' D pins moved to their new nets and the moved clock pins to their leaves. The wires of every net whose pins changed are removed and routed again by incremental global and detailed routing. The script stops if a cell was added, removed, moved or resized, if a used spare keeps a tie or an open input, or if an antenna violation remains, since a diode would be a new cell. Fill stays as it is. The final stage then writes the reports, database, DEF and GDS without Vt recovery or clock trim, which would change cells.
 
 Sign-off takes the synthesized new netlist with the spares that stay unused as its synthesis, so ``equiv`` proves the patched layout against the new RTL's netlist and ``rtl`` against the RTL. Its ``[frozen]`` entry, whose start is the rebuilt base's final DEF, keeps ``base_layers``, ports, pins, pin order, outline and the clock tree, with the moved spare flops as its only exceptions. ``eco/route_diff.py`` compares the two DEFs net by net and reports the nets and metal layers that the change touched, and fails on a changed supply net or a new wire in the keep-out.

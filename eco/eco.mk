@@ -33,10 +33,29 @@ ECO_DONT_USE := $(ECO_BUILD)/dont_use.txt
 ECO_MAPPED := $(ECO_BUILD)/mapped.v
 ECO_MAP_SCRIPTS := eco/map_spares.py eco/derive_patch.py scripts/netlist.py scripts/layout.py
 
-$(ECO_RESIDUAL): $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_RESULTS)/6_final.gds $(ECO_MAP_SCRIPTS)
-	@mkdir -p $(ECO_BUILD)
+ECO_CANDIDATES := $(ECO_BUILD)/candidates.txt
+ECO_TAP_SLACK := $(ECO_BUILD)/tap_slack.txt
+
+# List the nets that could serve as taps, then time the base at their
+# drivers, so that each tap is the candidate with the most setup slack
+$(ECO_CANDIDATES): $(ECO_NETLIST) $(TOP_NETLIST) $(TOP_RESULTS)/6_final.gds $(ECO_MAP_SCRIPTS)
+	@mkdir -p $(ECO_BUILD)/first
 	python3 eco/map_spares.py residual --base $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_BASE_LAYOUT_NETLIST) \
-	    --lib-dir $(ASAP7_LIB_DIR) --residual $@ --dont-use $(ECO_DONT_USE) --record $(ECO_RECORD)
+	    --lib-dir $(ASAP7_LIB_DIR) --residual $(ECO_BUILD)/first/residual.v --dont-use $(ECO_BUILD)/first/dont_use.txt \
+	    --record $(ECO_BUILD)/first/record.json --candidates $@
+
+$(ECO_TAP_SLACK): $(ECO_CANDIDATES) eco/tap_slack.tcl
+	TAP_NETLIST=$(abspath $(ECO_BASE_LAYOUT_NETLIST)) TAP_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	    TOP_VIEWS=$(abspath $(TOP_VIEWS)) TAP_SDC="$(abspath constraints/beaulor_mxe_func.sdc $(TOP_SDC))" \
+	    TAP_CANDIDATES=$(abspath $<) TAP_SLACK=$(abspath $@) \
+	    timeout 900 sta -no_init -no_splash -threads 1 -exit eco/tap_slack.tcl > $(ECO_BUILD)/tap_slack.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/tap_slack.log; exit 1; }
+	@grep -E "^(tap_slack|FAIL)" $(ECO_BUILD)/tap_slack.log
+	@! grep -q "^FAIL" $(ECO_BUILD)/tap_slack.log
+
+$(ECO_RESIDUAL): $(ECO_TAP_SLACK)
+	python3 eco/map_spares.py residual --base $(TOP_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_BASE_LAYOUT_NETLIST) \
+	    --lib-dir $(ASAP7_LIB_DIR) --residual $@ --dont-use $(ECO_DONT_USE) --record $(ECO_RECORD) --tap-slack $<
 
 # Map it onto the spare kinds
 $(ECO_MAPPED): $(ECO_RESIDUAL)

@@ -39,6 +39,7 @@ WIDTH = 2048
 BIASES = [0.5, 0.5, 0.125, 0.875, 0.03125, 0.96875]
 PROOF_SUPPORT = 22
 CLOCK_MOVE_COST_UM = 25.0
+SCAN_HOLD_CHAIN = ["buf", "inv", "inv"]
 
 
 class MapError(Exception):
@@ -271,25 +272,33 @@ def residual(args):
         by_value.setdefault(value, []).append(net)
     say(f"{len(layout_nets)} layout nets and {len(cone_nets)} cone nets simulated")
 
-    # Tap the layout where a net of a new cone already exists, proved over its whole support
+    # Tap the layout where a net of a new cone already exists, proved over its
+    # whole support. With the base's slack at each candidate's driver, the
+    # candidate with the most setup slack is taken, so that the new load
+    # falls on a net that can carry it.
+    slacks = read_slacks(args.tap_slack) if args.tap_slack else None
     taps = {}
     tried = 0
+    considered = set()
 
-    def find_tap(net):
+    def find_tap(net, design=None, value=None):
         nonlocal tried
-        if net in taps:
-            return taps[net]
-        taps[net] = None
-        value = cone_values[net]
+        design = design or new
+        key = (id(design), net)
+        if key in taps:
+            return taps[key]
+        taps[key] = None
+        value = cone_values[net] if value is None else value
         candidates = [(net_name, "same") for net_name in by_value.get(value, [])]
         candidates += [(net_name, "inverse") for net_name in by_value.get(value ^ full, [])]
-        for candidate, _ in sorted(candidates, key=lambda item: tap_rank(layout, item[0])):
+        considered.update(net_name for net_name, _ in candidates)
+        for candidate, _ in sorted(candidates, key=lambda item: tap_rank(layout, item[0], slacks)):
             tried += 1
-            relation = prove(new, net, layout, candidate)
+            relation = prove(design, net, layout, candidate)
             if relation:
-                taps[net] = (candidate, relation)
+                taps[key] = (candidate, relation)
                 break
-        return taps[net]
+        return taps[key]
 
     # Walk each cone from the register back to the first tapped nets
     gates = {}
@@ -306,8 +315,12 @@ def residual(args):
                 return key
             if source[0] == "reg":
                 inst = layout.registers[patch.register_name(source[1])]
-                key = f"net:{inst.pins[source[2]]}"
-                inputs[key] = {"kind": "net", "net": inst.pins[source[2]], "relation": "same"}
+                output = inst.pins[source[2]]
+                tap = find_tap(output, layout, layout_values[output])
+                if tap is None or slacks is None:
+                    tap = (output, "same")
+                key = f"net:{tap[0]}" if tap[1] == "same" else f"not:{tap[0]}"
+                inputs[key] = {"kind": "net", "net": tap[0], "relation": tap[1]}
                 return key
             if source[0] == "port":
                 key = f"port:{source[1]}"
@@ -338,6 +351,9 @@ def residual(args):
     for name in targets:
         outputs[name] = walk(new.registers[name].pins["D"])
     say(f"{len(gates)} gates of the new cones stay, {len(inputs)} inputs, {tried} taps tried")
+    if args.candidates:
+        Path(args.candidates).write_text("".join(f"{name}\n" for name in sorted(considered)))
+        say(f"{len(considered)} candidate nets written to {args.candidates}")
 
     # Write the residual logic for mapping onto the spare kinds
     signal = {}
@@ -398,11 +414,32 @@ def residual(args):
     return 0
 
 
-def tap_rank(layout, net):
-    """Prefer inner nets driven by a gate or buffer, then by a register, and port nets last."""
+def tap_rank(layout, net, slacks=None):
+    """Port nets last; then the most setup slack where it is known; then gates and buffers before registers."""
     kind, inst, pin = layout.drivers[net]
     port = net in layout.module.directions or net.split("[")[0] in layout.module.directions
-    return (port, 0 if kind == "cell" else 1, net)
+    slack = -slacks.get(net, -math.inf) if slacks is not None else 0
+    return (port, slack, 0 if kind == "cell" else 1, net)
+
+
+def read_slacks(path):
+    """{net: setup slack at its driver, ps} from the timer's report; every line must parse."""
+    slacks = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 3 or words[0] != "slack":
+            raise MapError(f"{path}:{number}: unparsed line {line[:60]!r}")
+        try:
+            slacks[words[1]] = float(words[2])
+        except ValueError:
+            if words[2] != "INF":
+                raise MapError(f"{path}:{number}: unparsed slack {words[2]!r}")
+            slacks[words[1]] = math.inf
+    if not slacks:
+        raise MapError(f"{path}: no slack read")
+    return slacks
 
 
 # Step 2: the mapped residual assigned to spares
@@ -602,24 +639,32 @@ def assign(args):
         if move:
             clock_moves.append((spare, layout.instances[spare].pins["CLK"], move[0]))
 
-    # A flop moved to a later clock leaf reads its scan input through a spare
-    # buffer, which keeps the hold margin of the chain's hop into it
+    # A flop moved to a later clock leaf reads its scan input through a short
+    # chain of spares (a buffer and an inverter pair), which keeps the hold
+    # margin of the chain's hop into it
     hold_buffers = []
     for spare, old, new_net in clock_moves:
         register = next(item for item in registers if item.get("spare") == spare)
-        candidates = free.get("buf", [])
-        if not candidates:
-            raise MapError(f"no free buffer for the scan input of {spare}")
         point = where(spare)
-        buffer = min(candidates, key=lambda name: (math.hypot(where(name)[0] - point[0], where(name)[1] - point[1]), name))
-        candidates.remove(buffer)
-        distance = math.hypot(where(buffer)[0] - point[0], where(buffer)[1] - point[1])
-        if distance > args.reach:
-            raise MapError(f"{spare}: the nearest buf spare is {distance:.1f} um away, past {args.reach} um")
-        register["si"] = f"scan_hold_{spare}"
-        hold_buffers.append({"name": f"scan_hold_{spare}", "kind": "buf", "spare": buffer, "distance": distance,
-                             "pins": {"A": layout.instances[spare].pins["SI"], "Y": f"scan_hold_{spare}"},
-                             "layout_inputs": {"A"}})
+        signal_name = layout.instances[spare].pins["SI"]
+        for index, kind in enumerate(SCAN_HOLD_CHAIN):
+            candidates = free.get(kind, [])
+            if not candidates:
+                raise MapError(f"no free {kind} spare for the scan input of {spare}")
+            chosen = min(candidates, key=lambda name: (math.hypot(where(name)[0] - point[0],
+                                                                  where(name)[1] - point[1]), name))
+            candidates.remove(chosen)
+            distance = math.hypot(where(chosen)[0] - point[0], where(chosen)[1] - point[1])
+            if distance > args.reach:
+                raise MapError(f"{spare}: the nearest {kind} spare is {distance:.1f} um away, past {args.reach} um")
+            output = f"scan_hold_{spare}_{index}"
+            item = {"name": output, "kind": kind, "spare": chosen, "distance": distance,
+                    "pins": {"A": signal_name, "Y": output}}
+            if index == 0:
+                item["layout_inputs"] = {"A"}
+            hold_buffers.append(item)
+            signal_name = output
+        register["si"] = signal_name
     objects = objects + hold_buffers
 
     # Nets: mapped signals become layout nets
@@ -804,6 +849,8 @@ def main():
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--residual", help="Verilog of the residual logic")
+    parser.add_argument("--candidates", help="layout nets that were tap candidates, to write")
+    parser.add_argument("--tap-slack", help="setup slack at each candidate net's driver, from the timer")
     parser.add_argument("--dont-use", help="cells that the mapping may not use")
     parser.add_argument("--record", help="JSON passed from the first step to the second")
     parser.add_argument("--mapped", help="mapped residual netlist")
