@@ -277,6 +277,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_FINAL := CHECK_TILE_DEF=$(TILE_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_FINAL)/6_final.def \
     CHECK_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
     CHECK_TOP_TREE_DEF=$(TOP_FINAL)/6_final.def CHECK_TOP_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
+    CHECK_TOP_BASE_DEF=$(TOP_RESULTS)/6_final.def \
     CHECK_FLAT_PROPAGATED=1
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks

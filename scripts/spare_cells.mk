@@ -15,12 +15,20 @@ SPARE_TOP_HALO := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/beau
 SPARE_TILE_CELLS := 280
 SPARE_TOP_CELLS := 744
 
+# The reach limits judge the spares as placed, so the top's is taken on the
+# base layout. On the layout with a metal-only change the spares that it
+# used and the reach of the complete groups left are reported.
+CHECK_TOP_BASE_DEF ?= $(CHECK_TOP_DEF)
+
 check-spare-cells:
 	python3 scripts/spare_cells.py --level mxe_tile --def $(CHECK_TILE_DEF) --lef $(CHECK_CELL_LEFS) \
 	    --max-reach 20 --expect-cells $(SPARE_TILE_CELLS) --report $(CHECKS)/mxe_tile/spare_cells.txt
-	python3 scripts/spare_cells.py --level beaulor_mxe --def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) \
+	python3 scripts/spare_cells.py --level beaulor_mxe --def $(CHECK_TOP_BASE_DEF) --lef $(CHECK_TOP_LEFS) \
 	    --max-reach 30 --expect-cells $(SPARE_TOP_CELLS) --keepout $(SPARE_TOP_KEEPOUT) --halo $(SPARE_TOP_HALO) \
-	    --patch $(SPARE_PATCH) --fit-radius $(SPARE_FIT_RADIUS) --report $(CHECKS)/beaulor_mxe/spare_cells.txt
+	    --patch $(SPARE_PATCH) --fit-radius $(SPARE_FIT_RADIUS) --report $(CHECKS)/beaulor_mxe/spare_cells_base.txt
+	python3 scripts/spare_cells.py --level beaulor_mxe --def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) \
+	    --expect-cells $(SPARE_TOP_CELLS) --keepout $(SPARE_TOP_KEEPOUT) --halo $(SPARE_TOP_HALO) \
+	    --report $(CHECKS)/beaulor_mxe/spare_cells.txt
 
 # Small level with four spare groups, its patch and its faults
 SPARE_CASE := $(CHECKS)/spare_cells_case
