@@ -255,7 +255,6 @@ ci-top: ci-tile
 	@echo "ci: the top through placement, with the routed tile's views"
 	$(MAKE) --no-print-directory tile-views top-views top-place
 	$(MAKE) --no-print-directory top-check-floorplan check-flow-top
-	signoff run signoff/beaulor_mxe.toml --early $(BUILD)/beaulor_mxe/placed.def --out $(BUILD)/signoff-early/beaulor_mxe
 
 ci-checks: ci-top
 	@echo "ci: scan shift, reset and STALL_WRAP simulations, and the checks on bad inputs"
@@ -268,6 +267,8 @@ ci-eco: ci-top
 	$(MAKE) --no-print-directory top-final check-eco-base check-eco-base-bad-input
 	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs eco eco-timing eco-route-diff check-eco-route-bad-input \
 	    check-stall-wrap-patched
+	@echo "ci: early sign-off of the patched top, whose constraints hold the change's exception"
+	signoff run signoff/beaulor_mxe.toml --early $(ECO_RESULTS)/6_final.def --out $(BUILD)/signoff-early/beaulor_mxe
 
 include scripts/handoff.mk
 
