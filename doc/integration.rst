@@ -3,6 +3,11 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``FLAGS`` bit 4 ``STALL_WRAP``, which is set when ``STALL_CYCLES`` wraps and is cleared by writing 1, and ``ID`` reads 0x4D580306 (revision 0x03). The change was made in the metal layers alone on the 1.3 layout, so the base layers (every cell, its place and orientation, and the fill) are those of 1.3 and the masks of those layers can be reused. Ports, pins, pin order, outline, clocks, modes, budgets and the tile are unchanged, and the LEF is the same abstract. A write to ``FLAGS`` now reads ``hwdata[4]``, which is timed with the other AHB inputs under the same budget. The other views (GDS, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) are rebuilt from the patched layout and must be taken as a set. The SDC of each mode now includes one more exception, for the spare flop that holds the handshake's new write-data bit (``constraints/beaulor_mxe_eco.sdc``). On the released layout of 1.4 the LEF is byte for byte 1.3's, and the mean insertion delays are 1.3's at every corner (``clk`` 541.0, 383.3 and 292.5 ps at SS, TT and FF, ``hclk`` 67.7, 48.3 and 37.0 ps), since the change only moved two spare flops from one leaf of the strip's tree to another.
+
 Release 1.3
 -----------
 

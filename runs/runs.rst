@@ -226,3 +226,47 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - -
      - -
      - spare_cells.rst
+   * - top-eco-1.4-hclk
+     - beaulor_mxe
+     - 6
+     - metal-only change of release 1.4 on the rebuilt 1.3 top, stall_top_q on an hclk spare flop moved to clk. The project's timing of the new paths found a clk flop on the hclk scan chain (setup -244.1 ps on its hop into req_index[2]) and no crossing exception yet for the new held bit; sign-off equiv, frozen, structure and crossings passed, slack was stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - eco_1_4.rst
+   * - top-eco-1.4-nohold
+     - beaulor_mxe
+     - 6
+     - as top-eco-1.4-hclk, with every new register on a spare flop of its own clock and the crossing exception; sign-off slack and electrical: hold -4.5 ps at FF on the scan hops into the two flops moved to the ungated leaf, 2 of 13,493 endpoints
+     - -
+     - -
+     - -4.5
+     - 0
+     - -
+     - -
+     - eco_1_4.rst
+   * - top-eco-1.4-buffer
+     - beaulor_mxe
+     - 6
+     - as top-eco-1.4-nohold, with a spare buffer on the scan input of each moved flop; whole sign-off, development build, every check passed but levels (the tile's run predated the RTL change). The reset was read at its register's output
+     - +14.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 6,151
+     - eco_1_4.rst
+   * - top-eco-1.4
+     - beaulor_mxe
+     - 6
+     - taps at the candidate with the most setup slack, a buffer and an inverter pair on each moved flop's scan input; whole sign-off in make signoff
+     - +19.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 6,151
+     - eco_1_4.rst
