@@ -24,15 +24,29 @@ help:
 	@echo "  tile-equivalence      prove the synthesized tile equal to its RTL"
 	@echo "  tile-early            early sign-off of the placed tile"
 	@echo "  clean-tile            remove $(TILE_BUILD)"
-	@echo "  eco-synth             synthesize the current RTL of the top ($(BUILD)/beaulor_mxe/eco/synth)"
-	@echo "  eco-patch             map the change onto the base's spare cells and compare it with eco/patch_1_4.tcl"
-	@echo "  eco                   make the change in metal on the routed 1.3 top: final database, DEF and GDS"
-	@echo "  check-eco-base        show that the rebuilt base equals the 1.3 release layout"
-	@echo "  eco-image             picture of the patched region (doc/images/beaulor_mxe_eco_1_4.png)"
+	@echo "  top-synth             synthesize the top from the current RTL ($(BUILD)/beaulor_mxe/synth)"
+	@echo "  top-views             take the routed tile's views for the top"
+	@echo "  top-floorplan         floorplan, pins, keep-out, tiles, strip, grid and scan flops of the top"
+	@echo "  top-place             place the top, stitch its scan chains, write $(BUILD)/beaulor_mxe/placed.def"
+	@echo "  top-cts               clock trees of the top"
+	@echo "  top-grt               global route of the top"
+	@echo "  top-route             detailed route and filler cells of the top"
+	@echo "  top-final             final database, DEF and GDS of the top, with the tile merged in"
+	@echo "  top-image             layout and clock pictures of the routed top (doc/images)"
+	@echo "  top-check-floorplan   hold the placed top to its floorplan and scan targets"
+	@echo "  top-early             early sign-off of the placed top"
+	@echo "  eco-synth             synthesize the current RTL, or ECO_RTL, for a change ($(BUILD)/beaulor_mxe/eco/synth)"
+	@echo "  eco-patch             show that the RTL is the routed top's, or map the change onto its spares and compare with ECO_PATCH"
+	@echo "  eco                   make the change of ECO_PATCH, with its exceptions ECO_SDC, in metal on the routed top"
+	@echo "  eco-timing            timing of the paths that the change made (also eco-route-diff, eco-image)"
 	@echo "  check-spare-cells     reach of the spare cells at both levels, and the fit of the 1.2 patch at the top"
+	@echo "  check-stall-wrap      STALL_WRAP testbench on the RTL and on a netlist of the top (STALL_WRAP_NETLIST)"
+	@echo "  check-hold-buffers    hold buffers of the routed top, grouped by path"
 	@echo "  spare-netlists        synthesized netlists with the layout's spare cells, which sign-off compares"
 	@echo "  spare-images          pictures of both levels with the spare cells marked"
-	@echo "  flag-mutants          mutants of the FLAGS and ID logic of release 1.2 ($(BUILD)/flag_mutants)"
+	@echo "  flag-mutants          mutants of the FLAGS and ID logic of releases 1.2 and 1.4 ($(BUILD)/flag_mutants)"
+	@echo "  signoff               every level from RTL to GDS, signed off, with the project's own checks"
+	@echo "  ci                    the continuous integration run"
 
 # Content stamps
 # A stamp holds a hash of its inputs and is rewritten only when that hash
@@ -227,11 +241,11 @@ CI_OUT := $(BUILD)/ci
 
 # The testbench, coverage and mutant runs read only the sources, so they run
 # beside the layout steps, with their log shown when both have ended.
-.PHONY: ci ci-model ci-function ci-tile ci-top ci-checks ci-eco
+.PHONY: ci ci-model ci-function ci-tile ci-top ci-checks
 ci: ci-model
 	@mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
-	    $(MAKE) --no-print-directory ci-tile ci-top ci-checks ci-eco; layout=$$?; \
+	    $(MAKE) --no-print-directory ci-tile ci-top ci-checks; layout=$$?; \
 	    wait $$function; status=$$?; cat $(CI_OUT)/function.log; \
 	    if [ $$status -ne 0 ]; then echo "ci: the testbench, coverage or mutants failed"; fi; \
 	    if [ $$layout -ne 0 ]; then echo "ci: a layout step or check failed"; fi; \
@@ -254,21 +268,13 @@ ci-tile: tile-place
 ci-top: ci-tile
 	@echo "ci: the top through placement, with the routed tile's views"
 	$(MAKE) --no-print-directory tile-views top-views top-place
-	$(MAKE) --no-print-directory top-check-floorplan check-flow-top
+	$(MAKE) --no-print-directory top-check-floorplan check-flow-top top-early
 
 ci-checks: ci-top
 	@echo "ci: scan shift, reset and STALL_WRAP simulations, and the checks on bad inputs"
-	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs check-stall-wrap-bad
-	@echo "ci: the FLAGS and ID mutants and the spare-cell check"
-	$(MAKE) --no-print-directory flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
-
-ci-eco: ci-top
-	@echo "ci: the 1.3 base routed and compared with the release, the 1.4 change in metal and its checks"
-	$(MAKE) --no-print-directory top-final check-eco-base check-eco-base-bad-input
-	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs eco eco-timing eco-route-diff check-eco-route-bad-input \
-	    check-stall-wrap-patched
-	@echo "ci: early sign-off of the patched top, whose constraints hold the change's exception"
-	signoff run signoff/beaulor_mxe.toml --early $(ECO_RESULTS)/6_final.def --out $(BUILD)/signoff-early/beaulor_mxe
+	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap check-bad-inputs check-stall-wrap-bad
+	@echo "ci: the RTL against the top's netlist, the FLAGS and ID mutants and the spare-cell check"
+	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
 
 include scripts/handoff.mk
 
@@ -278,25 +284,25 @@ SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_FINAL := CHECK_TILE_DEF=$(TILE_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_FINAL)/6_final.def \
     CHECK_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
     CHECK_TOP_TREE_DEF=$(TOP_FINAL)/6_final.def CHECK_TOP_TREE_SPEF=$(TOP_FINAL)/6_final.spef \
-    CHECK_TOP_BASE_DEF=$(TOP_RESULTS)/6_final.def \
-    CHECK_FLAT_PROPAGATED=1
+    CHECK_TOP_BASE_DEF=$(TOP_FINAL)/6_final.def CHECK_FLAT_PROPAGATED=1 \
+    STALL_WRAP_NETLIST=$(TOP_FINAL)/6_final.v STALL_WRAP_TILE=$(TILE_RESULTS)/6_final.v
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 signoff: signoff-tile signoff-top signoff-checks
 	@echo "signoff: every level and every check passed"
 
 signoff-tile:
-	$(MAKE) --no-print-directory tile-final tile-vt-recovery tile-views tile-image doc/images/mxe_tile_spares.png \
-	    $(TILE_SPARE_NETLIST)
+	$(MAKE) --no-print-directory tile-final tile-vt-recovery tile-check-floorplan tile-views tile-image \
+	    doc/images/mxe_tile_spares.png $(TILE_SPARE_NETLIST)
 	signoff run signoff/mxe_tile.toml --out $(SIGNOFF_OUT)/mxe_tile
 
 signoff-top: signoff-tile
-	$(MAKE) --no-print-directory top-final top-vt-recovery check-eco-base eco top-image eco-image doc/images/beaulor_mxe_spares.png \
+	$(MAKE) --no-print-directory top-final top-vt-recovery top-check-floorplan top-image doc/images/beaulor_mxe_spares.png \
 	    $(TOP_SPARE_NETLIST) handoff check-views
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells
+	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap
 
 # Pictures of the spare cells at each level
 # $(1) DEF, $(2) picture, $(3) pixels across, $(4) log, $(5) further variables
@@ -322,14 +328,14 @@ spare-images: doc/images/mxe_tile_spares.png doc/images/beaulor_mxe_spares.png
 # layout's tree hangs it on.
 SPARE_CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef $(TILE_LEFS)
 TILE_SPARE_NETLIST := $(TILE_SYNTH)/mxe_tile_spares.v
-TOP_SPARE_NETLIST := $(ECO_SYNTH)/beaulor_mxe_spares.v
+TOP_SPARE_NETLIST := $(TOP_SYNTH)/beaulor_mxe_spares.v
 
 $(TILE_SPARE_NETLIST): $(TILE_NETLIST) $(TILE_RESULTS)/6_final.gds scripts/spare_netlist.py
 	python3 scripts/spare_netlist.py --netlist $(TILE_NETLIST) --top mxe_tile --def $(TILE_RESULTS)/6_final.def \
 	    --lef $(SPARE_CELL_LEFS) --out $@
 
-$(TOP_SPARE_NETLIST): $(ECO_NETLIST) $(TOP_FINAL)/6_final.gds scripts/spare_netlist.py
-	python3 scripts/spare_netlist.py --netlist $(ECO_NETLIST) --top beaulor_mxe --def $(TOP_FINAL)/6_final.def \
+$(TOP_SPARE_NETLIST): $(TOP_NETLIST) $(TOP_FINAL)/6_final.gds scripts/spare_netlist.py
+	python3 scripts/spare_netlist.py --netlist $(TOP_NETLIST) --top beaulor_mxe --def $(TOP_FINAL)/6_final.def \
 	    --lef $(SPARE_CELL_LEFS) $(TOP_VIEWS)/mxe_tile.lef --out $@
 
 .PHONY: spare-netlists

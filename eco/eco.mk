@@ -1,25 +1,28 @@
 # Metal-only change on the routed top
 #
-# The base is release 1.3: the top is synthesized from the 1.3 text of the
-# files that the change touched (eco/base) and built by the usual flow. The
-# change is then mapped onto the base's spare cells and routed in metal.
+# The base is the current release: the top's synthesized netlist and its
+# routed layout. ECO_PATCH names the committed patch of a change and ECO_SDC
+# its own exceptions. With no change named, the RTL must be the base's.
 
 include tools/eco.mk
 
 ECO_BUILD := $(TOP_BUILD)/eco
 ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_PATCH ?=
+ECO_SDC ?=
 
 # Synthesize the changed RTL
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH)/beaulor_mxe.v
+ECO_RTL ?= $(TOP_RTL)
 
 $(ECO_STAMPS)/synth: FORCE
-	$(call update_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
+	$(call update_stamp,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
 
 $(ECO_NETLIST): export SYNTH_BLACKBOXES = mxe_tile
 $(ECO_NETLIST): THREADS = $(TOP_THREADS)
 $(ECO_NETLIST): $(ECO_STAMPS)/synth
-	$(call run_synthesis,beaulor_mxe,$(ECO_SYNTH),$(TOP_RTL),$(TOP_SDC))
+	$(call run_synthesis,beaulor_mxe,$(ECO_SYNTH),$(ECO_RTL),$(TOP_SDC))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
@@ -62,39 +65,58 @@ $(ECO_MAPPED): $(ECO_RESIDUAL)
 	$(call run_spare_mapping,$(ECO_RESIDUAL),$(ECO_DONT_USE),$@)
 
 # Assign each mapped cell to a spare near its connections
-ECO_PATCH := eco/patch_1_4.tcl
-ECO_DERIVED := $(ECO_BUILD)/patch_1_4.tcl
+ECO_DERIVED := $(ECO_BUILD)/patch.tcl
 
 $(ECO_DERIVED): $(ECO_MAPPED)
 	python3 eco/map_spares.py assign --layout $(ECO_BASE_LAYOUT_NETLIST) --def $(ECO_BASE_LAYOUT_DEF) \
 	    --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) --mapped $(ECO_MAPPED) --patch $@
 
 # The committed patch must be the one that the current RTL gives
+# With no patch named, the derived patch against the base netlist must be
+# empty. A next state that changes with no new gate leaves the patch's
+# header at 0 gates and 0 registers, so the changed registers are counted.
+ECO_NEW_NETLIST ?= $(ECO_NETLIST)
+ECO_EMPTY_PATCH ?= $(ECO_BUILD)/empty_patch.tcl
+
 .PHONY: eco-patch eco-patch-update
+ifeq ($(ECO_PATCH),)
+eco-patch: $(ECO_NEW_NETLIST) $(TOP_NETLIST) eco/derive_patch.py scripts/netlist.py
+	@mkdir -p $(dir $(ECO_EMPTY_PATCH))
+	python3 eco/derive_patch.py --base $(TOP_NETLIST) --new $(ECO_NEW_NETLIST) --patch $(ECO_EMPTY_PATCH) \
+	    > $(ECO_EMPTY_PATCH:.tcl=.log) 2>&1; status=$$?; cat $(ECO_EMPTY_PATCH:.tcl=.log); \
+	    if [ $$status -ne 0 ]; then echo "eco: no patch derived against the base netlist"; exit 1; fi
+	@grep -q "^derive_patch: 0 gates, 0 new registers, 0 changed registers" $(ECO_EMPTY_PATCH:.tcl=.log) || { \
+	    echo "eco: the RTL differs from the base layout's, and no ECO_PATCH is named"; exit 1; }
+	@echo "eco: the RTL equals the base layout's, so the patch is empty"
+else
 eco-patch: $(ECO_DERIVED)
 	@cmp -s $(ECO_DERIVED) $(ECO_PATCH) || { diff $(ECO_PATCH) $(ECO_DERIVED) | head -20; \
 	    echo "eco: $(ECO_PATCH) is not the patch of the current RTL; make eco-patch-update writes it"; exit 1; }
 	python3 eco/map_spares.py check --layout $(ECO_BASE_LAYOUT_NETLIST) --lib-dir $(ASAP7_LIB_DIR) --patch $(ECO_PATCH)
 	@echo "eco: $(ECO_PATCH) matches the patch derived from the current RTL"
+endif
 
 eco-patch-update: $(ECO_DERIVED)
+	@test -n "$(ECO_PATCH)" || { echo "eco: name the patch to write with ECO_PATCH"; exit 1; }
 	cp $(ECO_DERIVED) $(ECO_PATCH)
 
 # Apply the patch to the routed base, in metal
 ECO_VARIANT := eco
 ECO_RESULTS := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/$(ECO_VARIANT)
 ECO_LOGS := $(TOP_LAYOUT)/logs/asap7/beaulor_mxe/$(ECO_VARIANT)
-ECO_INPUTS := $(ECO_PATCH) eco/apply_spares.tcl constraints/beaulor_mxe_eco.sdc $(TOP_FLOW)/layer_rc.tcl $(TOP_CONFIG)
+ECO_INPUTS := $(ECO_PATCH) $(ECO_SDC) eco/apply_spares.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_CONFIG)
 ECO_VARS := $(TOP_FLOW_VARS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(abspath eco/apply_spares.tcl) \
     RUN_LOG_NAME_STEM=eco_apply ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_LAYER_RC=$(abspath $(TOP_FLOW)/layer_rc.tcl) \
     ECO_REPORT=$(abspath $(ECO_BUILD)/eco.rpt) ECO_REPORT_DIR=$(abspath $(ECO_BUILD)) \
-    ECO_SDC=$(abspath constraints/beaulor_mxe_eco.sdc)
+    ECO_SDC=$(abspath $(ECO_SDC))
 
 $(ECO_STAMPS)/apply: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call update_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(ECO_INPUTS),$(TOP_STAGE_SETTINGS))
 
 $(ECO_RESULTS)/6_1_fill.odb: THREADS = $(TOP_THREADS)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/apply
+	@test -n "$(ECO_PATCH)" && test -n "$(ECO_SDC)" || { \
+	    echo "eco: name the change's patch with ECO_PATCH and its exceptions with ECO_SDC"; exit 1; }
 	rm -rf $(ECO_RESULTS) $(ECO_BUILD)/eco.rpt
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_base.odb
@@ -119,30 +141,34 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco-apply: $(ECO_RESULTS)/6_1_fill.odb
 eco: eco-patch $(ECO_RESULTS)/6_final.gds
 
-# The rebuilt base against the 1.3 release
-.PHONY: check-eco-base
-check-eco-base: $(TOP_RESULTS)/6_final.gds scripts/layout_digest.py
-	python3 scripts/layout_digest.py --compare eco/base_1_3.sha256 --netlist $(TOP_NETLIST) \
-	    --layout-netlist $(TOP_RESULTS)/6_final.v --odb $(TOP_RESULTS)/6_final.odb --gds $(TOP_RESULTS)/6_final.gds \
-	    --tile-gds $(TILE_RESULTS)/6_final.gds
-
 # Picture of the patched region, the used spares marked
-doc/images/beaulor_mxe_eco_1_4.png: $(ECO_RESULTS)/6_final.gds eco/eco_image.tcl
-	@mkdir -p doc/images
+.PHONY: eco-image
+eco-image: $(ECO_RESULTS)/6_final.gds eco/eco_image.tcl
 	sed -n 's/^    {\(spare_g[0-9]*_[a-z0-9]*\) \([a-z0-9]*\) .*/\1 \2/p' $(ECO_PATCH) > $(ECO_BUILD)/eco_cells.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO_RESULTS)/6_final.def) TILE_LEF=$(abspath $(TOP_VIEWS)/mxe_tile.lef) \
-	    ECO_CELLS=$(abspath $(ECO_BUILD)/eco_cells.txt) ECO_NETS=$(abspath $(ECO_BUILD)/eco_nets.txt) IMAGE=$(abspath $@) \
-	    timeout 600 openroad -gui -no_init -no_splash -exit eco/eco_image.tcl \
+	    ECO_CELLS=$(abspath $(ECO_BUILD)/eco_cells.txt) ECO_NETS=$(abspath $(ECO_BUILD)/eco_nets.txt) \
+	    IMAGE=$(abspath $(ECO_BUILD)/eco.png) timeout 600 openroad -gui -no_init -no_splash -exit eco/eco_image.tcl \
 	    > $(ECO_BUILD)/image.log 2>&1 || { tail -20 $(ECO_BUILD)/image.log; exit 1; }
 
-.PHONY: eco-image
-eco-image: doc/images/beaulor_mxe_eco_1_4.png
-
-# The patch checks on bad inputs: a patch that is not the current RTL's, a
-# mapping that needs a kind the spares near it lack, and a patch that names
-# a cell that is no spare
+# The empty-patch check on bad inputs: a new netlist in which FLAGS bit 4
+# is tied low, a changed next state with no new gate, and one that has lost
+# the register of FLAGS bit 3
 .PHONY: check-eco-bad-inputs
-check-eco-bad-inputs: $(ECO_MAPPED)
+check-eco-bad-inputs: $(ECO_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(CHECK_BAD)/eco
+	$(call tie_wrap_flag,$(ECO_NETLIST),$(CHECK_BAD)/eco/flag_tied.v)
+	$(call expect_failure,eco_patch_changed,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-patch \
+	    ECO_NEW_NETLIST=$(CHECK_BAD)/eco/flag_tied.v ECO_EMPTY_PATCH=$(CHECK_BAD)/eco/flag_tied.tcl,RTL differs from the base)
+	awk '/^ *DFFHQNx1_ASAP7_75t_R .*u_core_regs\.flags\[3\]/ { skip = 1 } skip && /;/ { skip = 0; next } !skip' \
+	    $(ECO_NETLIST) > $(CHECK_BAD)/eco/lost_register.v
+	$(call expect_failure,eco_patch_lost_register,python3 eco/derive_patch.py --base $(TOP_NETLIST) \
+	    --new $(CHECK_BAD)/eco/lost_register.v --patch $(CHECK_BAD)/eco/lost_register.tcl,registers removed)
+
+# The mapping's checks on bad inputs, once a change is named: a patch that
+# is not the current RTL's, a mapping that needs a kind the spares near it
+# lack, and a patch that names a cell that is no spare
+.PHONY: check-eco-map-bad-inputs
+check-eco-map-bad-inputs: $(ECO_MAPPED)
 	@mkdir -p $(CHECK_BAD)/eco
 	sed '0,/^    {spare_g/s/^    {spare_g[0-9]*_\([a-z]*\)/    {spare_g53_\1/' $(ECO_PATCH) > $(CHECK_BAD)/eco/stale_patch.tcl
 	$(call expect_failure,eco_patch_stale,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-patch \
@@ -171,7 +197,7 @@ eco-timing: $(ECO_RESULTS)/6_final.gds eco/eco_timing.tcl
 	@mkdir -p $(ECO_BUILD)/timing
 	$(foreach corner,$(ECO_TIMING_CORNERS),ECO_CORNER=$(corner) ECO_NETLIST=$(abspath $(ECO_RESULTS)/6_final.v) \
 	    ECO_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) ECO_PATCH=$(abspath $(ECO_PATCH)) TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
-	    ECO_SDC="$(abspath constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc constraints/beaulor_mxe_eco.sdc)" \
+	    ECO_SDC="$(abspath constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc $(ECO_SDC))" \
 	    timeout 900 sta -no_init -no_splash -threads 1 -exit eco/eco_timing.tcl > $(ECO_BUILD)/timing/$(corner).log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/timing/$(corner).log; exit 1; }; grep -E "^(figure|FAIL|eco_timing)" $(ECO_BUILD)/timing/$(corner).log;)
 	@! grep -q "^FAIL" $(ECO_BUILD)/timing/*.log
@@ -190,20 +216,11 @@ check-eco-route-bad-input: $(ECO_RESULTS)/6_final.gds eco/route_diff.py
 	$(call expect_failure,eco_route_keepout,python3 eco/route_diff.py --base $(TOP_RESULTS)/6_final.def \
 	    --patched $(CHECK_BAD)/eco/keepout_wire.def --keepout $(SPARE_TOP_KEEPOUT),new wire in the keep-out)
 
-# The wrap testbench on the patched layout's netlist, where a spare flop
-# holds FLAGS bit 4
-ECO_FLAG_CELL = $(shell sed -n 's/^    {\(spare_g[0-9]*_sdfh\) sdfh {u_core_regs\.flags\[4\]}.*/\1/p' $(ECO_PATCH))
+# The wrap testbench on the patched layout's netlist, naming the spare flop
+# that holds FLAGS bit 4 where the patch puts it on one
+ECO_FLAG_CELL = $(if $(ECO_PATCH),$(shell sed -n 's/^    {\(spare_g[0-9]*_sdfh\) sdfh {u_core_regs\.flags\[4\]}.*/\1/p' $(ECO_PATCH)))
 
 .PHONY: check-stall-wrap-patched
 check-stall-wrap-patched: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-stall-wrap-netlist STALL_WRAP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    STALL_WRAP_TILE=$(TILE_RESULTS)/6_final.v STALL_WRAP_FLAG_CELL=$(ECO_FLAG_CELL) STALL_WRAP_OUT=$(CHECKS)/stall_wrap_patched
-
-# A used spare with an input left on its tie, and a base that is not the release's
-.PHONY: check-eco-base-bad-input
-check-eco-base-bad-input: $(TOP_RESULTS)/6_final.gds scripts/layout_digest.py
-	@mkdir -p $(CHECK_BAD)/eco
-	sed '0,/^[0-9a-f]/s/^\([0-9a-f]\)/0/;0,/^0[0-9a-f]/s/^0\([0-9a-f]\)/f\1/' eco/base_1_3.sha256 > $(CHECK_BAD)/eco/other_base.sha256
-	$(call expect_failure,eco_base_other,python3 scripts/layout_digest.py --compare $(CHECK_BAD)/eco/other_base.sha256 \
-	    --netlist $(TOP_NETLIST) --layout-netlist $(TOP_RESULTS)/6_final.v --odb $(TOP_RESULTS)/6_final.odb \
-	    --gds $(TOP_RESULTS)/6_final.gds --tile-gds $(TILE_RESULTS)/6_final.gds,differs from the release)

@@ -31,8 +31,8 @@ CHECK_TILE_SPEF ?=
 CHECK_TOP_SPEF ?=
 
 CHECK_TILE_SDC := constraints/mxe_tile_func.sdc constraints/mxe_tile.sdc
-CHECK_TOP_SDC_func := constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc constraints/beaulor_mxe_eco.sdc
-CHECK_TOP_SDC_shift := constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe.sdc constraints/beaulor_mxe_eco.sdc
+CHECK_TOP_SDC_func := constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc
+CHECK_TOP_SDC_shift := constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe.sdc
 CHECK_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: check-all
@@ -86,6 +86,14 @@ check-spare-power: $(CHECK_TILE_NETLIST) $(CHECK_TOP_OWN_NETLIST)
 check-cell-total:
 	python3 scripts/cell_total.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) \
 	    --report $(CHECKS)/cell_total.txt
+
+# Hold buffers of the routed top, grouped by path
+.PHONY: check-hold-buffers
+check-hold-buffers: $(CHECK_TOP_OWN_NETLIST)
+	@mkdir -p $(CHECKS)/beaulor_mxe
+	python3 scripts/hold_buffers.py --netlist $(CHECK_TOP_OWN_NETLIST) --lef $(CHECK_TILE_VIEWS)/mxe_tile.lef \
+	    > $(CHECKS)/beaulor_mxe/hold_buffers.txt 2>&1; status=$$?; head -n 12 $(CHECKS)/beaulor_mxe/hold_buffers.txt; \
+	    exit $$status
 
 # Clock skew and insertion delay, once each level has its tree
 .PHONY: check-clock-tree check-clock-tree-tile check-clock-tree-top
@@ -228,6 +236,8 @@ check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BU
 	$(call expect_failure,spare_power,python3 scripts/spare_power.py --netlist $(CHECK_BAD)/spare_unclocked.v \
 	    --top mxe_tile --level bad --sdc $(CHECK_TILE_SDC) --report $(CHECK_BAD)/spare_power.txt \
 	    --timeout $(CHECK_TIMEOUT),spare flops have no clock at their clock pin)
+	$(call expect_failure,hold_buffers,python3 scripts/hold_buffers.py --netlist $(CHECK_TILE_NETLIST) --top mxe_tile,\
+	    no hold buffer found)
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-func_SS \
 	    CHECK_TILE_SPEF=$(CHECK_BAD)/missing.spef CHECK_TOP_SPEF=$(CHECK_BAD)/missing.spef,no file)
 	$(call expect_failure,flat_timing_groups,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \

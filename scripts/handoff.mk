@@ -14,7 +14,7 @@ HANDOFF_MANIFEST := $(HANDOFF)/beaulor_mxe_views.txt
 # $(1) corner, $(2) mode, $(3) views written (lib, lef, sdc), $(4) log name
 define handoff_session
 	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_WRITE="$(3)" \
-	    VIEW_SDC="$(abspath constraints/beaulor_mxe_$(2).sdc constraints/beaulor_mxe.sdc constraints/beaulor_mxe_eco.sdc)" \
+	    VIEW_SDC="$(abspath constraints/beaulor_mxe_$(2).sdc constraints/beaulor_mxe.sdc)" \
 	    TOP_DB=$(abspath $(TOP_FINAL)/6_final.odb) TOP_SPEF=$(abspath $(TOP_FINAL)/6_final.spef) \
 	    TILE_VIEWS=$(abspath $(HANDOFF_TILE_VIEWS)) VIEW_DIR=$(abspath $(HANDOFF)) VIEW_WORK=$(abspath $(HANDOFF_WORK)) \
 	    $(call run_layout_script,flow/beaulor_mxe/handoff.tcl,$(HANDOFF_WORK)/$(4).log)
@@ -27,7 +27,7 @@ $(HANDOFF_MANIFEST): THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_MANIFEST): $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef \
     $(HANDOFF_TILE)/6_final.v $(HANDOFF_TILE)/6_final.spef $(HANDOFF_TILE_VIEWS)/mxe_tile.lef \
     flow/beaulor_mxe/handoff.tcl scripts/handoff.mk constraints/beaulor_mxe.sdc \
-    constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe_shift.sdc constraints/beaulor_mxe_eco.sdc
+    constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe_shift.sdc
 	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@echo "handoff: timing models, abstract and constraints from $(TOP_FINAL)"
 	$(call handoff_session,SS,func,lib lef,lib_SS)

@@ -4,29 +4,19 @@ design = "design.json"
 # the top with 16 tiles runs several times longer than a block
 patience = 3
 
-# the synthesized netlist of the 1.4 RTL with the spare cells that the
-# change leaves unused, and the 1.3 layout with the change in metal
+# the synthesized netlist with the spare cells that the layout places
 [files]
-synth = "build/beaulor_mxe/eco/synth/beaulor_mxe_spares.v"
-def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.def"
-gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/eco/6_final.gds"
-
-# Release 1.4 is made in metal alone on the rebuilt 1.3 layout. Two spare
-# flops change clock net: stall_top_q and FLAGS bit 4 must see every clk
-# edge, and the nearest clk spare flops sat behind a counter's clock gate.
-[frozen]
-start = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_g36_sdfh", "spare_g01_sdfh"]
-reason = "the spare flops that hold FLAGS bit 4 and stall_top_q are moved in metal from the clock gate of a counter to the ungated clk leaf of FLAGS bits 3 to 0, on which every clk edge reaches them"
+synth = "build/beaulor_mxe/synth/beaulor_mxe_spares.v"
+def = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.def"
+gds = "build/beaulor_mxe/layout/results/asap7/beaulor_mxe/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/beaulor_mxe_func.sdc", "constraints/beaulor_mxe.sdc", "constraints/beaulor_mxe_eco.sdc"]
+sdc = ["constraints/beaulor_mxe_func.sdc", "constraints/beaulor_mxe.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/beaulor_mxe_shift.sdc", "constraints/beaulor_mxe.sdc", "constraints/beaulor_mxe_eco.sdc"]
+sdc = ["constraints/beaulor_mxe_shift.sdc", "constraints/beaulor_mxe.sdc"]
 
 # routed tile: abstract and timing views from its own build
 [[macro]]
@@ -73,8 +63,8 @@ reason = "the engine enable and the request and acknowledge of the register hand
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.req_index", "u_ahb_regs.req_wdata", "u_ahb_regs.req_write", "spare_g34_sdfh"]
-to = ["u_core_regs.flags", "u_core_regs.rdata", "spare_g36_sdfh"]
+from = ["u_ahb_regs.req_index", "u_ahb_regs.req_wdata", "u_ahb_regs.req_write"]
+to = ["u_core_regs.flags", "u_core_regs.rdata"]
 reason = "the handshake's index, write data and write flag are held on hclk from before the request rises until the acknowledge is seen, and are read on clk only behind the synchronized request"
 
 [[crossing]]

@@ -14,18 +14,13 @@ TOP_SDC := constraints/beaulor_mxe.sdc
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/beaulor_mxe.v
 
-# The layout is built from release 1.3's RTL, and the change since then is
-# made in metal on its spare cells (eco/eco.mk). eco/base holds the 1.3 text
-# of the files that the change touched; every other file is read from rtl/.
-TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard eco/base/$(notdir $(file))),$(file)))
-
 $(TOP_STAMPS)/synth: FORCE
-	$(call update_stamp,$(TOP_BASE_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
+	$(call update_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LEAK_PRICE) mxe_tile)
 
 $(TOP_NETLIST): export SYNTH_BLACKBOXES = mxe_tile
 $(TOP_NETLIST): THREADS = $(TOP_THREADS)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth
-	$(call run_synthesis,beaulor_mxe,$(TOP_SYNTH),$(TOP_BASE_RTL),$(TOP_SDC))
+	$(call run_synthesis,beaulor_mxe,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC))
 
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
@@ -68,9 +63,8 @@ top-plan: $(TOP_STAMPS)/views
 TOP_LAYOUT := $(TOP_BUILD)/layout
 TOP_RESULTS := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/base
 TOP_CONFIG := $(TOP_FLOW)/config.mk
-# The layout that is signed off and handed over: the base with the 1.4
-# change in metal
-TOP_FINAL := $(TOP_LAYOUT)/results/asap7/beaulor_mxe/eco
+# The layout that is signed off and handed over
+TOP_FINAL := $(TOP_RESULTS)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,plan.mk pins.tcl post_floorplan.tcl keepout.tcl \
     scan_swap.tcl tiles.tcl strip.tcl pdn.tcl) $(TOP_LAYOUT_TOOL_SCRIPT)
 TOP_PLACE_INPUTS := flow/spare_cells.tcl $(addprefix $(TOP_FLOW)/,post_global_place.tcl scan_stitch.tcl repair_place.tcl strip_join.tcl repair_legal.tcl)
