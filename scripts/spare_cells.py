@@ -85,6 +85,69 @@ def pin_point(item, macro, pin):
     return (x + dx, y + dy)
 
 
+# The placed level
+
+class Level:
+    """A placed level read from its DEF and LEFs: its spare cells, registers and hardened blocks"""
+
+    def __init__(self, def_path, lef_paths):
+        print(f"spare_cells: reading {len(lef_paths)} LEFs", flush=True)
+        self.sizes, _ = read_lef_sizes(lef_paths)
+        self.macros = read_lef_macros(lef_paths)
+        print(f"spare_cells: reading {def_path}", flush=True)
+        self.design = read_def(def_path, connectivity=True)
+        components = self.design["components"]
+        missing = sorted({item["master"] for item in components.values() if item["master"] not in self.sizes})
+        if missing:
+            raise CheckError(f"no LEF size for {' '.join(missing[:5])}")
+        self.pin_nets = {connection: net for net, connections in self.design["nets"].items()
+                         for connection in connections}
+
+        # Sort the components
+        self.blocks = {name: item for name, item in components.items()
+                       if self.macros.get(item["master"], {}).get("class") == "BLOCK"}
+        self.spares = {}
+        self.function_cells = 0
+        self.registers = []
+        for name, item in components.items():
+            if name in self.blocks or PHYSICAL_CELLS.match(item["master"]):
+                continue
+            spare = SPARE_NAME.match(name)
+            if spare:
+                if item["location"] is None:
+                    raise CheckError(f"spare {name} is not placed")
+                self.spares[name] = {"group": spare.group(1), "kind": spare.group(2), "master": item["master"],
+                                     "family": family_of(item["master"]), "box": cell_box(item, self.sizes)}
+                continue
+            if item["location"] is None:
+                continue
+            self.function_cells += 1
+            if REGISTER.match(item["master"]):
+                self.registers.append((name, center(cell_box(item, self.sizes))))
+        print(f"spare_cells: {len(components)} components, {self.function_cells} function cells, "
+              f"{len(self.registers)} registers, {len(self.blocks)} hardened blocks", flush=True)
+        if not self.spares:
+            raise CheckError("no spare cells in the layout")
+        if not self.registers:
+            raise CheckError("no registers in the level's own logic")
+
+
+def used_spares(level):
+    """Spares that a change has connected: an input off the group's tie net, or a gate's output on a net."""
+    used = set()
+    for name, spare in level.spares.items():
+        tie = f"{spare['group']}_tie_lo"
+        for pin, shape in level.macros.get(spare["master"], {}).get("pins", {}).items():
+            if shape["use"] in ("POWER", "GROUND") or pin in ("CLK", "SE", "SI"):
+                continue
+            net = level.pin_nets.get((name, pin))
+            if shape["direction"] == "INPUT" and net is not None and net != tie:
+                used.add(name)
+            if shape["direction"] == "OUTPUT" and net is not None and spare["family"] not in ("flop", "tie"):
+                used.add(name)
+    return used
+
+
 # Tcl lists of the patch
 
 def tcl_list(text, where):
@@ -256,40 +319,168 @@ def decomposition(master):
     return sum_of_terms(terms) + (1 if base in ("AOI", "OAI") else 0)
 
 
-# Clock of a spare flop
+# Clocks of the level
 
-def clock_port(instance, design, macros):
-    """Follow a flop's CLK net back through buffers, inverters and clock gates to a port."""
-    nets_of = design["pin_nets"]
-    components = design["components"]
-    pin = (instance, "CLK")
-    for _ in range(64):
-        net = nets_of.get(pin)
+class ClockTrace:
+    """The clock port behind each clock net, and its root: the first clock gate up the tree, or the port"""
+
+    def __init__(self, level):
+        self.level = level
+        self.sources = {}
+        self.leaves = {}
+
+    def source(self, net):
+        """Return (port, root, None), or (None, None, reason) where the tree cannot be followed."""
+        if net not in self.sources:
+            self.sources[net] = self.follow(net)
+        return self.sources[net]
+
+    def follow(self, net):
+        design = self.level.design
+        macros = self.level.macros
+        components = design["components"]
+        start = net
+        root = None
+        for _ in range(64):
+            connections = design["nets"].get(net)
+            if connections is None:
+                return (None, None, f"net {net} is not in the DEF")
+            ports = [name for owner, name in connections if owner == "PIN"
+                     and design["pins"].get(name, {}).get("direction") == "INPUT"]
+            if ports:
+                return (ports[0], root or ("port", ports[0]), None)
+            drivers = [(owner, name) for owner, name in connections if owner != "PIN" and owner in components
+                       and macros.get(components[owner]["master"], {}).get("pins", {}).get(name, {})
+                       .get("direction") == "OUTPUT"]
+            if len(drivers) != 1:
+                return (None, None, f"net {net} has {len(drivers)} drivers")
+            owner = drivers[0][0]
+            master = components[owner]["master"]
+            if not TREE_CELL.match(master):
+                return (None, None, f"net {net} is driven by {owner} ({master})")
+            if root is None and master.startswith("ICG"):
+                root = ("gate", owner)
+            inputs = [(name, item) for name, item in macros[master]["pins"].items() if item["direction"] == "INPUT"]
+            clocks = [name for name, item in inputs if item["use"] == "CLOCK"]
+            if clocks:
+                pin = (owner, clocks[0])
+            elif len(inputs) == 1:
+                pin = (owner, inputs[0][0])
+            else:
+                return (None, None, f"{owner} ({master}) has no single clock input")
+            net = self.level.pin_nets.get(pin)
+            if net is None:
+                return (None, None, f"{pin[0]}/{pin[1]} is on no net")
+        return (None, None, f"{start}: clock path deeper than 64 cells")
+
+    def of(self, instance):
+        """Return the port, root and net of an instance's clock pin; raise where it cannot be followed."""
+        net = self.level.pin_nets.get((instance, "CLK"))
         if net is None:
-            return None, f"{pin[0]}/{pin[1]} is on no net"
-        connections = design["nets"][net]
-        ports = [name for owner, name in connections if owner == "PIN"
-                 and design["pins"].get(name, {}).get("direction") == "INPUT"]
-        if ports:
-            return ports[0], None
-        drivers = [(owner, name) for owner, name in connections if owner != "PIN" and owner in components
-                   and macros.get(components[owner]["master"], {}).get("pins", {}).get(name, {})
-                   .get("direction") == "OUTPUT"]
-        if len(drivers) != 1:
-            return None, f"net {net} has {len(drivers)} drivers"
-        owner = drivers[0][0]
-        master = components[owner]["master"]
-        if not TREE_CELL.match(master):
-            return None, f"net {net} is driven by {owner} ({master})"
-        inputs = [(name, item) for name, item in macros[master]["pins"].items() if item["direction"] == "INPUT"]
-        clocks = [name for name, item in inputs if item["use"] == "CLOCK"]
-        if clocks:
-            pin = (owner, clocks[0])
-        elif len(inputs) == 1:
-            pin = (owner, inputs[0][0])
+            raise CheckError(f"{instance}/CLK is on no net")
+        port, root, reason = self.source(net)
+        if port is None:
+            raise CheckError(f"clock of {instance}: {reason}")
+        return port, root, net
+
+    def leaf(self, clock, point):
+        """Return the clock net of the register nearest to a point whose root is the given one, and its distance."""
+        clock = tuple(clock)
+        if clock not in self.leaves:
+            components = self.level.design["components"]
+            self.leaves[clock] = []
+            for name, _ in self.level.registers:
+                net = self.level.pin_nets.get((name, "CLK"))
+                if net is not None and self.source(net)[1] == clock:
+                    self.leaves[clock].append((net, components[name]["location"][:2]))
+        if not self.leaves[clock]:
+            raise CheckError(f"no register of the layout on {' '.join(clock)}")
+        return min(((net, math.hypot(x - point[0], y - point[1])) for net, (x, y) in self.leaves[clock]),
+                   key=lambda entry: entry[1])
+
+
+# Complete groups and reach
+
+class GroupReach:
+    """The complete spare groups, and the reach of every register to the nearest of them
+
+    A group is complete while its unused cells hold every family of the mix. Reach is
+    the Manhattan distance from a register's center to the farthest unused cell of a
+    complete group.
+    """
+
+    def __init__(self, spares, registers, mix, used=()):
+        self.spares = spares
+        self.registers = registers
+        self.mix = mix
+        self.used = set(used)
+        self.members = {}
+        for name in sorted(spares):
+            self.members.setdefault(spares[name]["group"], []).append(name)
+        self.distances = {}
+        for group in sorted(self.members):
+            self.measure(group)
+        self.settle()
+
+    def group_of(self, name):
+        return self.spares[name]["group"]
+
+    def left(self, group):
+        return [name for name in self.members[group] if name not in self.used]
+
+    def absent(self, group, taken=None):
+        families = {self.spares[name]["family"] for name in self.left(group) if name != taken}
+        return [family for family in self.mix if family not in families]
+
+    def complete(self, group):
+        return group in self.distances
+
+    def breaks(self, name):
+        group = self.group_of(name)
+        return self.complete(group) and bool(self.absent(group, taken=name))
+
+    def middle(self, group):
+        points = [center(self.spares[name]["box"]) for name in self.left(group)]
+        return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    def distance(self, point, group):
+        return max(manhattan(point, center(self.spares[name]["box"])) for name in self.left(group))
+
+    def measure(self, group):
+        if self.left(group) and not self.absent(group):
+            self.distances[group] = [self.distance(point, group) for _, point in self.registers]
         else:
-            return None, f"{owner} ({master}) has no single clock input"
-    return None, f"{instance}: clock path deeper than 64 cells"
+            self.distances.pop(group, None)
+
+    def settle(self):
+        """Find the nearest and second nearest complete group of every register."""
+        self.nearest = []
+        for index in range(len(self.registers)):
+            first, group, second = math.inf, None, math.inf
+            for candidate, distances in self.distances.items():
+                if distances[index] < first:
+                    first, group, second = distances[index], candidate, first
+                elif distances[index] < second:
+                    second = distances[index]
+            self.nearest.append((first, group, second))
+        self.losses = {}
+
+    def take(self, name):
+        self.used.add(name)
+        self.measure(self.group_of(name))
+        self.settle()
+
+    def worst(self, without=None):
+        """The worst reach, or the worst reach left once a group is lost."""
+        if without not in self.losses:
+            self.losses[without] = max((second if group == without else first
+                                        for first, group, second in self.nearest), default=0.0)
+        return self.losses[without]
+
+    def reaches(self):
+        """Return (distance, register, group, point) of every register, farthest first."""
+        return sorted(((first, name, group, point) for (name, point), (first, group, _)
+                       in zip(self.registers, self.nearest)), reverse=True)
 
 
 # Bipartite matching by augmenting paths
@@ -325,8 +516,9 @@ def main():
     parser.add_argument("--max-reach", type=float, help="um; without it the reach is reported only")
     parser.add_argument("--keepout", nargs=4, type=float, action="append", default=[], metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--halo", type=float, default=0.0, help="um around each hardened block")
-    parser.add_argument("--patch")
+    parser.add_argument("--patch", help="patch of gates and registers, as eco/derive_patch.py writes it")
     parser.add_argument("--fit-radius", type=float, default=30.0, help="um")
+    parser.add_argument("--fit-report-only", action="store_true", help="report the fit of --patch, do not judge it")
     parser.add_argument("--expect-cells", type=int, help="spare cells that the flow placed")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -359,45 +551,8 @@ def run(args, lines, failures):
         raise CheckError(f"mix names unknown families: {' '.join(unknown)}")
 
     # Read the layout
-    print(f"spare_cells: reading {len(args.lef)} LEFs", flush=True)
-    sizes, _ = read_lef_sizes(args.lef)
-    macros = read_lef_macros(args.lef)
-    print(f"spare_cells: reading {args.def_path}", flush=True)
-    design = read_def(args.def_path, connectivity=True)
-    components = design["components"]
-    missing = sorted({item["master"] for item in components.values() if item["master"] not in sizes})
-    if missing:
-        raise CheckError(f"no LEF size for {' '.join(missing[:5])}")
-    design["pin_nets"] = {connection: net for net, connections in design["nets"].items()
-                          for connection in connections}
-
-    # Sort the components
-    blocks = {name: item for name, item in components.items()
-              if macros.get(item["master"], {}).get("class") == "BLOCK"}
-    spares = {}
-    function_cells = 0
-    registers = []
-    for name, item in components.items():
-        if name in blocks or PHYSICAL_CELLS.match(item["master"]):
-            continue
-        spare = SPARE_NAME.match(name)
-        if spare:
-            if item["location"] is None:
-                raise CheckError(f"spare {name} is not placed")
-            spares[name] = {"group": spare.group(1), "kind": spare.group(2), "master": item["master"],
-                            "family": family_of(item["master"]), "box": cell_box(item, sizes)}
-            continue
-        if item["location"] is None:
-            continue
-        function_cells += 1
-        if REGISTER.match(item["master"]):
-            registers.append((name, center(cell_box(item, sizes))))
-    print(f"spare_cells: {len(components)} components, {function_cells} function cells, "
-          f"{len(registers)} registers, {len(blocks)} hardened blocks", flush=True)
-    if not spares:
-        raise CheckError("no spare cells in the layout")
-    if not registers:
-        raise CheckError("no registers in the level's own logic")
+    level = Level(args.def_path, args.lef)
+    spares = level.spares
 
     # Count spares by kind and group
     kinds = {}
@@ -410,8 +565,8 @@ def run(args, lines, failures):
                f"{' '.join(name for name, _ in FAMILIES)}.")
     say(lines, f"figure: spare_cells {len(spares)}")
     say(lines, f"figure: spare_groups {len(groups)}")
-    say(lines, f"figure: function_cells {function_cells}")
-    say(lines, f"figure: spare_share_pct {100.0 * len(spares) / max(function_cells, 1):.2f}")
+    say(lines, f"figure: function_cells {level.function_cells}")
+    say(lines, f"figure: spare_share_pct {100.0 * len(spares) / max(level.function_cells, 1):.2f}")
     for kind in sorted(kinds):
         say(lines, f"figure: spare_kind_{kind} {kinds[kind]}")
     for family, _ in FAMILIES:
@@ -432,27 +587,16 @@ def run(args, lines, failures):
                         f"{mismatched[0]} ({spares[mismatched[0]]['master']}) first")
     floating = []
     for name, spare in sorted(spares.items()):
-        for pin, shape in macros.get(spare["master"], {}).get("pins", {}).items():
+        for pin, shape in level.macros.get(spare["master"], {}).get("pins", {}).items():
             if shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND") \
-                    and (name, pin) not in design["pin_nets"]:
+                    and (name, pin) not in level.pin_nets:
                 floating.append(f"{name}/{pin}")
     say(lines, f"figure: spare_floating_inputs {len(floating)}")
     if floating:
         failures.append(f"{len(floating)} spare inputs are on no net, {floating[0]} first")
 
-    # Spares that a change has connected: an input off the group's tie net,
-    # or a gate's output on a net
-    used = set()
-    for name, spare in spares.items():
-        tie = f"{spare['group']}_tie_lo"
-        for pin, shape in macros.get(spare["master"], {}).get("pins", {}).items():
-            if shape["use"] in ("POWER", "GROUND") or pin in ("CLK", "SE", "SI"):
-                continue
-            net = design["pin_nets"].get((name, pin))
-            if shape["direction"] == "INPUT" and net is not None and net != tie:
-                used.add(name)
-            if shape["direction"] == "OUTPUT" and net is not None and spare["family"] not in ("flop", "tie"):
-                used.add(name)
+    # Spares that a change has connected
+    used = used_spares(level)
     used_kinds = {}
     for name in used:
         kind = re.sub(r"\d+$", "", spares[name]["kind"]) if spares[name]["kind"].startswith("inv") else spares[name]["kind"]
@@ -465,12 +609,14 @@ def run(args, lines, failures):
         say(lines, f"used: {name} ({spares[name]['master']})")
 
     # Clock of every spare flop
+    trace = ClockTrace(level)
     untraced = []
     clocks = {}
     for name, spare in sorted(spares.items()):
         if spare["family"] != "flop":
             continue
-        port, reason = clock_port(name, design, macros)
+        net = level.pin_nets.get((name, "CLK"))
+        port, _, reason = trace.source(net) if net else (None, None, f"{name}/CLK is on no net")
         if port is None:
             untraced.append((name, reason))
         else:
@@ -483,70 +629,31 @@ def run(args, lines, failures):
         say(lines, f"untraced clock: {name}: {reason}")
 
     # Complete groups
-    complete = {}
-    lacking = {}
-    for group, names in sorted(groups.items()):
-        names = [name for name in names if name not in used]
-        if not names:
-            lacking[group] = ([], list(mix))
+    reach = GroupReach(spares, level.registers, mix, used)
+    for group in sorted(groups):
+        if not reach.left(group):
             say(lines, f"group {group}: every cell used")
             continue
-        families = {spares[name]["family"] for name in names}
-        absent = [family for family in mix if family not in families]
-        points = [center(spares[name]["box"]) for name in names]
-        middle = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        absent = reach.absent(group)
+        middle = reach.middle(group)
         status = f"incomplete, lacks {' '.join(absent)}" if absent else "complete"
-        say(lines, f"group {group}: {len(names)} cells at {middle[0]:.1f} {middle[1]:.1f}, {status}")
-        if absent:
-            lacking[group] = (points, absent)
-        else:
-            complete[group] = points
-    say(lines, f"figure: spare_groups_complete {len(complete)}")
-    if not complete:
+        say(lines, f"group {group}: {len(reach.left(group))} cells at {middle[0]:.1f} {middle[1]:.1f}, {status}")
+    say(lines, f"figure: spare_groups_complete {len(reach.distances)}")
+    if not reach.distances:
         raise CheckError(f"no complete spare group among {len(groups)} (mix {args.mix})")
 
     # Reach of every register
-    print(f"spare_cells: reach of {len(registers)} registers to {len(complete)} complete groups", flush=True)
-
-    def nearest(point, candidates):
-        best = (math.inf, None)
-        for group, points in candidates.items():
-            distance = max(manhattan(point, other) for other in points)
-            if distance < best[0]:
-                best = (distance, group)
-        return best
-
-    reaches = []
-    for name, point in registers:
-        distance, group = nearest(point, complete)
-        reaches.append((distance, name, group, point))
-    reaches.sort(reverse=True)
-    worst_distance, worst_name, worst_group, worst_point = reaches[0]
-    mean = sum(item[0] for item in reaches) / len(reaches)
-    beyond = [item for item in reaches if args.max_reach is not None and item[0] > args.max_reach]
+    print(f"spare_cells: reach of {len(level.registers)} registers to {len(reach.distances)} complete groups",
+          flush=True)
     limit = f"limit {args.max_reach:g} um" if args.max_reach is not None else "reported only"
     say(lines, f"Reach is the Manhattan distance from a register's center to the farthest cell of the nearest "
                f"complete group{' left' if used else ''}, {limit}.")
-    say(lines, f"figure: reach_worst_um {worst_distance:.1f} ({worst_name} at "
-               f"{worst_point[0]:.1f} {worst_point[1]:.1f}, group {worst_group})")
-    say(lines, f"figure: reach_mean_um {mean:.1f}")
-    say(lines, f"figure: registers_beyond_reach {len(beyond)}")
-    if beyond:
-        partial = nearest(worst_point, {group: item[0] for group, item in lacking.items()}) if lacking else None
-        detail = ""
-        if partial and partial[0] < worst_distance:
-            absent = " ".join(lacking[partial[1]][1])
-            detail = f", nearer incomplete group {partial[1]} at {partial[0]:.1f} um lacks {absent}"
-        failures.append(f"reach: {worst_name} is {worst_distance:.1f} um from the nearest complete group "
-                        f"{worst_group}, above {args.max_reach:g} um ({len(beyond)} of {len(registers)} "
-                        f"registers beyond){detail}")
-        for distance, name, group, point in beyond[:5]:
-            say(lines, f"beyond reach: {name} at {point[0]:.1f} {point[1]:.1f}, {distance:.1f} um from {group}")
+    judge_reach(args, reach, lines, failures)
 
     # Keep-outs and block halos
     keepouts = [("keep-out", tuple(box)) for box in args.keepout]
-    for name, item in sorted(blocks.items()):
-        x0, y0, x1, y1 = cell_box(item, sizes)
+    for name, item in sorted(level.blocks.items()):
+        x0, y0, x1, y1 = cell_box(item, level.sizes)
         keepouts.append((f"block {name} with its {args.halo:g} um halo",
                          (x0 - args.halo, y0 - args.halo, x1 + args.halo, y1 + args.halo)))
     intruders = []
@@ -554,17 +661,46 @@ def run(args, lines, failures):
         for label, box in keepouts:
             if overlaps(spare["box"], box):
                 intruders.append((name, label))
-    say(lines, f"figure: spares_in_keepouts {len(intruders)} ({len(args.keepout)} keep-outs, {len(blocks)} blocks)")
+    say(lines, f"figure: spares_in_keepouts {len(intruders)} ({len(args.keepout)} keep-outs, {len(level.blocks)} blocks)")
     for name, label in intruders[:5]:
         say(lines, f"keep-out: {name} lies in the {label}")
     if intruders:
         failures.append(f"keep-out: {intruders[0][0]} lies in the {intruders[0][1]} ({len(intruders)} spares in all)")
 
     if args.patch:
-        fit(args, design, macros, sizes, spares, lines, failures)
+        fit(args, level, lines, failures)
 
 
-def fit(args, design, macros, sizes, spares, lines, failures):
+def judge_reach(args, reach, lines, failures, prefix="", label="reach"):
+    """Report the reach of the complete groups, and fail past the limit."""
+    reaches = reach.reaches()
+    worst_distance, worst_name, worst_group, worst_point = reaches[0]
+    mean = sum(item[0] for item in reaches) / len(reaches)
+    beyond = [item for item in reaches if args.max_reach is not None and item[0] > args.max_reach]
+    say(lines, f"figure: {prefix}reach_worst_um {worst_distance:.1f} ({worst_name} at "
+               f"{worst_point[0]:.1f} {worst_point[1]:.1f}, group {worst_group})")
+    say(lines, f"figure: {prefix}reach_mean_um {mean:.1f}")
+    say(lines, f"figure: {prefix}registers_beyond_reach {len(beyond)}")
+    if not beyond:
+        return
+    detail = ""
+    incomplete = [group for group in reach.members if reach.left(group) and not reach.complete(group)]
+    if incomplete:
+        distance, group = min((reach.distance(worst_point, group), group) for group in incomplete)
+        if distance < worst_distance:
+            detail = f", nearer incomplete group {group} at {distance:.1f} um lacks {' '.join(reach.absent(group))}"
+    failures.append(f"{label}: {worst_name} is {worst_distance:.1f} um from the nearest complete group "
+                    f"{worst_group}, above {args.max_reach:g} um ({len(beyond)} of {len(reaches)} "
+                    f"registers beyond){detail}")
+    for distance, name, group, point in beyond[:5]:
+        say(lines, f"beyond {label}: {name} at {point[0]:.1f} {point[1]:.1f}, {distance:.1f} um from {group}")
+
+
+def fit(args, level, lines, failures):
+    design = level.design
+    macros = level.macros
+    sizes = level.sizes
+    spares = level.spares
     components = design["components"]
     print(f"spare_cells: reading {args.patch}", flush=True)
     cells, changed = patch_cells(args.patch)
@@ -679,7 +815,9 @@ def fit(args, design, macros, sizes, spares, lines, failures):
     say(lines, f"figure: fit_decomposed_spares {sum(known)} (information: {len(cells)} patch cells rebuilt from "
                f"AND3, OR3, AO22, OA22, NAND2, NOR2, INV, BUF and flops"
                + (f", {len(counts) - len(known)} cells with no rule" if len(known) < len(counts) else "") + ")")
-    if unmatched:
+    if unmatched and args.fit_report_only:
+        say(lines, f"The fit of {args.patch} is reported only.")
+    elif unmatched:
         failures.append(f"fit: {unmatched[0]} finds no spare within {args.fit_radius:g} um "
                         f"({len(unmatched)} of {len(cells)} patch cells unmatched)")
 
