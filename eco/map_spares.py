@@ -13,8 +13,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
 import derive_patch as patch  # noqa: E402
-from layout import LayoutError, read_def  # noqa: E402
+from layout import LayoutError  # noqa: E402
 from netlist import NetlistError, bits, read_netlist  # noqa: E402
+from spare_cells import DEFAULT_MIX, CheckError, ClockTrace, GroupReach, Level, used_spares  # noqa: E402
 
 # Spare kinds: the instance suffix, the cell and its pins
 SPARE_KINDS = {
@@ -39,6 +40,7 @@ WIDTH = 2048
 BIASES = [0.5, 0.5, 0.125, 0.875, 0.03125, 0.96875]
 PROOF_SUPPORT = 22
 CLOCK_MOVE_COST_UM = 25.0
+SPARE_DISTANCE_UM = 60.0
 SCAN_HOLD_CHAIN = ["buf", "inv", "inv"]
 
 
@@ -444,40 +446,131 @@ def read_slacks(path):
 
 # Step 2: the mapped residual assigned to spares
 
-def clock_root(layout, net, depth=0):
-    """('port', name) or ('gate', instance) behind a clock net."""
-    while depth < 40:
-        if net in layout.inputs:
-            return ("port", net)
-        if net not in layout.drivers:
-            raise MapError(f"clock net {net} has no driver")
+def corner(components, instance):
+    item = components.get(instance)
+    if not item or not item["location"]:
+        raise MapError(f"{instance} is not placed")
+    return item["location"][:2]
+
+
+def anchor(layout, level, net):
+    """Where the layout holds a net: its driver's corner, or its pin."""
+    if net in layout.drivers:
         kind, inst, pin = layout.drivers[net]
-        if kind == "gate":
-            return ("gate", inst.name)
-        if kind != "cell" or "A" not in inst.pins:
-            raise MapError(f"clock net {net} is driven by {inst.cell}")
-        net = inst.pins["A"]
-        depth += 1
-    raise MapError(f"clock net {net}: no root within 40 stages")
+        return corner(level.design["components"], inst.name)
+    pin = level.design["pins"].get(net)
+    if pin and pin["location"]:
+        return pin["location"]
+    raise MapError(f"net {net} has neither a driver nor a pin")
 
 
-def clock_port(layout, net):
-    """The clock port behind a clock net, through clock gates."""
-    for _ in range(8):
-        root = clock_root(layout, net)
-        if root[0] == "port":
-            return root[1]
-        net = layout.instances[root[1]].pins["CLK"]
-    raise MapError(f"clock net {net}: no port within 8 clock gates")
+def connections(item):
+    if "pins" in item:
+        return list(item["pins"].values())
+    return [signal_name for signal_name in (item["d"], item.get("q")) if signal_name]
+
+
+def place(objects, fixed):
+    """Place every object at the centre of its connections: the fixed ends and the other objects."""
+    for item in objects:
+        item["position"] = item.get("pinned")
+    for sweep in range(4):
+        for item in objects:
+            if item.get("pinned"):
+                continue
+            points = []
+            for signal_name in connections(item):
+                points.extend(fixed.get(signal_name, []))
+                points.extend(other["position"] for other in objects if other is not item
+                              and other["position"] is not None and signal_name in connections(other))
+            if points:
+                item["position"] = (sum(point[0] for point in points) / len(points),
+                                    sum(point[1] for point in points) / len(points))
+    for item in objects:
+        if item["position"] is None:
+            raise MapError(f"{item['name']}: no connection with a place")
+
+
+def free_spares(level, used):
+    """The unused spares of each kind but the ties, in the layout's order."""
+    free = {}
+    for name in level.spares:
+        kind = kind_of(name)
+        if kind and kind not in ("tiehi", "tielo") and name not in used:
+            free.setdefault(kind, []).append(name)
+    return free
+
+
+def pick_spare(item, free, where, groups, clocks, limit):
+    """Take a spare for an object, and return it with its distance and the clock leaf that a flop moves to."""
+    kind = item["kind"]
+    if not free.get(kind):
+        raise MapError(f"no free spare of kind {kind} for {item['name']}")
+    ranked = []
+    nearest = math.inf
+    for spare in free[kind]:
+        x, y = where(spare)
+        distance = math.hypot(x - item["position"][0], y - item["position"][1])
+        cost = distance
+        move = None
+        if kind == "sdfh":
+            port, root, _ = clocks.of(spare)
+            # A flop stays with its clock, whose scan chain it shares
+            if item["clock"][0] != "port" or port != item["clock"][1]:
+                continue
+            if root != tuple(item["clock"]):
+                move = clocks.leaf(item["clock"], (x, y))
+                cost += CLOCK_MOVE_COST_UM + move[1]
+        nearest = min(nearest, distance)
+        if distance > limit:
+            continue
+
+        # A group that is not complete first, then one that stays complete,
+        # then the break that leaves the complete groups the least reach
+        group = groups.group_of(spare)
+        breaks = groups.breaks(spare)
+        reach_left = groups.worst(without=group) if breaks else groups.worst()
+        ranked.append((breaks, reach_left, groups.complete(group), cost, spare, distance, move))
+    if nearest == math.inf:
+        raise MapError(f"no free spare of kind {kind} on the clock of {item['name']}")
+    if not ranked:
+        raise MapError(f"{item['name']}: the nearest {kind} spare is {nearest:.1f} um away, past {limit} um")
+    spare, distance, move = min(ranked)[4:]
+    free[kind].remove(spare)
+    groups.take(spare)
+    return spare, distance, move
+
+
+def assign_spares(objects, free, where, groups, clocks, limit):
+    """Give every object a spare, flops first, then the scarcest kinds; return the flops' clock moves."""
+    moves = []
+    order = sorted(objects, key=lambda item: (item["kind"] != "sdfh", len(free.get(item["kind"], [])), item["name"]))
+    for item in order:
+        item["spare"], item["distance"], move = pick_spare(item, free, where, groups, clocks, limit)
+        if move:
+            moves.append((item, move[0]))
+    return moves
+
+
+def hold_chain(flop, free, where, groups, clocks, limit):
+    """Spares for the scan input of a flop moved to a later clock leaf."""
+    chain = []
+    for index, kind in enumerate(SCAN_HOLD_CHAIN):
+        item = {"name": f"scan_hold_{flop}_{index}", "kind": kind, "position": where(flop)}
+        item["spare"], item["distance"], _ = pick_spare(item, free, where, groups, clocks, limit)
+        chain.append(item)
+    return chain
 
 
 def assign(args):
+    if not args.def_file or not args.lef:
+        raise MapError("assign needs the base layout's DEF (--def) and LEFs (--lef)")
     record = json.loads(Path(args.record).read_text())
     functions = patch.read_functions(args.lib_dir)
     layout = Layout(args.layout, functions, args.top)
-    placed = read_def(args.def_file, connectivity=True)
-    components = placed["components"]
-    pins = placed["pins"]
+    level = Level(args.def_file, args.lef)
+    components = level.design["components"]
+    pins = level.design["pins"]
     mapped = read_netlist([args.mapped])
     if "eco_residual" not in mapped:
         raise MapError(f"{args.mapped}: no module eco_residual")
@@ -487,23 +580,22 @@ def assign(args):
             raise MapError(f"{args.mapped}: assign {alias} = {source}; the mapping must end in cells")
 
     def where(instance):
-        item = components.get(instance)
-        if not item or not item["location"]:
-            raise MapError(f"{instance} is not placed")
-        return item["location"][:2]
+        return corner(components, instance)
 
-    # Free spares by kind
-    free = {}
-    for name, item in components.items():
-        kind = kind_of(name)
-        if kind and kind not in ("tiehi", "tielo"):
-            free.setdefault(kind, []).append(name)
+    # Free spares by kind, and the complete groups with their reach
+    used = used_spares(level)
+    if used:
+        say(f"{len(used)} spares of the layout are in use already and are left out")
+    free = free_spares(level, used)
     counts_before = {kind: len(names) for kind, names in free.items()}
+    groups = GroupReach(level.spares, level.registers, DEFAULT_MIX.split(), used)
+    clocks = ClockTrace(level)
+    complete_before = set(groups.distances)
+    reach_before = groups.worst()
+    say(f"{len(complete_before)} complete spare groups, reach {reach_before:.1f} um")
 
     # Signals of the mapped netlist and of the layout
     reverse = {value: key for key, value in record["signal"].items()}
-    net_of = {}
-    anchors = {}
 
     def layout_net(signal_name):
         key = reverse.get(signal_name)
@@ -516,17 +608,6 @@ def assign(args):
         if key.startswith("new:"):
             return key
         raise MapError(f"input {key} is not a plain net")
-
-    # Positions of the layout ends
-    def anchor_of(net):
-        if net.startswith("new:"):
-            return None
-        if net in layout.drivers:
-            kind, inst, pin = layout.drivers[net]
-            return where(inst.name)
-        if net in pins and pins[net]["location"]:
-            return pins[net]["location"]
-        raise MapError(f"net {net} has neither a driver nor a pin")
 
     # Gates of the mapped residual
     gates = []
@@ -556,9 +637,9 @@ def assign(args):
 
     # Registers of the change
     registers = []
-    for index, name in enumerate(record["added"]):
+    for name in record["added"]:
         registers.append({"name": name, "kind": "sdfh", "clock": record["clocks"][name],
-                          "d": record["signal"][f"out:{name}"]})
+                          "d": record["signal"][f"out:{name}"], "q": record["signal"].get(f"new:{name}")})
     changed = {record["signal"][f"out:{name}"]: name for name in record["changed"]}
 
     # Fixed ends: the changed registers' D pins and the layout nets read
@@ -568,104 +649,31 @@ def assign(args):
     for port in module.ports:
         net = layout_net(port)
         if net and not net.startswith("new:"):
-            fixed.setdefault(port, []).append(anchor_of(net))
+            fixed.setdefault(port, []).append(anchor(layout, level, net))
 
-    # Place every object at the centre of its connections, then take the nearest free spare
+    # Place every object, then give each a spare
     objects = gates + registers
-    for item in objects:
-        item["position"] = item.get("pinned")
-    for sweep in range(4):
-        for item in objects:
-            if item.get("pinned"):
-                continue
-            points = []
-            connected = list(item["pins"].values()) if "pins" in item else [item["d"]]
-            for signal_name in connected:
-                points.extend(fixed.get(signal_name, []))
-                for other in objects:
-                    if other is item or other["position"] is None:
-                        continue
-                    if signal_name in (other.get("pins", {}).values() if "pins" in other else [other["d"]]):
-                        points.append(other["position"])
-            if "pins" not in item:
-                new_key = f"new:{item['name']}"
-                reader = record["signal"].get(new_key)
-                for other in objects:
-                    if other is not item and other["position"] is not None and "pins" in other \
-                            and reader in other["pins"].values():
-                        points.append(other["position"])
-            if points:
-                item["position"] = (sum(point[0] for point in points) / len(points),
-                                    sum(point[1] for point in points) / len(points))
-
-    for item in objects:
-        if item["position"] is None:
-            raise MapError(f"{item.get('name')}: no connection with a place")
-
-    # Assign flops first, then the scarcest kinds
-    used = {}
-    clock_moves = []
-    order = sorted(objects, key=lambda item: (item["kind"] != "sdfh", len(free.get(item["kind"], [])), item["name"]))
-    for item in order:
-        candidates = free.get(item["kind"], [])
-        if not candidates:
-            raise MapError(f"no free spare of kind {item['kind']} for {item['name']}")
-        best = None
-        for spare in candidates:
-            x, y = where(spare)
-            cost = math.hypot(x - item["position"][0], y - item["position"][1])
-            move = None
-            if item["kind"] == "sdfh":
-                clock_net = layout.instances[spare].pins["CLK"]
-                # A flop stays with its clock, whose scan chain it shares
-                if item["clock"][0] != "port" or clock_port(layout, clock_net) != item["clock"][1]:
-                    continue
-                if clock_root(layout, clock_net) != tuple(item["clock"]):
-                    move = nearest_leaf(layout, components, item["clock"], (x, y))
-                    cost += CLOCK_MOVE_COST_UM + move[1]
-            if best is None or cost < best[0]:
-                best = (cost, spare, move)
-        if best is None:
-            raise MapError(f"no free spare of kind {item['kind']} on the clock of {item['name']}")
-        cost, spare, move = best
-        distance = math.hypot(where(spare)[0] - item["position"][0], where(spare)[1] - item["position"][1])
-        if distance > args.reach:
-            raise MapError(f"{item['name']}: the nearest {item['kind']} spare is {distance:.1f} um away, "
-                           f"past {args.reach} um")
-        candidates.remove(spare)
-        used[item["name"]] = spare
-        item["spare"] = spare
-        item["distance"] = math.hypot(where(spare)[0] - item["position"][0], where(spare)[1] - item["position"][1])
-        if move:
-            clock_moves.append((spare, layout.instances[spare].pins["CLK"], move[0]))
+    place(objects, fixed)
+    moves = assign_spares(objects, free, where, groups, clocks, args.reach)
+    clock_moves = [(item["spare"], layout.instances[item["spare"]].pins["CLK"], leaf) for item, leaf in moves]
 
     # A flop moved to a later clock leaf reads its scan input through a short
     # chain of spares (a buffer and an inverter pair), which keeps the hold
     # margin of the chain's hop into it
     hold_buffers = []
-    for spare, old, new_net in clock_moves:
-        register = next(item for item in registers if item.get("spare") == spare)
-        point = where(spare)
-        signal_name = layout.instances[spare].pins["SI"]
-        for index, kind in enumerate(SCAN_HOLD_CHAIN):
-            candidates = free.get(kind, [])
-            if not candidates:
-                raise MapError(f"no free {kind} spare for the scan input of {spare}")
-            chosen = min(candidates, key=lambda name: (math.hypot(where(name)[0] - point[0],
-                                                                  where(name)[1] - point[1]), name))
-            candidates.remove(chosen)
-            distance = math.hypot(where(chosen)[0] - point[0], where(chosen)[1] - point[1])
-            if distance > args.reach:
-                raise MapError(f"{spare}: the nearest {kind} spare is {distance:.1f} um away, past {args.reach} um")
-            output = f"scan_hold_{spare}_{index}"
-            item = {"name": output, "kind": kind, "spare": chosen, "distance": distance,
-                    "pins": {"A": signal_name, "Y": output}}
+    for item, leaf in moves:
+        signal_name = layout.instances[item["spare"]].pins["SI"]
+        for index, link in enumerate(hold_chain(item["spare"], free, where, groups, clocks, args.reach)):
+            link["pins"] = {"A": signal_name, "Y": link["name"]}
             if index == 0:
-                item["layout_inputs"] = {"A"}
-            hold_buffers.append(item)
-            signal_name = output
-        register["si"] = signal_name
+                link["layout_inputs"] = {"A"}
+            hold_buffers.append(link)
+            signal_name = link["name"]
+        item["si"] = signal_name
     objects = objects + hold_buffers
+    broken = sorted(complete_before - set(groups.distances))
+    say(f"{len(broken)} complete groups broken ({' '.join(broken)}), {len(groups.distances)} left, "
+        f"reach {groups.worst():.1f} um")
 
     # Nets: mapped signals become layout nets
     new_nets = {}
@@ -699,6 +707,8 @@ def assign(args):
     lines.append("# spares used: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     lines.append(f"# worst distance from a spare to the centre of its connections: "
                  f"{max(item['distance'] for item in objects):.1f} um")
+    lines.append(f"# complete spare groups: {len(complete_before)} before, {len(groups.distances)} after; "
+                 f"reach {reach_before:.1f} um before, {groups.worst():.1f} um after")
     lines += ["", "# spare cell, kind, register or mapped gate, and its pins", "set eco_spares {"]
     for item in sorted(objects, key=lambda entry: entry["spare"]):
         if item["kind"] == "sdfh":
@@ -736,27 +746,6 @@ def assign(args):
         say(f"clock of {spare} moves from {old} to {new_net}")
     say(f"patch written to {args.patch}")
     return 0
-
-
-def nearest_leaf(layout, components, clock, point):
-    """The clock net of the nearest register that sits on the wanted clock, with its distance."""
-    best = None
-    for name, inst in layout.registers.items():
-        net = inst.pins.get("CLK")
-        if not net:
-            continue
-        item = components.get(inst.name)
-        if not item or not item["location"]:
-            continue
-        x, y = item["location"][:2]
-        distance = math.hypot(x - point[0], y - point[1])
-        if best is not None and distance >= best[1]:
-            continue
-        if clock_root(layout, net) == tuple(clock):
-            best = (net, distance)
-    if best is None:
-        raise MapError(f"no register of the layout on {clock}")
-    return best
 
 
 # Step 3: a committed patch against the layout
@@ -838,13 +827,128 @@ def check(args):
     return 0
 
 
+# Step 4: a committed patch, to fit again on another layout's spares
+
+def points(args):
+    """Write where the signals of a committed patch meet its base layout."""
+    if not args.def_file or not args.lef or not args.points:
+        raise MapError("points needs the base layout's DEF (--def) and LEFs (--lef), and --points")
+    functions = patch.read_functions(args.lib_dir)
+    layout = Layout(args.layout, functions, args.top)
+    level = Level(args.def_file, args.lef)
+    components = level.design["components"]
+    clocks = ClockTrace(level)
+    lists = read_patch(args.patch)
+    moved = {spare: new_net for spare, old, new_net in lists["eco_clock_moves"]}
+
+    # New registers: the root of their clock and the net on their output
+    registers = []
+    outputs = set()
+    for spare, kind, label, pin_words in lists["eco_spares"]:
+        if kind != "sdfh":
+            continue
+        if spare not in layout.instances:
+            raise MapError(f"{spare} is not a cell of {args.layout}")
+        port, root, reason = clocks.source(moved.get(spare, layout.instances[spare].pins["CLK"]))
+        if port is None:
+            raise MapError(f"clock of {spare}: {reason}")
+        output = layout.instances[spare].pins["QN"]
+        outputs.add(output)
+        registers.append(f"register {label} {root[0]} {root[1]} {output}")
+
+    # Fixed ends: the layout nets that the cells read, and the registers whose D input changes
+    fixed = {}
+    for spare, kind, label, pin_words in lists["eco_spares"]:
+        if label.startswith("scan_hold_"):
+            continue
+        words = pin_words.split()
+        for pin, net in zip(words[::2], words[1::2]):
+            if pin != "SI" and not net.startswith("eco_net_") and net not in outputs:
+                fixed[net] = anchor(layout, level, net)
+    for register, net in lists["eco_changed"]:
+        fixed[net] = corner(components, register)
+
+    digests = [hashlib.sha256(Path(path).read_bytes()).hexdigest()[:16] for path in (args.patch, args.def_file)]
+    lines = [
+        f"# Connection points of {args.patch} on its base layout",
+        f"# Generated by eco/map_spares.py points from the patch and the base layout's DEF (sha256 {digests[1]});",
+        "# make spare-eco-points rebuilds it.",
+        "# A point is the corner of the cell that drives a signal, the pin of a port, or the corner of a",
+        "# register whose D input the patch drives, in um. A register line gives the root of a new",
+        "# register's clock and the layout net on its output.",
+        "",
+        f"patch {digests[0]}",
+    ]
+    lines += sorted(registers)
+    lines += [f"point {net} {x:.3f} {y:.3f}" for net, (x, y) in sorted(fixed.items())]
+    Path(args.points).write_text("\n".join(lines) + "\n")
+    say(f"{len(registers)} registers and {len(fixed)} points written to {args.points}")
+    return 0
+
+
+def read_points(path):
+    """The patch digest, fixed ends and new registers of a points file; anything else fails."""
+    digest = None
+    fixed = {}
+    registers = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "patch" and len(words) == 2:
+                digest = words[1]
+            elif words[0] == "point" and len(words) == 4:
+                fixed.setdefault(words[1], []).append((float(words[2]), float(words[3])))
+            elif words[0] == "register" and len(words) == 5:
+                registers[words[1]] = ([words[2], words[3]], words[4])
+            else:
+                raise ValueError
+        except ValueError:
+            raise MapError(f"{path}:{number}: unparsed line {line.strip()[:80]!r}")
+    if digest is None:
+        raise MapError(f"{path}: no patch line")
+    return digest, fixed, registers
+
+
+def patch_objects(patch_path, points_path):
+    """The cells of a committed patch as objects to place again, and the fixed ends of their signals."""
+    lists = read_patch(patch_path)
+    digest, fixed, registers = read_points(points_path)
+    if digest != hashlib.sha256(Path(patch_path).read_bytes()).hexdigest()[:16]:
+        raise MapError(f"{points_path} holds the points of another patch than {patch_path}")
+    outputs = {output for _, output in registers.values()}
+    objects = []
+    for spare, kind, label, pin_words in lists["eco_spares"]:
+        # The fit adds its own scan input chain to each flop that it moves
+        if label.startswith("scan_hold_"):
+            continue
+        words = pin_words.split()
+        given = dict(zip(words[::2], words[1::2]))
+        if kind == "sdfh":
+            if label not in registers:
+                raise MapError(f"{points_path}: no register line for {label}")
+            clock, output = registers[label]
+            item = {"name": label, "kind": kind, "clock": clock, "d": given.get("D"), "q": output}
+        else:
+            item = {"name": label, "kind": kind, "pins": given}
+            if label.startswith("port_buffer_"):
+                item["pinned"] = fixed.get(given.get("A"), [None])[0]
+        for signal_name in connections(item):
+            if not signal_name.startswith("eco_net_") and signal_name not in outputs and signal_name not in fixed:
+                raise MapError(f"{points_path}: no point for {signal_name}, read by {label}")
+        objects.append(item)
+    return objects, fixed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["residual", "assign", "check"])
+    parser.add_argument("step", choices=["residual", "assign", "check", "points"])
     parser.add_argument("--base", help="synthesized netlist of the base release")
     parser.add_argument("--new", help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed base layout")
     parser.add_argument("--def", dest="def_file", help="DEF of the routed base layout")
+    parser.add_argument("--lef", nargs="+", help="technology, cell and block LEFs of the base layout")
     parser.add_argument("--top", default="beaulor_mxe")
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -854,16 +958,19 @@ def main():
     parser.add_argument("--dont-use", help="cells that the mapping may not use")
     parser.add_argument("--record", help="JSON passed from the first step to the second")
     parser.add_argument("--mapped", help="mapped residual netlist")
-    parser.add_argument("--reach", type=float, default=60.0, help="farthest spare taken, in um")
-    parser.add_argument("--patch", help="Tcl patch to write")
+    parser.add_argument("--reach", type=float, default=SPARE_DISTANCE_UM, help="farthest spare taken, in um")
+    parser.add_argument("--patch", help="Tcl patch to write, or to check or locate")
+    parser.add_argument("--points", help="where the patch's signals meet its base layout, to write")
     args = parser.parse_args()
     try:
         if args.step == "residual":
             return residual(args)
         if args.step == "check":
             return check(args)
+        if args.step == "points":
+            return points(args)
         return assign(args)
-    except (MapError, patch.PatchError, NetlistError, LayoutError, OSError, KeyError) as error:
+    except (MapError, CheckError, patch.PatchError, NetlistError, LayoutError, OSError, KeyError) as error:
         say(f"FAIL: {error}")
         return 1
 
