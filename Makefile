@@ -239,42 +239,77 @@ tile-equivalence-placed: $(CHECK_TILE_FUNCTION_NETLIST)
 # Continuous integration
 CI_OUT := $(BUILD)/ci
 
-# The testbench, coverage and mutant runs read only the sources, so they run
-# beside the layout steps, with their log shown when both have ended.
-.PHONY: ci ci-model ci-function ci-tile ci-top ci-checks
+# Each step that needs no result of another runs beside it: the testbench,
+# coverage and mutants of each level from the start, the placed tile's
+# checks during the tile's route and the top's placement, and the top's
+# early sign-off, flat timing and netlist checks during its floorplan
+# checks. A step run beside writes its own log, shown when it has ended.
+# $(1) log name, $(2) targets
+ci_beside = $(MAKE) --no-print-directory $(2) > $(CI_OUT)/$(1).log 2>&1 &
+# $(1) log name, $(2) shell variable that holds its process
+ci_join = wait $$$(2) || failed="$$failed $(1)"; echo "ci: log of $(1)"; cat $(CI_OUT)/$(1).log;
+
+.PHONY: ci ci-model ci-function ci-function-top ci-function-tile ci-layout ci-tile ci-top ci-flag-mutants
 ci: ci-model
 	@mkdir -p $(CI_OUT)
-	@$(MAKE) --no-print-directory ci-function > $(CI_OUT)/function.log 2>&1 & function=$$!; \
-	    $(MAKE) --no-print-directory ci-tile ci-top ci-checks; layout=$$?; \
-	    wait $$function; status=$$?; cat $(CI_OUT)/function.log; \
-	    if [ $$status -ne 0 ]; then echo "ci: the testbench, coverage or mutants failed"; fi; \
-	    if [ $$layout -ne 0 ]; then echo "ci: a layout step or check failed"; fi; \
-	    if [ $$status -ne 0 ] || [ $$layout -ne 0 ]; then exit 1; fi
-	@echo "ci: 6 passed, 0 failed"
+	@failed=""; $(call ci_beside,function_top,ci-function-top) top=$$!; \
+	    $(call ci_beside,function_tile,ci-function-tile) tile=$$!; \
+	    $(MAKE) --no-print-directory ci-layout || failed="layout"; \
+	    $(call ci_join,function_top,top) $(call ci_join,function_tile,tile) \
+	    if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
+	@echo "ci: passed"
 
 ci-model:
 	@echo "ci: model self-test"
 	python3 -m model.selftest
 
-ci-function:
-	@echo "ci: testbench, coverage and mutants of both levels"
+ci-function: ci-function-top ci-function-tile
+
+ci-function-top:
+	@echo "ci: testbench, coverage and mutants of the top"
 	signoff run signoff/beaulor_mxe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/beaulor_mxe
+
+ci-function-tile:
+	@echo "ci: testbench, coverage and mutants of the tile"
 	signoff run signoff/mxe_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mxe_tile
 
-ci-tile: tile-place
+ci-layout:
+	@mkdir -p $(CI_OUT)
 	@echo "ci: the tile through placement"
-	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
+	$(MAKE) --no-print-directory tile-place $(CHECK_TILE_NETLIST) $(CHECKS)/models/cells.f
+	@failed=""; $(call ci_beside,tile,ci-tile) tile=$$!; \
+	    $(MAKE) --no-print-directory ci-top || failed="top"; \
+	    $(call ci_join,tile,tile) \
+	    if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
-ci-top: ci-tile
+ci-tile:
+	@echo "ci: the placed tile's checks, the RTL simulations, and the checks on bad inputs and small cases"
+	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
+	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs-tile \
+	    check-views-bad ci-flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
+
+ci-top:
 	@echo "ci: the top through placement, with the routed tile's views"
 	$(MAKE) --no-print-directory tile-views top-views top-place
-	$(MAKE) --no-print-directory top-check-floorplan check-flow-top top-early
+	@failed=""; $(call ci_beside,top_early,top-early) early=$$!; \
+	    $(call ci_beside,flat_timing,check-bad-inputs-flat) flat=$$!; \
+	    $(call ci_beside,netlists,eco-patch check-eco-bad-inputs check-stall-wrap-netlist check-stall-wrap-bad) netlists=$$!; \
+	    $(MAKE) --no-print-directory top-check-floorplan check-flow-top check-bad-inputs-top || failed="top_checks"; \
+	    $(call ci_join,top_early,early) $(call ci_join,flat_timing,flat) $(call ci_join,netlists,netlists) \
+	    if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
-ci-checks: ci-top
-	@echo "ci: scan shift, reset and STALL_WRAP simulations, and the checks on bad inputs"
-	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap check-bad-inputs check-stall-wrap-bad
-	@echo "ci: the RTL against the top's netlist, the FLAGS and ID mutants and the spare-cell check"
-	$(MAKE) --no-print-directory eco-patch check-eco-bad-inputs flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
+# The mutants of the FLAGS and ID logic that the wrap testbench catches,
+# each against that testbench alone; make signoff runs all 29 against both
+# testbenches.
+CI_FLAG_MUTANTS := sat_acc0_cleared_by_bit3 sat_acc1_cleared_by_bit2 sat_acc0_clear_ungated sat_acc1_clear_ungated \
+    sat_acc_kept_by_reset rdata_sat_acc_swapped wdata_high_bits_from_low id_revision_01 stall_wrap_on_top_bit \
+    stall_wrap_on_rise stall_wrap_at_last_count stall_wrap_counter_3 stall_wrap_clear_ungated stall_wrap_clear_wins \
+    stall_wrap_cleared_by_bit3 stall_wrap_kept_by_reset rdata_stall_wrap_from_bit3 wdata_bit4_from_bit3 \
+    wdata_bit4_dropped id_revision_02 wdata_all_ones_in_fabric_reset
+
+ci-flag-mutants:
+	python3 scripts/flag_mutants.py --out $(CI_OUT)/flag_mutants --runs stall_wrap \
+	    --only $(subst $(space),$(comma),$(strip $(CI_FLAG_MUTANTS))) --parallel 4
 
 include scripts/handoff.mk
 
@@ -302,7 +337,7 @@ signoff-top: signoff-tile
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap
+	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants
 
 # Pictures of the spare cells at each level
 # $(1) DEF, $(2) picture, $(3) pixels across, $(4) log, $(5) further variables

@@ -201,15 +201,17 @@ define expect_failure
 	    else tail -n 5 $(CHECK_BAD)/$(1).log; echo "FAIL $(1): the check failed for another reason"; exit 1; fi
 endef
 
-.PHONY: check-bad-inputs
-check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def $(CHECK_TILE_NETLIST)
+# The checks of the tile, the top and the flat timing, each on its own
+# inputs, so that each group can run once its level is placed
+.PHONY: check-bad-inputs check-bad-inputs-tile check-bad-inputs-top check-bad-inputs-flat
+check-bad-inputs: check-bad-inputs-tile check-bad-inputs-top check-bad-inputs-flat
+
+check-bad-inputs-tile: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def $(CHECK_TILE_NETLIST)
 	python3 tests/cases/floorplan/widen_rows.py --def $(TILE_BUILD)/floorplan.def --out $(CHECK_BAD)/floorplan/wide_rows.def
 	$(call expect_failure,start_utilization,python3 scripts/check_floorplan.py --def $(TILE_BUILD)/placed.def \
 	    --floorplan-def $(CHECK_BAD)/floorplan/wide_rows.def --config $(TILE_CONFIG) --lef $(CHECK_CELL_LEFS) \
 	    --level tile --chains $(TILE_BUILD)/scan,FAIL: start utilization)
 	$(call expect_failure,vt_mix,python3 scripts/vt_mix.py --netlist tests/cases/vt_mix/slvt_heavy.v --top vt_case --level bad,SLVT 75.0% above)
-	$(call expect_failure,cell_total,python3 scripts/cell_total.py --tile-def $(CHECK_TILE_DEF) \
-	    --top-def $(CHECK_TILE_DEF) --lef $(CHECK_TOP_LEFS),places 0 mxe_tile)
 	$(call expect_failure,clock_tree,python3 scripts/clock_tree.py --level bad --def $(CHECK_TILE_DEF) \
 	    --lef $(CHECK_CELL_LEFS) --sdc $(CHECK_TILE_SDC) --log $(CHECK_BAD)/clock_tree_run.log,has no clock tree)
 	$(call expect_failure,scan_chains,python3 scripts/scan_shift/scan_chains.py --netlist tests/cases/scan/broken_enable.v \
@@ -224,6 +226,17 @@ check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BU
 	$(call expect_failure,reset_x,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-simulation-bad-reset,cmd_ready is)
 	$(call expect_failure,flow_check,python3 scripts/flow_check.py --level bad --def $(CHECK_TILE_DEF) \
 	    --lef $(CHECK_CELL_LEFS) --sdc tests/cases/flow_check/unmatched_tile.sdc --log $(CHECK_BAD)/flow_check_run.log,not found)
+	sed '/ spare_g00_sdfh /,/;/ s/\.CLK([^)]*)/.CLK()/' $(CHECK_TILE_NETLIST) > $(CHECK_BAD)/spare_unclocked.v
+	$(call expect_failure,spare_power,python3 scripts/spare_power.py --netlist $(CHECK_BAD)/spare_unclocked.v \
+	    --top mxe_tile --level bad --sdc $(CHECK_TILE_SDC) --report $(CHECK_BAD)/spare_power.txt \
+	    --timeout $(CHECK_TIMEOUT),spare flops have no clock at their clock pin)
+	$(call expect_failure,hold_buffers,python3 scripts/hold_buffers.py --netlist $(CHECK_TILE_NETLIST) \
+	    --top mxe_tile,no hold buffer found)
+
+# These read the placed top and the routed tile's views.
+check-bad-inputs-top: $(CHECK_TILE_DEF) $(CHECK_TOP_DEF)
+	$(call expect_failure,cell_total,python3 scripts/cell_total.py --tile-def $(CHECK_TILE_DEF) \
+	    --top-def $(CHECK_TILE_DEF) --lef $(CHECK_TOP_LEFS),places 0 mxe_tile)
 	python3 tests/cases/flow_check/make_faults.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) \
 	    --out $(CHECK_BAD)/faults
 	$(call expect_failure,flow_check_supply,python3 scripts/flow_check.py --level bad \
@@ -232,12 +245,8 @@ check-bad-inputs: $(CHECKS)/models/cells.f $(TILE_BUILD)/floorplan.def $(TILE_BU
 	$(call expect_failure,flow_check_macros,python3 scripts/flow_check.py --level bad \
 	    --def $(CHECK_BAD)/faults/top_macros.def --lef $(CHECK_TOP_LEFS) --block-lib $(CHECK_TILE_SS_LIB) \
 	    --sdc $(CHECK_TOP_SDC_func) --log $(CHECK_BAD)/flow_check_macros_run.log,overlap)
-	sed '/ spare_g00_sdfh /,/;/ s/\.CLK([^)]*)/.CLK()/' $(CHECK_TILE_NETLIST) > $(CHECK_BAD)/spare_unclocked.v
-	$(call expect_failure,spare_power,python3 scripts/spare_power.py --netlist $(CHECK_BAD)/spare_unclocked.v \
-	    --top mxe_tile --level bad --sdc $(CHECK_TILE_SDC) --report $(CHECK_BAD)/spare_power.txt \
-	    --timeout $(CHECK_TIMEOUT),spare flops have no clock at their clock pin)
-	$(call expect_failure,hold_buffers,python3 scripts/hold_buffers.py --netlist $(CHECK_TILE_NETLIST) --top mxe_tile,\
-	    no hold buffer found)
+
+check-bad-inputs-flat: $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST)
 	$(call expect_failure,flat_timing,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing-func_SS \
 	    CHECK_TILE_SPEF=$(CHECK_BAD)/missing.spef CHECK_TOP_SPEF=$(CHECK_BAD)/missing.spef,no file)
 	$(call expect_failure,flat_timing_groups,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
