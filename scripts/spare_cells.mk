@@ -3,6 +3,11 @@
 SPARE_PATCH ?= eco/patch_1_2.tcl
 SPARE_FIT_RADIUS ?= 30
 
+# The 1.4 change fitted again on the top's spares, at the points where its
+# connections lay on its base, the routed 1.3 top
+SPARE_ECO_PATCH ?= eco/patch_1_4.tcl
+SPARE_ECO_POINTS ?= tests/cases/spare_cells/patch_1_4_points.txt
+
 # Read the keep-out and the rows' halo round each tile from the top's own
 # files. Including them instead would export the floorplan's variables to
 # every recipe of the flow.
@@ -16,8 +21,10 @@ SPARE_TILE_CELLS := 280
 SPARE_TOP_CELLS := 744
 
 # The reach limits judge the spares as placed, so the top's is taken on the
-# base layout. On the layout with a metal-only change the spares that it
-# used and the reach of the complete groups left are reported.
+# base layout, and again on the complete groups that the 1.4 change leaves
+# when it is fitted there. The 1.2 patch's fit is reported. Where a metal-only
+# change has been made, the spares that it used and the reach of the complete
+# groups left on the patched layout are reported too.
 CHECK_TOP_BASE_DEF ?= $(CHECK_TOP_DEF)
 
 check-spare-cells:
@@ -25,12 +32,28 @@ check-spare-cells:
 	    --max-reach 20 --expect-cells $(SPARE_TILE_CELLS) --report $(CHECKS)/mxe_tile/spare_cells.txt
 	python3 scripts/spare_cells.py --level beaulor_mxe --def $(CHECK_TOP_BASE_DEF) --lef $(CHECK_TOP_LEFS) \
 	    --max-reach 30 --expect-cells $(SPARE_TOP_CELLS) --keepout $(SPARE_TOP_KEEPOUT) --halo $(SPARE_TOP_HALO) \
-	    --patch $(SPARE_PATCH) --fit-radius $(SPARE_FIT_RADIUS) --report $(CHECKS)/beaulor_mxe/spare_cells_base.txt
+	    --eco-patch $(SPARE_ECO_PATCH) --eco-points $(SPARE_ECO_POINTS) \
+	    --patch $(SPARE_PATCH) --fit-radius $(SPARE_FIT_RADIUS) --fit-report-only \
+	    --report $(CHECKS)/beaulor_mxe/spare_cells_base.txt
+ifneq ($(abspath $(CHECK_TOP_DEF)),$(abspath $(CHECK_TOP_BASE_DEF)))
 	python3 scripts/spare_cells.py --level beaulor_mxe --def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) \
 	    --expect-cells $(SPARE_TOP_CELLS) --keepout $(SPARE_TOP_KEEPOUT) --halo $(SPARE_TOP_HALO) \
 	    --report $(CHECKS)/beaulor_mxe/spare_cells.txt
+else
+	@echo "spare_cells: the top's layout is its base, so no patched layout is reported"
+endif
 
-# Small level with four spare groups, its patch and its faults
+# Points of the 1.4 patch on its base, from that base's routed netlist and
+# DEF (SPARE_ECO_BASE holds 6_final.v and 6_final.def)
+SPARE_ECO_BASE ?=
+
+.PHONY: spare-eco-points
+spare-eco-points:
+	@test -n "$(SPARE_ECO_BASE)" || { echo "spare_cells: name the patch's base results with SPARE_ECO_BASE"; exit 1; }
+	python3 eco/map_spares.py points --layout $(SPARE_ECO_BASE)/6_final.v --def $(SPARE_ECO_BASE)/6_final.def \
+	    --lef $(CHECK_TOP_LEFS) --lib-dir $(ASAP7_LIB_DIR) --patch $(SPARE_ECO_PATCH) --points $(SPARE_ECO_POINTS)
+
+# Small level with four spare groups, its patches and its faults
 SPARE_CASE := $(CHECKS)/spare_cells_case
 SPARE_CASE_RUN = python3 scripts/spare_cells.py --lef $(SPARE_CASE)/cells.lef --max-reach 20 \
     --keepout 85 45 100 60 --halo 1.08 --fit-radius 20
@@ -39,7 +62,9 @@ $(SPARE_CASE)/spare_case.def: tests/cases/spare_cells/make_case.py
 	python3 $< --out $(SPARE_CASE)
 
 check-spare-cells-case: $(SPARE_CASE)/spare_case.def
-	$(SPARE_CASE_RUN) --level case --def $< --patch $(SPARE_CASE)/patch.tcl --report $(SPARE_CASE)/spare_cells.txt
+	$(SPARE_CASE_RUN) --level case --def $< --patch $(SPARE_CASE)/patch.tcl \
+	    --eco-patch $(SPARE_CASE)/eco_patch.tcl --eco-points $(SPARE_CASE)/eco_points.txt \
+	    --report $(SPARE_CASE)/spare_cells.txt
 
 # Layouts built before the spare cells, such as release 1.2's, can be given
 # here; each must fail.
@@ -63,6 +88,12 @@ check-spare-cells-bad-inputs: $(SPARE_CASE)/spare_case.def
 	    --patch $(SPARE_CASE)/unknown_register_patch.tcl,patch register u_regs.missing.* is not in the DEF)
 	$(call expect_failure,spare_cells_count,$(SPARE_CASE_RUN) --level bad --def $(SPARE_CASE)/spare_case.def \
 	    --expect-cells 999,the flow placed 999)
+	$(call expect_failure,spare_cells_fit_reach,$(SPARE_CASE_RUN) --level bad --def $(SPARE_CASE)/spare_case.def \
+	    --eco-patch $(SPARE_CASE)/eco_flop_patch.tcl --eco-points $(SPARE_CASE)/eco_flop_points.txt,\
+	    reach after the fit: u_regs.data.2.* is [0-9.]+ um from the nearest complete group .* above 20 um)
+	$(call expect_failure,spare_cells_fit_points,$(SPARE_CASE_RUN) --level bad --def $(SPARE_CASE)/spare_case.def \
+	    --eco-patch $(SPARE_CASE)/eco_patch.tcl --eco-points $(SPARE_CASE)/eco_flop_points.txt,\
+	    holds the points of another patch)
 	sed 's/( spare_g00_nand2 A ) //' $(SPARE_CASE)/spare_case.def > $(SPARE_CASE)/floating_input.def
 	$(call expect_failure,spare_cells_floating,$(SPARE_CASE_RUN) --level bad --def $(SPARE_CASE)/floating_input.def,\
 	    spare inputs are on no net, spare_g00_nand2/A first)

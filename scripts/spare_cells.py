@@ -519,6 +519,8 @@ def main():
     parser.add_argument("--patch", help="patch of gates and registers, as eco/derive_patch.py writes it")
     parser.add_argument("--fit-radius", type=float, default=30.0, help="um")
     parser.add_argument("--fit-report-only", action="store_true", help="report the fit of --patch, do not judge it")
+    parser.add_argument("--eco-patch", help="patch on spare cells, as eco/map_spares.py writes it, to fit again")
+    parser.add_argument("--eco-points", help="where the signals of --eco-patch meet its base layout")
     parser.add_argument("--expect-cells", type=int, help="spare cells that the flow placed")
     parser.add_argument("--report")
     args = parser.parse_args()
@@ -549,6 +551,8 @@ def run(args, lines, failures):
     unknown = [family for family in mix if family not in dict(FAMILIES)]
     if unknown:
         raise CheckError(f"mix names unknown families: {' '.join(unknown)}")
+    if bool(args.eco_patch) != bool(args.eco_points):
+        raise CheckError("--eco-patch and --eco-points go together")
 
     # Read the layout
     level = Level(args.def_path, args.lef)
@@ -669,6 +673,8 @@ def run(args, lines, failures):
 
     if args.patch:
         fit(args, level, lines, failures)
+    if args.eco_patch:
+        fit_eco(args, level, trace, reach, lines, failures)
 
 
 def judge_reach(args, reach, lines, failures, prefix="", label="reach"):
@@ -820,6 +826,55 @@ def fit(args, level, lines, failures):
     elif unmatched:
         failures.append(f"fit: {unmatched[0]} finds no spare within {args.fit_radius:g} um "
                         f"({len(unmatched)} of {len(cells)} patch cells unmatched)")
+
+
+def fit_eco(args, level, trace, reach, lines, failures):
+    # map_spares reads its layouts through this module, so it is imported
+    # here rather than at the top
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "eco"))
+    import map_spares
+
+    components = level.design["components"]
+    print(f"spare_cells: reading {args.eco_patch} and {args.eco_points}", flush=True)
+    complete_before = set(reach.distances)
+    free = map_spares.free_spares(level, reach.used)
+
+    def where(instance):
+        return components[instance]["location"][:2]
+
+    # Place the patch's cells again and give each a spare, as the mapping does
+    try:
+        objects, fixed = map_spares.patch_objects(args.eco_patch, args.eco_points)
+        map_spares.place(objects, fixed)
+        limit = map_spares.SPARE_DISTANCE_UM
+        moves = map_spares.assign_spares(objects, free, where, reach, trace, limit)
+        for item, leaf in moves:
+            item["leaf"] = leaf
+            objects += map_spares.hold_chain(item["spare"], free, where, reach, trace, limit)
+    except map_spares.MapError as error:
+        raise CheckError(f"fit of {args.eco_patch}: {error}")
+
+    say(lines, f"Fit of {args.eco_patch} at the points of {args.eco_points}: each cell is placed at the centre "
+               f"of its connections and takes a spare of its kind within {limit:g} um, a register one on its clock, "
+               f"in a group that is not complete first, then in one that stays complete, then in the group whose "
+               f"loss leaves the least reach. A flop moved to another clock leaf takes a buffer and two inverters "
+               f"on its scan input.")
+    kinds = {}
+    for item in sorted(objects, key=lambda entry: entry["spare"]):
+        kinds[item["kind"]] = kinds.get(item["kind"], 0) + 1
+        note = f", clock moved to {item['leaf']}" if item.get("leaf") else ""
+        say(lines, f"fitted: {item['name']} ({item['kind']}) to {item['spare']}, {item['distance']:.1f} um "
+                   f"from its place{note}")
+    broken = sorted(complete_before - set(reach.distances))
+    say(lines, f"figure: eco_fit_cells {len(objects)}")
+    for kind in sorted(kinds):
+        say(lines, f"figure: eco_fit_kind_{kind} {kinds[kind]}")
+    say(lines, f"figure: eco_fit_distance_worst_um {max(item['distance'] for item in objects):.1f}")
+    say(lines, f"figure: eco_fit_groups_broken {len(broken)} ({' '.join(broken) or 'none'})")
+    say(lines, f"figure: eco_fit_groups_complete {len(reach.distances)}")
+    if not reach.distances:
+        raise CheckError(f"no complete spare group is left after the fit of {args.eco_patch}")
+    judge_reach(args, reach, lines, failures, prefix="eco_fit_", label="reach after the fit")
 
 
 if __name__ == "__main__":
