@@ -39,7 +39,7 @@ help:
 	@echo "  eco-patch             show that the RTL is the routed top's, or map the change onto its spares and compare with ECO_PATCH"
 	@echo "  eco                   make the change of ECO_PATCH, with its exceptions ECO_SDC, in metal on the routed top"
 	@echo "  eco-timing            timing of the paths that the change made (also eco-route-diff, eco-image)"
-	@echo "  check-spare-cells     reach of the spare cells at both levels, and the fit of the 1.2 patch at the top"
+	@echo "  check-spare-cells     reach of the spare cells at both levels, and the fit of the 1.4 patch at the top"
 	@echo "  check-stall-wrap      STALL_WRAP testbench on the RTL and on a netlist of the top (STALL_WRAP_NETLIST)"
 	@echo "  check-hold-buffers    hold buffers of the routed top, grouped by path"
 	@echo "  spare-netlists        synthesized netlists with the layout's spare cells, which sign-off compares"
@@ -286,7 +286,7 @@ ci-tile:
 	@echo "ci: the placed tile's checks, the RTL simulations, and the checks on bad inputs and small cases"
 	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs-tile \
-	    check-views-bad ci-flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
+	    check-views-bad check-abstract-bad-inputs ci-flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
 
 ci-top:
 	@echo "ci: the top through placement, with the routed tile's views"
@@ -312,6 +312,7 @@ ci-flag-mutants:
 	    --only $(subst $(space),$(comma),$(strip $(CI_FLAG_MUTANTS))) --parallel 4
 
 include scripts/handoff.mk
+include scripts/abstract.mk
 
 # Whole sign-off of every level, from a clean checkout
 # The tile is signed off first, because the top's level check reads its run.
@@ -333,7 +334,7 @@ signoff-tile:
 
 signoff-top: signoff-tile
 	$(MAKE) --no-print-directory top-final top-vt-recovery top-check-floorplan top-image doc/images/beaulor_mxe_spares.png \
-	    $(TOP_SPARE_NETLIST) handoff check-views
+	    $(TOP_SPARE_NETLIST) handoff check-views check-abstract
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top

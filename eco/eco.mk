@@ -69,7 +69,7 @@ ECO_DERIVED := $(ECO_BUILD)/patch.tcl
 
 $(ECO_DERIVED): $(ECO_MAPPED)
 	python3 eco/map_spares.py assign --layout $(ECO_BASE_LAYOUT_NETLIST) --def $(ECO_BASE_LAYOUT_DEF) \
-	    --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) --mapped $(ECO_MAPPED) --patch $@
+	    --lef $(CHECK_TOP_LEFS) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) --mapped $(ECO_MAPPED) --patch $@
 
 # The committed patch must be the one that the current RTL gives
 # With no patch named, the derived patch against the base netlist must be
@@ -174,12 +174,12 @@ check-eco-map-bad-inputs: $(ECO_MAPPED)
 	$(call expect_failure,eco_patch_stale,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-patch \
 	    ECO_PATCH=$(CHECK_BAD)/eco/stale_patch.tcl,is not the patch of the current RTL)
 	$(call expect_failure,eco_patch_far_kind,python3 eco/map_spares.py assign --layout $(ECO_BASE_LAYOUT_NETLIST) \
-	    --def $(ECO_BASE_LAYOUT_DEF) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) --mapped $(ECO_MAPPED) \
-	    --reach 4 --patch $(CHECK_BAD)/eco/far_kind.tcl,past 4.0 um)
+	    --def $(ECO_BASE_LAYOUT_DEF) --lef $(CHECK_TOP_LEFS) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) \
+	    --mapped $(ECO_MAPPED) --reach 4 --patch $(CHECK_BAD)/eco/far_kind.tcl,past 4.0 um)
 	awk '{ print } !done && /\);[ \t]*$$/ { print "  XOR2xp5_ASAP7_75t_R eco_bad_xor (.A(in_0), .B(in_1), .Y());"; done = 1 }' \
 	    $(ECO_MAPPED) > $(CHECK_BAD)/eco/xor_mapped.v
 	$(call expect_failure,eco_patch_missing_kind,python3 eco/map_spares.py assign --layout $(ECO_BASE_LAYOUT_NETLIST) \
-	    --def $(ECO_BASE_LAYOUT_DEF) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) \
+	    --def $(ECO_BASE_LAYOUT_DEF) --lef $(CHECK_TOP_LEFS) --lib-dir $(ASAP7_LIB_DIR) --record $(ECO_RECORD) \
 	    --mapped $(CHECK_BAD)/eco/xor_mapped.v --patch $(CHECK_BAD)/eco/xor.tcl,which is no spare kind)
 	sed '0,/^    {spare_g[0-9]*_[a-z0-9]* /s/^    {spare_g[0-9]*_[a-z0-9]* /    {input48 /' $(ECO_PATCH) \
 	    > $(CHECK_BAD)/eco/not_spare.tcl
