@@ -17,8 +17,10 @@ HOLD_BREAKDOWN_FINAL_DEF ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.def
 
 # Repair stages in the flow's order, each timed as its repair saw it: its
 # database, its constraints, and its parasitics (placement, global_routing,
-# extract or spef), with the clock wire layer of its estimate
+# extract or spef), with the clock wire layer of its estimate. A routed
+# stage is extracted in the session after the flow's own hook.
 HOLD_BREAKDOWN_STAGES ?= tree route
+HOLD_BREAKDOWN_PRE_EXTRACT_TCL ?= $(TOP_FLOW)/layer_rc.tcl
 HOLD_BREAKDOWN_tree_LABEL ?= after the tree
 HOLD_BREAKDOWN_tree_DB ?= $(HOLD_BREAKDOWN_RESULTS)/4_cts.odb
 HOLD_BREAKDOWN_tree_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/4_cts.sdc
@@ -53,6 +55,7 @@ define hold_breakdown_stage
 	$(call hold_breakdown_layout,scripts/hold_breakdown_timing.tcl,$(HOLD_BREAKDOWN_OUT)/timing_$(1).tsv,\
 	    HOLD_DB=$(abspath $(HOLD_BREAKDOWN_$(1)_DB)) HOLD_SDC=$(abspath $(HOLD_BREAKDOWN_$(1)_SDC)) \
 	    HOLD_PARASITICS=$(HOLD_BREAKDOWN_$(1)_PARASITICS) HOLD_CLOCK_WIRE_LAYER=$(HOLD_BREAKDOWN_$(1)_CLOCK_LAYER) \
+	    HOLD_PRE_EXTRACT_TCL=$(abspath $(HOLD_BREAKDOWN_PRE_EXTRACT_TCL)) \
 	    HOLD_ENDPOINTS=$(abspath $(HOLD_BREAKDOWN_OUT)/endpoints.txt))
 endef
 

@@ -71,8 +71,15 @@ if {$parasitics eq "spef"} {
     read_spef $spef
     set wires "extracted, [file tail $spef]"
 } elseif {$parasitics eq "extract"} {
+    # Extract as the flow does, through a SPEF, which every corner then reads
+    if {[setting HOLD_PRE_EXTRACT_TCL] ne ""} {
+        source $::env(HOLD_PRE_EXTRACT_TCL)
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(HOLD_OUT).spef
+    read_spef $::env(HOLD_OUT).spef
+    file delete $::env(HOLD_OUT).spef
     set wires "extracted in the session"
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
