@@ -7,7 +7,8 @@ $(STAMPS)/final: $(TILE_RESULTS)/5_route.odb FORCE
 
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/5_route.odb flow/vt_recovery.tcl $(TOP_CONFIG) $(TOP_FLOW)/layer_rc.tcl \
-	    $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_plan.tcl,)
+	    $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_plan.tcl \
+	    $(TOP_FLOW)/final_extracted.tcl $(TOP_FLOW)/final_recovered.tcl $(TOP_FLOW)/hold_record.tcl,)
 
 $(TILE_RESULTS)/6_final.gds: $(STAMPS)/final
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final

@@ -11,8 +11,8 @@
 set ::clock_balance_early {u_queue.u_skid_* 50 u_queue.u_head_* 50}
 
 # Delay cell of the balance chains, the sizes that the balance may give it,
-# and the flavours that the final trim may swap it and the trunk's cells
-# to, fastest last
+# and the flavours that the trim may swap it and the trunk's cells to,
+# fastest last. SLVT is left out for its leakage.
 set ::clock_delay_cell BUFx2_ASAP7_75t_R
 set ::clock_delay_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R}
-set ::clock_trim_flavours {R L SL}
+set ::clock_trim_flavours {R L}

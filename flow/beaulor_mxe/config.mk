@@ -78,9 +78,19 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/repair_route.tcl
 
+# Detailed route
+# Hold is repaired once the design is routed, on extracted wires, after the
+# strip's clock balance is trimmed there
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/repair_routed.tcl
+
 # Repair margins
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 11
+export TOP_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The repair on the routed layout may take SLVT cells, on the few paths that
+# stay under its setup margin there
+export TOP_ROUTED_DONT_USE = $(filter-out *_ASAP7_75t_SL,$(DONT_USE_CELLS))
+export TOP_ROUTED_SETUP_MARGIN = 20
 
 # Vt recovery on the routed top, in the final stage
 # The setup margin covers the router's estimate of the wires from the strip
@@ -88,10 +98,16 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/vt_recovery.tcl
 export PRE_VT_RECOVERY_TCL = $(FLOW_DIR)/layer_rc.tcl
 # The clock trim swaps flavours of the clock tree stage's own cells on the
-# extracted design (clock_trim.tcl)
-export VT_RECOVERY_EXTRACTED_TCL = $(FLOW_DIR)/clock_trim.tcl
+# extracted design (clock_trim.tcl), then hold slack is recorded
+export VT_RECOVERY_EXTRACTED_TCL = $(FLOW_DIR)/final_extracted.tcl
+# Slack of the handed-over layout is recorded after the final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_recovered.tcl
 export VT_RECOVERY_SETUP_MARGIN = 30
 export VT_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# The top's port paths are timed against its port budgets on the final
+# layout, and its hand-off views are written after recovery, so their cells
+# may change Vt too
+export VT_RECOVERY_PORT_PATHS = free
 
 # Runs
 export OR_SEED = 1

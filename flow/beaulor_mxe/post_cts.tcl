@@ -9,24 +9,14 @@ estimate_parasitics -placement
 
 # Hold misses before repair, by the instance group of the endpoint and by
 # the pin (D or SI), and the worst path
-set misses {}
-foreach pin [all_registers -data_pins] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack ne "INF" && $slack < $::env(HOLD_SLACK_MARGIN)} {
-        set name [get_full_name $pin]
-        regsub {\[.*$|\$.*$} [file rootname [string map {/ .} $name]] {} prefix
-        set key "[join [lrange [split $prefix .] 0 end-1] .].*/[lindex [split $name /] end]"
-        dict incr misses $key
-    }
-}
-puts "post_cts: endpoints under the hold margin before repair, by group"
-foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $misses] {
-    puts [format "post_cts: %6d %s" $count $key]
-}
+source [file join [file dirname [info script]] hold_record.tcl]
+hold_misses_by_group post_cts $::env(HOLD_SLACK_MARGIN)
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-# Repair setup and hold at both corners, then legalize with the strip group
-repair_timing_helper {*}$::env(TOP_REPAIR_TIMING_OPTIONS)
+# Repair setup at both corners, then legalize with the strip group
+# Hold waits for global route, where the clock balance is trimmed first, so
+# that hold repair sees the arrivals that the routed layout will have.
+repair_timing_helper -setup {*}$::env(TOP_SETUP_REPAIR_OPTIONS)
 source [file join [file dirname [info script]] strip_join.tcl]
 detailed_placement
 check_placement -verbose

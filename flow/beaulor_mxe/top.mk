@@ -68,9 +68,16 @@ TOP_FINAL := $(TOP_RESULTS)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,plan.mk pins.tcl post_floorplan.tcl keepout.tcl \
     scan_swap.tcl tiles.tcl strip.tcl pdn.tcl) $(TOP_LAYOUT_TOOL_SCRIPT)
 TOP_PLACE_INPUTS := flow/spare_cells.tcl $(addprefix $(TOP_FLOW)/,post_global_place.tcl scan_stitch.tcl repair_place.tcl strip_join.tcl repair_legal.tcl)
-TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_plan.tcl clock_trunk.tcl clock_balance.tcl strip_join.tcl post_cts.tcl tile_clock.tcl)
-TOP_GRT_INPUTS := $(addprefix $(TOP_FLOW)/,repair_route.tcl strip_join.tcl) $(TOP_ROUTE_TOOL_SCRIPT)
-TOP_DONT_USE := $(TILE_DONT_USE)
+TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_plan.tcl clock_trunk.tcl clock_balance.tcl strip_join.tcl post_cts.tcl tile_clock.tcl \
+    hold_record.tcl)
+TOP_GRT_INPUTS := $(addprefix $(TOP_FLOW)/,repair_route.tcl strip_join.tcl) \
+    $(TOP_ROUTE_TOOL_SCRIPT)
+TOP_ROUTE_INPUTS := $(addprefix $(TOP_FLOW)/,repair_routed.tcl layer_rc.tcl clock_trim.tcl clock_plan.tcl hold_record.tcl) \
+    $(TOP_ROUTE_TOOL_SCRIPT) $(TOP_ROUTED_REPAIR_SCRIPT)
+# The top's repairs take no SLVT cell. After recovery its few SLVT cells
+# leaked a fifth of the top's own power, and its paths keep setup slack
+# without them.
+TOP_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
 TOP_FLOW_VARS := TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_VIEWS=$(abspath $(TOP_VIEWS)) \
     TILE_GDS=$(abspath $(TILE_RESULTS)/6_final.gds) TOP_SCAN_DIR=$(abspath $(TOP_BUILD)/scan) \
     DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_LAYOUT_TOOL_VARS)
@@ -156,8 +163,11 @@ $(TOP_BUILD)/route_track_use.rpt: $(TOP_RESULTS)/5_1_grt.odb
 .PHONY: top-grt-track-use
 top-grt-track-use: $(TOP_BUILD)/route_track_use.rpt
 
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(call update_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) $(TOP_ROUTE_INPUTS),$(TOP_STAGE_SETTINGS))
+
 $(TOP_RESULTS)/5_route.odb: THREADS = $(TOP_THREADS)
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.*
 	$(call run_layout,$(TOP_CONFIG),$(TOP_LAYOUT),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TOP_FLOW_VARS))
 
