@@ -222,6 +222,7 @@ include eco/eco.mk
 include scripts/spare_cells.mk
 include scripts/flag_mutants.mk
 include scripts/stall_wrap.mk
+include scripts/hold_breakdown.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed
@@ -286,7 +287,8 @@ ci-tile:
 	@echo "ci: the placed tile's checks, the RTL simulations, and the checks on bad inputs and small cases"
 	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs-tile \
-	    check-views-bad check-abstract-bad-inputs ci-flag-mutants check-spare-cells-case check-spare-cells-bad-inputs
+	    check-views-bad check-abstract-bad-inputs check-hold-margin-bad-inputs ci-flag-mutants check-spare-cells-case \
+	    check-spare-cells-bad-inputs
 
 ci-top:
 	@echo "ci: the top through placement, with the routed tile's views"
@@ -338,7 +340,8 @@ signoff-top: signoff-tile
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants
+	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants \
+	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs
 
 # Pictures of the spare cells at each level
 # $(1) DEF, $(2) picture, $(3) pixels across, $(4) log, $(5) further variables

@@ -4,7 +4,7 @@
 HOLD_BREAKDOWN_RESULTS ?= $(TOP_RESULTS)
 HOLD_BREAKDOWN_VIEWS ?= $(TOP_VIEWS)
 HOLD_BREAKDOWN_OUT ?= $(BUILD)/checks/beaulor_mxe/hold_breakdown
-HOLD_BREAKDOWN_IMAGE ?= $(HOLD_BREAKDOWN_OUT)/beaulor_mxe_hold.png
+HOLD_BREAKDOWN_IMAGE ?= doc/images/beaulor_mxe_hold.png
 HOLD_BREAKDOWN_IMAGE_PIXELS ?= 1200
 HOLD_BREAKDOWN_TIMEOUT ?= 1800
 
@@ -19,7 +19,7 @@ HOLD_BREAKDOWN_FINAL_DEF ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.def
 # database, its constraints, and its parasitics (placement, global_routing,
 # extract or spef), with the clock wire layer of its estimate. A routed
 # stage is extracted in the session after the flow's own hook.
-HOLD_BREAKDOWN_STAGES ?= tree route
+HOLD_BREAKDOWN_STAGES ?= tree route routed
 HOLD_BREAKDOWN_PRE_EXTRACT_TCL ?= $(TOP_FLOW)/layer_rc.tcl
 HOLD_BREAKDOWN_tree_LABEL ?= after the tree
 HOLD_BREAKDOWN_tree_DB ?= $(HOLD_BREAKDOWN_RESULTS)/4_cts.odb
@@ -32,6 +32,11 @@ HOLD_BREAKDOWN_route_DB ?= $(HOLD_BREAKDOWN_RESULTS)/5_1_grt.odb
 HOLD_BREAKDOWN_route_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/5_1_grt.sdc
 HOLD_BREAKDOWN_route_PARASITICS ?= global_routing
 HOLD_BREAKDOWN_route_CLOCK_LAYER ?=
+HOLD_BREAKDOWN_routed_LABEL ?= routed
+HOLD_BREAKDOWN_routed_DB ?= $(HOLD_BREAKDOWN_RESULTS)/5_route.odb
+HOLD_BREAKDOWN_routed_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/5_route.sdc
+HOLD_BREAKDOWN_routed_PARASITICS ?= extract
+HOLD_BREAKDOWN_routed_CLOCK_LAYER ?=
 
 # Vt recovery's margins, read from the top's flow settings
 HOLD_BREAKDOWN_SETUP_MARGIN ?= $(shell sed -n 's/^export VT_RECOVERY_SETUP_MARGIN = \([0-9.]*\)$$/\1/p' $(TOP_CONFIG))
@@ -137,3 +142,35 @@ check-hold-breakdown-bad-inputs:
 	    --final tests/cases/hold_breakdown/timing_final.tsv --latency tests/cases/hold_breakdown/latency.txt \
 	    --vt tests/cases/hold_breakdown/vt.tsv --leakage tests/cases/hold_breakdown/leakage.tsv \
 	    --report $(CHECK_BAD)/hold_breakdown.rpt,times no endpoint)
+
+# Hold margin: the fall of hold slack at FF on the endpoints that the routed
+# repair padded, from its own view to the flow's final extraction and to
+# sign-off's (read from sign-off's timing table). Scan enables are held at 0
+# in sign-off's functional mode, so they are left out there.
+HOLD_MARGIN_REPORTS := $(TOP_LAYOUT)/reports/asap7/beaulor_mxe/base
+HOLD_MARGIN_SIGNOFF ?= $(BUILD)/signoff/beaulor_mxe/timing/func/FF/sta.tsv
+
+.PHONY: hold-margin check-hold-margin-bad-inputs
+hold-margin:
+	@mkdir -p $(HOLD_BREAKDOWN_OUT)
+	python3 scripts/hold_margin.py --before $(HOLD_MARGIN_REPORTS)/hold_routed_before_repair.txt \
+	    --after $(HOLD_MARGIN_REPORTS)/hold_routed_after_repair.txt --extracted $(HOLD_MARGIN_REPORTS)/hold_final.txt \
+	    --margin $(HOLD_BREAKDOWN_HOLD_MARGIN) --report $(HOLD_BREAKDOWN_OUT)/hold_margin_flow.txt
+	@test -s $(HOLD_MARGIN_SIGNOFF) || { echo "FAIL hold_margin: no sign-off timing table $(HOLD_MARGIN_SIGNOFF)"; exit 1; }
+	awk -F'\t' '$$1 == "slack" && $$2 == "min" && $$3 == "hold" { print $$6, $$5 * 1000 }' $(HOLD_MARGIN_SIGNOFF) \
+	    > $(HOLD_BREAKDOWN_OUT)/hold_signoff_ff.txt
+	python3 scripts/hold_margin.py --before $(HOLD_MARGIN_REPORTS)/hold_routed_before_repair.txt \
+	    --after $(HOLD_MARGIN_REPORTS)/hold_routed_after_repair.txt --extracted $(HOLD_BREAKDOWN_OUT)/hold_signoff_ff.txt \
+	    --margin $(HOLD_BREAKDOWN_HOLD_MARGIN) --untimed '/SE$$' --report $(HOLD_BREAKDOWN_OUT)/hold_margin_signoff.txt
+
+# The margin report on bad inputs: an unparsed line, and a padded endpoint
+# that the extracted record lacks
+check-hold-margin-bad-inputs:
+	$(call expect_failure,hold_margin_unparsed,python3 scripts/hold_margin.py --before tests/cases/hold_margin/before.txt \
+	    --after tests/cases/hold_margin/after.txt --extracted tests/cases/hold_margin/unparsed.txt --margin 11 \
+	    --report $(CHECK_BAD)/hold_margin_unparsed.txt,unparsed line)
+	$(call expect_failure,hold_margin_missing,python3 scripts/hold_margin.py --before tests/cases/hold_margin/before.txt \
+	    --after tests/cases/hold_margin/after.txt --extracted tests/cases/hold_margin/missing.txt --margin 11 \
+	    --report $(CHECK_BAD)/hold_margin_missing.txt,have no later slack)
+	python3 scripts/hold_margin.py --before tests/cases/hold_margin/before.txt --after tests/cases/hold_margin/after.txt \
+	    --extracted tests/cases/hold_margin/after.txt --margin 11 --report $(CHECK_BAD)/hold_margin_good.txt
