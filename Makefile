@@ -287,8 +287,8 @@ ci-tile:
 	@echo "ci: the placed tile's checks, the RTL simulations, and the checks on bad inputs and small cases"
 	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs-tile \
-	    check-views-bad check-abstract-bad-inputs check-hold-margin-bad-inputs ci-flag-mutants check-spare-cells-case \
-	    check-spare-cells-bad-inputs
+	    check-views-bad check-abstract-bad-inputs check-hold-margin-bad-inputs check-hold-buffers-bad ci-flag-mutants \
+	    check-spare-cells-case check-spare-cells-bad-inputs
 
 ci-top:
 	@echo "ci: the top through placement, with the routed tile's views"

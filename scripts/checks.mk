@@ -87,13 +87,23 @@ check-cell-total:
 	python3 scripts/cell_total.py --tile-def $(CHECK_TILE_DEF) --top-def $(CHECK_TOP_DEF) --lef $(CHECK_TOP_LEFS) \
 	    --report $(CHECKS)/cell_total.txt
 
-# Hold buffers of the routed top, grouped by path
+# Hold buffers of the routed top, grouped by path, against the target of
+# release 1.5
+TOP_HOLD_BUFFERS_MAX := 2746
+
 .PHONY: check-hold-buffers
 check-hold-buffers: $(CHECK_TOP_OWN_NETLIST)
 	@mkdir -p $(CHECKS)/beaulor_mxe
 	python3 scripts/hold_buffers.py --netlist $(CHECK_TOP_OWN_NETLIST) --lef $(CHECK_TILE_VIEWS)/mxe_tile.lef \
-	    > $(CHECKS)/beaulor_mxe/hold_buffers.txt 2>&1; status=$$?; head -n 12 $(CHECKS)/beaulor_mxe/hold_buffers.txt; \
+	    --max $(TOP_HOLD_BUFFERS_MAX) > $(CHECKS)/beaulor_mxe/hold_buffers.txt 2>&1; status=$$?; \
+	    head -n 12 $(CHECKS)/beaulor_mxe/hold_buffers.txt; grep -E "^(figure|PASS|FAIL)" $(CHECKS)/beaulor_mxe/hold_buffers.txt; \
 	    exit $$status
+
+# The count judged on a netlist with more hold buffers than allowed
+.PHONY: check-hold-buffers-bad
+check-hold-buffers-bad:
+	$(call expect_failure,hold_buffers_over,python3 scripts/hold_buffers.py \
+	    --netlist tests/cases/hold_buffers/two_hold_buffers.v --max 1,FAIL hold_buffers)
 
 # Clock skew and insertion delay, once each level has its tree
 .PHONY: check-clock-tree check-clock-tree-tile check-clock-tree-top

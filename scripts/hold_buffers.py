@@ -54,6 +54,7 @@ def main():
     parser.add_argument("--top", default="beaulor_mxe")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the hold buffers")
+    parser.add_argument("--max", type=int, help="most hold buffers allowed")
     args = parser.parse_args()
 
     try:
@@ -152,6 +153,12 @@ def main():
     print(f"{'count':>7}  {'start':<32} end")
     for (start, end), count in groups.most_common():
         print(f"{count:7d}  {start:<32} {end}")
+    print(f"figure: hold_buffers {len(holds)}")
+    if args.max is not None:
+        if len(holds) > args.max:
+            print(f"FAIL hold_buffers: {len(holds)} hold buffers, at most {args.max}")
+            return 1
+        print(f"PASS hold_buffers: {len(holds)} hold buffers, at most {args.max}")
     return 0
 
 
