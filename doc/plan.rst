@@ -274,12 +274,22 @@ The tile rows stand at multiples of 10.8 um, twice the M8 pitch, so the M8 strap
 Clock distribution
 ------------------
 
-``clk`` enters at mid-height on the west edge. A root buffer at the pin drives two branches. The trunk to the 16 tiles' clock pins is an H-tree placed at its branch points: a driver in the middle channel, one in the channel between the two rows of each quadrant, and a leaf buffer beside each tile's clock pin, on M6 and M7 with twice the spacing (``flow/beaulor_mxe/clock_trunk.tcl``). The strip's root drives its 29 clock gates and one buffer for its ungated registers; the tree builder builds the tree below each. Each gated group of the strip is then delayed until its registers meet the tiles' registers, that is the tile pin's arrival plus the tile's insertion delay from its Liberty view (``clock_balance.tcl``), so that the registers at both ends of each path between the levels see the same latency. The six queue groups that capture the operand, load and command inputs are balanced 50 ps ahead, because the port budgets' minimum input delay of 0 counts from the mean arrival without reconvergence credit (``clock_plan.tcl``). The final stage trims the balance on the extracted layout by Vt flavour (``clock_trim.tcl``). ``hclk`` drives only the register block in the strip. runs/clock_distribution.rst gives the figures.
+``clk`` enters at mid-height on the west edge. A root buffer at the pin drives two branches. The trunk to the 16 tiles' clock pins is an H-tree placed at its branch points: a driver in the middle channel, one in the channel between the two rows of each quadrant, and a leaf buffer beside each tile's clock pin, on M6 and M7 with twice the spacing (``flow/beaulor_mxe/clock_trunk.tcl``). The strip's root drives its 29 clock gates and one buffer for its ungated registers; the tree builder builds the tree below each. Each gated group of the strip is then delayed until its registers meet the tiles' registers, that is the tile pin's arrival plus the tile's insertion delay from its Liberty view (``clock_balance.tcl``), so that the registers at both ends of each path between the levels see the same latency. The six queue groups that capture the operand, load and command inputs are balanced 50 ps ahead, because the port budgets' minimum input delay of 0 counts from the mean arrival without reconvergence credit (``clock_plan.tcl``). ``hclk`` drives only the register block in the strip. runs/clock_distribution.rst gives the figures.
+
+The tree stage balances on the placement's wire estimate, and neither it nor the global routes read the clock as the routed layout has it: on global routes the tiles' trunk reads some 50 ps slower than extracted, so the strip's groups look early there, and extracted they stand 7 to 44 ps late. Setup is therefore repaired before routing, but hold is not. Once the top is routed, in the detailed route stage (``repair_routed.tcl``), these steps run in order on the extracted layout:
+
+#. Trim the balance by Vt flavour (``clock_trim.tcl``): the tiles' quadrant and leaf drivers, then the strip's root and group delays, are made faster, RVT to LVT, until each group meets its target within 2 ps, while setup and hold keep their worst slack.
+#. Read the constraints again, so that the port budgets count from the trimmed tree.
+#. Repair hold, and setup up to 20 ps, on extracted wires, then route and extract the changed nets again. Hold buffers may be the library's delay cells (HB1xp67 to HB4xp67), which the platform otherwise bars.
+
+The final stage trims again on its own extraction, as a check, before Vt recovery. The hold margin of the repair is 11 ps. It is the largest fall of hold slack at FF, over the endpoints that the repair padded, from the repair's own view to sign-off's extraction of the final layout (10.4 ps, on a tile input). It covers the final trim, Vt recovery and the difference between the flow's extraction and sign-off's. ``scripts/hold_margin.py`` gives that figure for a layout, and ``make hold-breakdown`` tabulates the hold buffers by the class of their endpoints, with the clock arrivals that each repair stage saw. runs/recovery_1_5.rst gives the derivation and the figures.
 
 Vt mix and power
 ----------------
 
-Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure in the final stage of each level's flow (``flow/vt_recovery.tcl``), on the routed database, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so recovery swaps in batches in order of slack and keeps 10 ps of setup slack in the tile and 30 ps at the top in the flow's own timing, which reads the strip-to-tile wires up to 26 ps better than sign-off.
+Synthesis may use RVT, LVT and SLVT cells. Each level must end with SLVT at most 28% of its cells and RVT at least 30%, counted by the project's own script on the final netlist. Recovery to RVT by slack follows timing closure in the final stage of each level's flow (``flow/vt_recovery.tcl``), on the routed database, and leakage at the typical corner is reported before and after it. The multiplier array is near-critical almost everywhere, so recovery swaps in batches in order of slack and keeps 10 ps of setup slack in the tile and 30 ps at the top in the flow's own timing, which reads the strip-to-tile wires better than sign-off.
+
+At the top, SLVT cells are kept out of the repairs before routing and out of the clock trim, and are left only to the repair on the routed layout, for the paths that stay under its 20 ps setup margin there. The top's port paths are recovered too, since its port budgets are judged on the final layout and its hand-off views are written after recovery. Before release 1.5 the top's SLVT cells, a third of a percent of its cells, leaked a fifth of its own power.
 
 Spare cells
 -----------
@@ -331,27 +341,27 @@ Each spare flop takes the clock leaf of the nearest register of its level, behin
 - In the tile, 20 groups on a staggered lattice of 5 by 4 over the whole core, which the logic fills.
 - At the top, 30 groups on a staggered lattice of 3 by 10 over the strip, 12 among the registers of the issue stage, the core register block with the flags and the AHB register block (4 each, at the mean of each of four bands of their registers), and a group without a flop in the channel north of each tile of the lower three rows. The top has no register in the channels, and a flop there would pull the strip's ungated clock tree out over the array. No group is placed in the keep-out, and the tiles' halos have no rows.
 
-This gives 280 spare cells in the tile and 744 at the top. Spare cells are counted apart from the function's cells in every report, and never toward the placed-cell estimate. ``scripts/spare_cells.py`` checks each final layout: every register of the level must lie within 20 um (tile) or 30 um (top) of a complete group, measured to the group's farthest cell, and at the top it also fits the 1.2 patch onto the spares near its fan-in, as a measure of whether the mix suits the changes that this design takes.
+This gives 280 spare cells in the tile and 744 at the top. Spare cells are counted apart from the function's cells in every report, and never toward the placed-cell estimate. ``scripts/spare_cells.py`` checks each final layout: every register of the level must lie within 20 um (tile) or 30 um (top) of a complete group, measured to the group's farthest cell, and at the top it fits the 1.4 patch (31 cells) onto the layout's spares by the assignment rule of the metal-only change below, from the points where that change connected on the 1.3 layout, and holds the reach of the complete groups that the fit leaves to 30 um as well. The 1.2 patch is fitted as a report only.
 
 Metal-only change
 -----------------
 
-A functional change after a release is made on the routed top of that release, in the metal layers alone, so that the masks of its base layers can be reused. The top is rebuilt from the release's RTL: ``eco/base`` holds the release text of every file that the change touched, and the top's synthesis reads those in place of ``rtl/``. ``make check-eco-base`` shows that the rebuilt base is the release layout, from the digests of its synthesized and layout netlists, its database and its GDS with the stream's dates cleared (``eco/base_1_3.sha256``, written from the 1.3 release run). The ECO stage (``eco/eco.mk``) then runs these steps:
+A functional change after a release is made on the routed top of that release, in the metal layers alone, so that the masks of its base layers can be reused. Release 1.4 was made so on the 1.3 layout: the top was rebuilt from the 1.3 text of the files that the change touched and shown equal to the 1.3 release before the change was made (commit 7796de4). Release 1.5 lays the top out again from the 1.4 RTL as new base layers, so the 1.3 base and the 1.4 change are no longer stages of the build, and the tools below take the current release as their base: with no change named, ``make eco-patch`` must derive an empty patch. The ECO stage (``eco/eco.mk``) runs these steps:
 
 #. Synthesize the changed RTL with the top's settings.
 #. Find the targets. The release's and the new synthesized netlists are simulated from the same biased random values of every register, port and tile output, and a register that is new, or whose next state differs, is a target.
 #. Cut the targets' cones at the base layout. Each net of a new cone is simulated against every net of the routed base, and where one matches, in either polarity, the match is proved by evaluating both over every value of their joint support (at most 22 registers and ports). The cone stops at the first proved net, so the patch reads signals that the base already computes. A register that the cone reads is taken the same way, from its own output or from any net of its buffer tree. Where several nets qualify, the base is timed at SS with its extracted parasitics (``eco/tap_slack.tcl``), and the net whose driver has the most setup slack is tapped, so that the new load falls on a net that can carry it rather than on a register's weak output.
 #. Map the rest onto the spare kinds. Synthesis maps the residual logic for area with every cell but the spare kinds barred, and each port that the patch reads gets a spare buffer beside its pin.
-#. Assign the spares. Each mapped cell is placed at the centre of its connections and takes the nearest free spare of its kind. A new register takes a spare flop of the same clock, whose scan chain it then shares. Where it must see every edge and the nearest flops sit behind a clock gate, its clock pin moves in metal to the ungated leaf of the nearest register of that clock, and its scan input is read through a spare buffer and an inverter pair, because the move puts it on a later leaf than the chain's previous flop. ``eco/map_spares.py`` writes the patch (``eco/patch_1_4.tcl``), which is committed, and ``make eco-patch`` fails if it is not the patch of the current RTL or names a cell that is no spare of its kind.
+#. Assign the spares. Each mapped cell is placed at the centre of its connections and takes a free spare of its kind within 60 um: first one in a group that is already broken, then one whose group stays complete, and only then one that breaks the group whose loss leaves the least reach of the complete groups to the registers. Distance decides between equals. Release 1.4 took the nearest spare, which broke 9 groups and left 37.0 um of reach; this rule breaks 6 on the same base and leaves 22.2 um. A new register takes a spare flop of the same clock, whose scan chain it then shares. Where it must see every edge and the nearest flops sit behind a clock gate, its clock pin moves in metal to the ungated leaf of the nearest register of that clock, and its scan input is read through a spare buffer and an inverter pair, because the move puts it on a later leaf than the chain's previous flop. ``eco/map_spares.py`` writes the patch (``eco/patch_1_4.tcl``), which is committed, and ``make eco-patch`` fails if it is not the patch of the current RTL or names a cell that is no spare of its kind.
 #. Apply it (``eco/apply_spares.tcl``). The tie connections of the used spares are cut, their pins wired to the patch's nets, the changed registers' D pins moved to their new nets and the moved clock pins to their leaves. The wires of every net whose pins changed are removed and routed again by incremental global and detailed routing. The script stops if a cell was added, removed, moved or resized, if a used spare keeps a tie or an open input, or if an antenna violation remains, since a diode would be a new cell. Fill stays as it is. The final stage then writes the reports, database, DEF and GDS without Vt recovery or clock trim, which would change cells.
 
-Sign-off takes the synthesized new netlist with the spares that stay unused as its synthesis, so ``equiv`` proves the patched layout against the new RTL's netlist and ``rtl`` against the RTL. Its ``[frozen]`` entry, whose start is the rebuilt base's final DEF, keeps ``base_layers``, ports, pins, pin order, outline and the clock tree, with the moved spare flops as its only exceptions. ``eco/route_diff.py`` compares the two DEFs net by net and reports the nets and metal layers that the change touched, and fails on a changed supply net or a new wire in the keep-out.
+For a change, sign-off takes the synthesized new netlist with the spares that stay unused as its synthesis, so ``equiv`` proves the patched layout against the new RTL's netlist and ``rtl`` against the RTL. A ``[frozen]`` entry, whose start is the base's final DEF, keeps ``base_layers``, ports, pins, pin order, outline and the clock tree, with the moved spare flops as its only exceptions. ``eco/route_diff.py`` compares the two DEFs net by net and reports the nets and metal layers that the change touched, and fails on a changed supply net or a new wire in the keep-out.
 
-Release 1.2 was made by an ECO that added cells on the 1.1 layout, which had no spares (runs/eco_1_2.rst). Its patch, ``eco/patch_1_2.tcl``, is kept as the reference patch of the spare-cell fit.
+Release 1.2 was made by an ECO that added cells on the 1.1 layout, which had no spares (runs/eco_1_2.rst), and release 1.4 on the spares of the 1.3 layout (runs/eco_1_4.rst). Their patches, ``eco/patch_1_2.tcl`` and ``eco/patch_1_4.tcl``, are kept as the reference patches of the spare-cell fit.
 
 Verification and sign-off
 -------------------------
 
 The testbench checks every store beat, ``cmd_ready`` in every cycle, the hold edges of the interface's pair table, the registers and each reset against a predictor that the reference model checks, in twelve runs. The workload run is a double-buffered program over 158 swap periods and gives the activity for power. The sign-off command runs at both levels from ``signoff/mxe_tile.toml`` and ``signoff/beaulor_mxe.toml``, the tile first, since the top's level check reads the tile's run. Flat timing across the hierarchy, the scan shift simulation through every chain, the four-state reset simulation, the Vt mix and leakage, the placed cell total, utilization, skew and insertion delay are the project's own checks (``make check-all``), and so are the spare cells' reach and fit (``make check-spare-cells``).
 
-The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since then is the release 1.2 change request for per-tile saturation flags. Release 1.3 changes no RTL.
+The RTL is frozen at commit fb9dc3b, the last change that a report asked for (the reset crossing). After the freeze an RTL change needs a reason from a report, a review or a failing test. The changes since then are the release 1.2 change request for per-tile saturation flags and the release 1.4 change request for ``STALL_WRAP`` (commit 6b38dd7). Releases 1.3 and 1.5 change no RTL.

@@ -270,3 +270,69 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 6,151
      - eco_1_4.rst
+   * - top-1.5-a
+     - beaulor_mxe
+     - 6
+     - clock trim before the hold repair after global route, hold repaired only there with a 15 ps margin; final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - recovery_1_5.rst (4,337 hold buffers; the trim found every group early on global routes and made no step)
+   * - top-1.5-b
+     - beaulor_mxe
+     - 6
+     - hold repaired on the routed, extracted layout after the trim (margin 5 ps), setup-only repairs before routing; sign-off slack
+     - +16.7
+     - 0
+     - -2.4
+     - -
+     - -
+     - -
+     - recovery_1_5.rst (2,471 hold buffers; sign-off hold failed on queue port paths)
+   * - top-1.5-c
+     - beaulor_mxe
+     - 6
+     - no hold buffers before routing, delay cells allowed, margin 10 ps; sign-off slack
+     - +22.3
+     - 0
+     - +2.5
+     - -
+     - -
+     - -
+     - recovery_1_5.rst (1,181 hold buffers)
+   * - top-1.5-d
+     - beaulor_mxe
+     - 6
+     - margin 11 ps, constraints read again after the final trim, port paths in Vt recovery; sign-off slack
+     - +21.2
+     - 0
+     - +2.5
+     - -
+     - -
+     - -
+     - recovery_1_5.rst (1,354 hold buffers, leakage 9.80 uW at TT)
+   * - top-1.5-e
+     - beaulor_mxe
+     - 6
+     - no SLVT in the repairs before routing or in the trim; sign-off slack
+     - +6.9
+     - 0
+     - +4.7
+     - -
+     - -
+     - -
+     - recovery_1_5.rst (1,085 hold buffers, leakage 7.09 uW; setup lost on the queue's clock-gate enables)
+   * - top-1.5-f
+     - beaulor_mxe
+     - 6
+     - routed repair to a 20 ps setup margin, SLVT allowed there alone; sign-off slack, size, power
+     - +17.0
+     - 0
+     - +4.7
+     - -
+     - -
+     - -
+     - recovery_1_5.rst (1,084 hold buffers, leakage 7.28 uW)
