@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and again later on the clocking and reset rules. Each row gives a case that failed on the plan as it then stood, the fix now in the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it. Bench runs are named by their plusargs (``test=hazards``).
 
-The last rows come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
+The last rows come from release 1.5, which lays the top out again from the 1.4 RTL to recover hold buffers and leakage: hold repair after the clock trim on the routed layout, a hold margin derived from the extracted layout, Vt recovery, the abstract kept and the spare assignment. The rows before them come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,23 @@ The last rows come from the release 1.4 change request, which adds ``FLAGS`` bit
      - Minor
      - As for the other flags, such a write may or may not take effect, and ``hresetn`` leaves the core domain's flags alone.
      - The wrap testbench's case with ``hresetn`` at each cycle of the clearing handshake (tb/README.rst), on the RTL and on the patched netlist.
+   * - A step after hold repair takes out a hold buffer, and the final trim then makes the capture clock of its strip group later, so the register misses hold at FF on the extracted layout.
+     - Serious
+     - Hold is repaired once the top is routed, on extracted parasitics and after the strip's balance is trimmed there, to a margin derived from the change of hold slack between the repair and the extracted layout on the repaired paths. No later step removes a cell, and the final trim keeps a step only where every corner's worst setup and hold slack stay at their floors.
+     - ``make check-hold-cases``, case ``hold_buffers_removed``: the hold buffers on the worst FF hold path of a strip register are taken out of the timing and its group's last trim step is put back, and FF hold at that register fails.
+   * - The hold buffers of a hold path swapped to their SLVT twins, as a Vt step that ignored its hold floor would do, take FF hold below that floor.
+     - Minor
+     - Hold repair may use the library's RVT delay cells (``HB*xp67``) besides buffers, and no SLVT cell. Vt recovery only raises a cell's threshold, and puts back any batch that leaves the worst hold slack under the hold margin, or under the starting figure where that is lower.
+     - ``make check-hold-cases``, case ``hold_buffers_slvt``: the buffers of the worst FF hold path through hold buffers are swapped, and Vt recovery's floor check fails. Its bad input ``hold_cases_floor`` (a floor that no swap reaches) was seen to fail.
+   * - The trim of the strip's balance, which runs on the routed top before hold repair, makes one group's chain faster in a single step, so the group's clock arrives early and a path into it misses setup at SS.
+     - Serious
+     - The trim swaps the chain's cells one flavour step at a time, up to LVT, and keeps a step only where every corner's worst setup slack stays at 0 and its worst hold slack at the hold margin, or at the starting figure where that is lower (``trim_slacks_held``). Hold is then repaired on the trimmed clocks.
+     - ``make check-hold-cases``, case ``trim_without_guard``: a group's whole chain swapped to SLVT at once misses setup at SS into the group, and ``trim_slacks_held`` rejects the step.
+   * - Laying the top out again moves a pin of its abstract, so the hand-off LEF no longer fits the SoC's floorplan of release 1.4.
+     - Serious
+     - ``make signoff`` compares the hand-off LEF's macro size and every pin's layer and shapes with the record of the 1.4 hand-off, and fails on any change.
+     - ``make check-abstract`` in ``make signoff``. Its bad inputs (``make check-abstract-bad-inputs``, in CI), ``abstract_moved`` among them, were seen to fail.
+   * - Giving each cell of a change the nearest free spare breaks up complete groups, and left a register 37.0 um from a complete group after the 1.4 change on the 1.3 base (release 1.4 run), beyond the 30 um limit.
+     - Serious
+     - The assignment (``eco/map_spares.py``) takes a spare of a group that is not complete first, then one whose group stays complete, then the one whose loss leaves the least reach. The spare check fits the 1.4 patch again on the layout and judges the reach of the complete groups left at 30 um.
+     - ``make check-spare-cells`` in ``make signoff`` (reach after the fit). Its bad inputs ``spare_cells_fit_reach`` and ``spare_cells_fit_points`` (``make check-spare-cells-bad-inputs``, in CI) were seen to fail.
