@@ -223,6 +223,7 @@ include scripts/spare_cells.mk
 include scripts/flag_mutants.mk
 include scripts/stall_wrap.mk
 include scripts/hold_breakdown.mk
+include scripts/review_cases.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed

@@ -28,6 +28,7 @@ export ADDITIONAL_GDS = $(TILE_GDS)
 include $(FLOW_DIR)/plan.mk
 export PLACE_SITE = asap7sc7p5t
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export TOP_PIN_RECORD = $(PROJECT_DIR)/signoff/beaulor_mxe_abstract_1_4.txt
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tiles.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/strip.tcl

@@ -91,3 +91,24 @@ for {set position 0} {$position < 4} {incr position} {
 
 # Use M4 and M6 on the west edge and M5 and M7 on the south edge
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# Put every signal pin where the recorded abstract has it
+# The placer slides each group along its edge by the loads of its pins, so a
+# netlist that reads one more input moves the south group. Integration holds
+# the abstract of release 1.4, whose record gives each pin's layer and box.
+set record [open $::env(TOP_PIN_RECORD)]
+set placed 0
+foreach line [split [read $record] "\n"] {
+    if {![regexp {^pin (\S+) \S+ SIGNAL layers=(\S+) shapes=1 box=([-0-9.]+),([-0-9.]+),([-0-9.]+),([-0-9.]+) } \
+            $line -> name layer x0 y0 x1 y1]} {
+        continue
+    }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+}
+close $record
+if {$placed != [llength [get_ports *]]} {
+    error "pins: $placed of [llength [get_ports *]] ports found in $::env(TOP_PIN_RECORD)"
+}
+puts "pins: $placed pins placed as recorded in $::env(TOP_PIN_RECORD)"

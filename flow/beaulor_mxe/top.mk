@@ -66,7 +66,7 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 # The layout that is signed off and handed over
 TOP_FINAL := $(TOP_RESULTS)
 TOP_FLOORPLAN_INPUTS := $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,plan.mk pins.tcl post_floorplan.tcl keepout.tcl \
-    scan_swap.tcl tiles.tcl strip.tcl pdn.tcl) $(TOP_LAYOUT_TOOL_SCRIPT)
+    scan_swap.tcl tiles.tcl strip.tcl pdn.tcl) $(TOP_LAYOUT_TOOL_SCRIPT) signoff/beaulor_mxe_abstract_1_4.txt
 TOP_PLACE_INPUTS := flow/spare_cells.tcl $(addprefix $(TOP_FLOW)/,post_global_place.tcl scan_stitch.tcl repair_place.tcl strip_join.tcl repair_legal.tcl)
 TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_plan.tcl clock_trunk.tcl clock_balance.tcl strip_join.tcl post_cts.tcl tile_clock.tcl \
     hold_record.tcl)
