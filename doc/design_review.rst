@@ -132,7 +132,7 @@ The last rows come from release 1.5, which lays the top out again from the 1.4 R
    * - The rebuilt base differs from the 1.3 layout, so the change is made on a layout whose masks are not the ones in fabrication.
      - Serious
      - ``eco/base`` keeps the 1.3 text of the changed files, and the base's synthesized netlist, layout netlist, database and GDS (dates cleared) are compared with the 1.3 release run's digests.
-     - ``make check-eco-base`` in ``make signoff`` and CI, and its bad input ``eco_base_other`` was seen to fail.
+     - ``make check-eco-base`` in the 1.4 ``make signoff`` and CI, and its bad input ``eco_base_other`` was seen to fail. Release 1.5 takes the 1.3 base out of the build, and the check with it.
    * - A write of 1 to bit 4 whose handshake ``hresetn`` cuts could leave the handshake or the other flags in a wrong state.
      - Minor
      - As for the other flags, such a write may or may not take effect, and ``hresetn`` leaves the core domain's flags alone.
@@ -140,19 +140,19 @@ The last rows come from release 1.5, which lays the top out again from the 1.4 R
    * - A step after hold repair takes out a hold buffer, and the final trim then makes the capture clock of its strip group later, so the register misses hold at FF on the extracted layout.
      - Serious
      - Hold is repaired once the top is routed, on extracted parasitics and after the strip's balance is trimmed there, to a margin derived from the change of hold slack between the repair and the extracted layout on the repaired paths. No later step removes a cell, and the final trim keeps a step only where every corner's worst setup and hold slack stay at their floors.
-     - ``make check-hold-cases``, case ``hold_buffers_removed``: the hold buffers on the worst FF hold path of a strip register are taken out of the timing and its group's last trim step is put back, and FF hold at that register fails.
+     - ``make check-hold-cases``, case ``hold_buffers_removed``: the hold buffers on the worst FF hold path of a strip register are taken out of the timing and its group's last trim step is put back, and FF hold at that register fails. Run on the development layout ``top-1.5-d`` (runs/runs.rst) only; on the release layout the check's timer session reads hold at FF about 19 ps below sign-off, so its cases report that they could not run, and it is not part of ``make signoff``.
    * - The hold buffers of a hold path swapped to their SLVT twins, as a Vt step that ignored its hold floor would do, take FF hold below that floor.
      - Minor
      - Hold repair may use the library's RVT delay cells (``HB*xp67``) besides buffers, and no SLVT cell. Vt recovery only raises a cell's threshold, and puts back any batch that leaves the worst hold slack under the hold margin, or under the starting figure where that is lower.
-     - ``make check-hold-cases``, case ``hold_buffers_slvt``: the buffers of the worst FF hold path through hold buffers are swapped, and Vt recovery's floor check fails. Its bad input ``hold_cases_floor`` (a floor that no swap reaches) was seen to fail.
+     - ``make check-hold-cases``, case ``hold_buffers_slvt``: the buffers of the worst FF hold path through hold buffers are swapped, and Vt recovery's floor check fails. Its bad input ``hold_cases_floor`` (a floor that no swap reaches) was seen to fail. Run on the development layout ``top-1.5-d`` (runs/runs.rst) only; on the release layout the check's timer session reads hold at FF about 19 ps below sign-off, so its cases report that they could not run, and it is not part of ``make signoff``.
    * - The trim of the strip's balance, which runs on the routed top before hold repair, makes one group's chain faster in a single step, so the group's clock arrives early and a path into it misses setup at SS.
      - Serious
      - The trim swaps the chain's cells one flavour step at a time, up to LVT, and keeps a step only where every corner's worst setup slack stays at 0 and its worst hold slack at the hold margin, or at the starting figure where that is lower (``trim_slacks_held``). Hold is then repaired on the trimmed clocks.
-     - ``make check-hold-cases``, case ``trim_without_guard``: a group's whole chain swapped to SLVT at once misses setup at SS into the group, and ``trim_slacks_held`` rejects the step.
+     - ``make check-hold-cases``, case ``trim_without_guard``: a group's whole chain swapped to SLVT at once misses setup at SS into the group, and ``trim_slacks_held`` rejects the step. Run on the development layout ``top-1.5-d`` (runs/runs.rst) only; on the release layout the check's timer session reads hold at FF about 19 ps below sign-off, so its cases report that they could not run, and it is not part of ``make signoff``.
    * - Laying the top out again moves a pin of its abstract, so the hand-off LEF no longer fits the SoC's floorplan of release 1.4.
      - Serious
      - ``make signoff`` compares the hand-off LEF's macro size and every pin's layer and shapes with the record of the 1.4 hand-off, and fails on any change.
-     - ``make check-abstract`` in ``make signoff``. Its bad inputs (``make check-abstract-bad-inputs``, in CI), ``abstract_moved`` among them, were seen to fail.
+     - ``make check-abstract`` in ``make signoff``. Its bad inputs (``make check-abstract-bad-inputs``, in CI), ``abstract_moved`` among them, were seen to fail, and so did the first 1.5 release run (at 0c5d914): the 1.4 netlist reads ``hwdata[4]``, and the pin placer slid the south group 2.592 um, moving 458 pins. ``flow/beaulor_mxe/pins.tcl`` now places every signal pin at the recorded layer and box.
    * - Giving each cell of a change the nearest free spare breaks up complete groups, and left a register 37.0 um from a complete group after the 1.4 change on the 1.3 base (release 1.4 run), beyond the 30 um limit.
      - Serious
      - The assignment (``eco/map_spares.py``) takes a spare of a group that is not complete first, then one whose group stays complete, then the one whose loss leaves the least reach. The spare check fits the 1.4 patch again on the layout and judges the reach of the complete groups left at 30 um.

@@ -3,6 +3,11 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the top from the 1.4 RTL, so its base layers are new and the masks of 1.4 cannot be reused. The function, registers, ports, pins and pin order, the outline, clocks, modes, budgets and the tile are those of 1.4. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off, so a floorplan and routing built for 1.4 take 1.5 unchanged; only its obstructions may differ. Every other view (GDS, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) is rebuilt from the new layout and must be taken as a set. The SDC of each mode no longer holds the 1.4 exception for a spare flop, because the write-data bit of ``FLAGS`` bit 4 is now an ordinary register under the handshake's exception. On the released layout of 1.5 the mean insertion delay of ``clk`` is 522.2 ps at SS, 371.0 ps at TT and 283.9 ps at FF (1.4: 541.0, 383.3 and 292.5 ps), and that of ``hclk`` 70.5, 50.5 and 38.8 ps (1.4: 67.7, 48.3 and 37.0 ps). Rebalance your tree to these figures. The registers that capture the operand, load and command inputs are clocked up to 41 ps ahead of the mean at SS, inside the 50 ps that the port budgets allow.
+
 Release 1.4
 -----------
 

@@ -336,3 +336,14 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - -
      - -
      - recovery_1_5.rst (1,084 hold buffers, leakage 7.28 uW)
+   * - top-1.5-release
+     - beaulor_mxe
+     - 6
+     - make signoff from a fresh clone at 4d3e92d, whole sign-off (a first run at 0c5d914 stopped at check-abstract)
+     - +17.2
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 5,793
+     - recovery_1_5.rst (955 hold buffers, leakage 6.53 uW spares apart)

@@ -6,38 +6,67 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.4. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 7796de4, rebuilt the tile and the 1.3 top from RTL to GDS, showed the rebuilt top to be the 1.3 layout, made the 1.4 change in the metal layers alone on the top's spare cells, and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the change in [runs/eco_1_4.rst](runs/eco_1_4.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. Two targets of earlier releases are still not met and stand in `signoff/pending`: the top's clock spread and its hold buffers (below, and in [runs/spare_cells.rst](runs/spare_cells.rst) and [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57) and `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7).
+Release 1.5. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 4d3e92d, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check (limits and testbench) passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the recovery work in [runs/recovery_1_5.rst](runs/recovery_1_5.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57) and `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7). Release 1.5 changes no RTL.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +14.3 ps | +19.0 ps |
-| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +9.8 ps |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +14.3 ps | +17.2 ps |
+| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +4.1 ps |
 | Fabric clock 400 MHz, AHB-Lite at 1.1 ns, both modes | setup and hold met | | met in the same runs |
-| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group (and over all paths), hold +11.9 ps at FF over all paths, port paths included (functional), shift hold +16.6 ps over all paths and between registers (1.3: +16.5) |
+| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group, hold +11.0 ps at FF over all paths, port paths included (functional), shift hold +11.8 over all paths and +14.7 between registers ps |
 | Sustained rate while a store streams | 1 outer product a cycle | | 192 of 192 MACs a cycle (bench run `test=workload`) |
-| Static IR drop, each rail | 1.0% tile, 2.0% top | 0.30%, fed at the 168 M8 crossings of each rail | 1.71%, fed at the bumps |
-| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.3%, RVT 85.7% | SLVT 0.7%, RVT 94.3% (own cells, 339 SLVT of 46,156) |
-| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.86 uW a tile, the spares 0.026 uW | 44.78 to 12.82 uW own cells, the spares 0.068 uW |
-| Power at TT, bench workload | reported | 11.2 mW (clock network 1.07 mW) | 209.3 mW with 16 tiles (the top's own cells 30.9 mW, clock network 3.45 mW) |
-| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 45,412 own and 744 spare cells, 361,364 in all (-16.0%) and 5,224 spare cells apart |
-| Spare cells, each level (own check `check-spare-cells`) | 1% to 2% of the placed function cells | 280 (1.42%), 20 groups | 744 (1.64%), 54 groups; the 1.4 change uses 31, 713 left |
-| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top, on the layout as placed | 16.4 um | 22.2 um on the 1.3 base; 37.0 um to the 33 complete groups that the change leaves (reported) |
-| The 1.2 patch fitted onto spares within 30 um of its fan-in (same check) | every cell | | 77 of 77 |
+| Static IR drop, each rail | 1.0% tile, 2.0% top | 0.30%, fed at the 168 M8 crossings of each rail | 1.70%, fed at the bumps |
+| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.3%, RVT 85.7% | SLVT 0.0%, RVT 99.3% (own cells, 13 SLVT and 269 LVT of 43,294) |
+| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.86 uW a tile, the spares 0.026 uW | 15.16 to 6.60 uW own cells (6.53 uW with the spares apart), the spares 0.068 uW |
+| Power at TT, bench workload | reported | 11.2 mW (clock network 1.07 mW) | 207.0 mW with 16 tiles (the top's own cells 28.5 mW, clock network 3.56 mW) |
+| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 42,550 own and 744 spare cells, 358,502 in all (-16.6%) and 5,224 spare cells apart |
+| Spare cells, each level (own check `check-spare-cells`) | 1% to 2% of the placed function cells | 280 (1.42%), 20 groups | 744 (1.75%), 54 groups |
+| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top, as placed and at the top after fitting the 1.4 patch | 16.4 um | 22.0 um as placed; 22.0 um after fitting the 1.4 patch (6 groups broken, 36 complete left) |
 | Die area | at most 123,700 um2 | 77.112 x 64.8 um | 406.08 x 304.56 um, 123,677 um2, aspect 1.333 |
+| LEF macro size and pin shapes (own check `check-abstract`) | equal to 1.4's | | equal (1,273 pins, digest f51968123630b884) |
 | Tile start utilization (own floorplan check) | 58% | 57.995% (61.4% after placement, 60.9% without the spares) | |
 | Channels between tiles (own floorplan check) | at most 12 um | | 11.016 um in a row, 10.8 um between rows |
 | Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check and `check-spare-cells`) |
-| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | bounded | 268.2 to 319.0 ps (50.8 ps) | 491.1 to 629.6 ps (138.6 ps; 1.2: 141.6) |
-| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 62.3 ps, mean 569 ps, port registers up to 39 ps from it |
-| Hold buffers at the top (own script `scripts/hold_buffers.py`) | at most 2,746 | | 3,085, not met (pending), unchanged by the change |
-| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 824 | 56 chains, top chains of 55 to 705 |
+| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | latest at most 650 ps | 268.2 to 319.0 ps (50.8 ps) | 473.9 to 610.9 ps (137.1 ps; 1.4: 138.6) |
+| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 65.6 ps, mean 553 ps, port registers up to 41 ps from it |
+| Hold buffers at the top (own check `check-hold-buffers`) | at most 2,746, 1,500 the aim | | 955: 100 after the tree, 100 after global route, 755 on the routed layout (1.4: 3,085) |
+| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 824 | 56 chains, top chains of 54 to 705 |
 | Four-state reset (own check) | no control output unknown after reset | | RTL and netlist pass |
 | DRC, LVS, routing | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 |
 | Coverage (lines / branches), mutants caught (all and control) | 90% / 90%, 85% and 70% | 100% / 100%, mutants 93% and 90% | 99.8% / 99.3%, mutants 100% and 95% |
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 159 minutes on this machine for release 1.4 (8 threads, the top's layout on 4), with CI beside it for its last hour. Most of it is the two sign-off runs (the top's DRC alone about 55 minutes) and the project's own checks, most of them the flat timing at four corners and modes. The change itself, from the 1.4 RTL to the patched GDS, took 3.3 minutes of it.
+`make signoff` took 145 minutes on this machine for release 1.5 (8 threads, the top's layout on 4), with CI beside it for 20 of them. Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 29 flag mutants. The top's flow from synthesis to GDS takes about 9 minutes of it.
+
+## Changes since 1.4
+
+Release 1.4 is commit 2c2f831 (tag v1.4; its `make signoff` ran at 7796de4). Release 1.5 lays the top out again from the 1.4 RTL as new base layers, to recover the hold buffers and the leakage that release 1.3 had added. The RTL, function, ports, pins and pin order, clocks, modes, budgets, die, channels, keep-out, layers and the tile are those of 1.4, and the testbench is locked as it landed in 1.4. The 1.3 base and the 1.4 change in metal are no longer stages of the build (they remain at v1.4); the `eco/` tools take the current release as their base.
+
+![The 1.5 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold.png)
+
+- Hold is no longer repaired before routing. On global routes the tiles' clock trunk reads some 50 ps slower than extracted, and every hold repair of 1.4 ran before the final trim moved the strip's groups by 17 to 41 ps. The routed top is now extracted in the detailed route stage, the strip's balance trimmed there, the constraints read again, and hold repaired on extracted wires, with the library's delay cells allowed (doc/plan.rst, Clock distribution).
+- The hold margin is 11 ps (15 before), the largest fall of hold slack from the routed repair's view to sign-off over the endpoints that it padded; `make hold-margin` reports it on every layout.
+- The top's repairs before routing and the clock trim take no SLVT cell; the routed repair may, on paths under its 20 ps setup margin. Vt recovery swaps the top's port-path cells too, and the final stage reads the constraints again after its trim, as sign-off does.
+- The spare assignment of `eco/map_spares.py` takes a spare in a broken group first, then one whose group stays complete, then the group whose loss leaves the least reach. `make check-spare-cells` fits the 1.4 patch onto the layout's spares and judges the reach left.
+- `make check-abstract` holds the hand-off LEF's macro size and every pin shape to the record of the 1.4 hand-off (`signoff/beaulor_mxe_abstract_1_4.txt`). It stopped the first release run of 1.5: the 1.4 netlist reads one more AHB input than the 1.3 netlist, and the pin placer slid 458 pins 2.592 um. The top's pins are now placed from the record.
+- `make hold-breakdown` tabulates the top's hold buffers by the class of their endpoints and the stage that added them, with the clock arrivals and slack at each repair stage, and the LVT and SLVT cells with the reason that recovery kept each. `make check-hold-buffers` judges the count.
+
+| Figure | 1.4 (release run at 7796de4) | 1.5 (release run at 4d3e92d) | 1.5 target |
+|---|---|---|---|
+| Top hold buffers (`check-hold-buffers`) | 3,085 | 955 (755 of them on the routed layout, delay cells and buffers counted alike) | at most 2,746, 1,500 the aim: met, the pending row removed |
+| Top own leakage at TT after Vt recovery, spares apart (own check) | 12.75 uW, 2,305 LVT and 339 SLVT cells | 6.53 uW, 269 LVT and 13 SLVT cells (runs/recovery_1_5.rst gives their causes) | at most 8.82 uW: met |
+| Top own power at TT, bench workload (sign-off `power`) | 30.9 mW, clock network 3.45 mW | 28.5 mW, clock network 3.56 mW | own power not above 1.4's: met; the clock network is 0.11 mW higher |
+| Setup / hold WNS, every corner and mode (sign-off `slack`) | top +19.0 / +9.8 ps, tile +14.3 / +11.8 ps | top +17.2 / +4.1 ps, tile +14.3 / +11.8 ps | at least 0: met; the top's hold spends the margin cut from 15 to 11 ps, and its setup the SLVT cells left out |
+| Flat timing check (own) | setup +10.1, hold +11.9, shift hold +16.6 ps | setup +10.1 (+9.9 over all paths), hold +11.0, shift hold +11.8 ps | passing: met |
+| Top `clk` latest arrival and spread (own clock-tree check) | 629.6 ps; 138.6 ps | 610.9 ps; 137.1 ps | at most 650 ps: met; the spread stays pending |
+| Mean `clk` insertion delay of the macro, SS / TT / FF (hand-off record) | 541.0 / 383.3 / 292.5 ps | 522.2 / 371.0 / 283.9 ps (`hclk` 70.5 / 50.5 / 38.8 ps) | reported (doc/integration.rst) |
+| Hold margin needed: the largest fall of hold slack on the padded endpoints from the routed repair to sign-off (`hold-margin`) | | 9.1 ps (to the flow's final extraction 1.5 ps) | at most the 11 ps used: met |
+| Spares at the top: count, reach as placed, reach after fitting the 1.4 patch (`check-spare-cells`) | 744, 22.2 um; 37.0 um after the change | 744 (1.75%), 22.0 um; 22.0 um after the fit, 6 groups broken | 1% to 2%, at most 30 um both: met |
+| LEF macro size and pin shapes (`check-abstract`) | | equal (digest f51968123630b884) | equal to 1.4's: met |
+| Vt mix, spares included (`check-vt-mix`) | top 0.7 / 94.3% | top 0.0 / 99.3% | met |
+| Die, channels, keep-out, layers, IR, port budgets, DRC, LVS, routing | met | met (IR 1.70%, port skew 41 ps, DRC 0, LVS pass, router 0) | met |
+| CI from a fresh clone with an empty HOME, beside a release run | 47 minutes | 20 minutes (1,213 s, at 4d3e92d) | at most 30, 20 the aim: met |
 
 ## Changes since 1.3
 
@@ -153,20 +182,19 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 
 ### Open items
 
-- The top needs 3,085 hold buffers against the 1.3 target of at most 2,746, after three attempts (`signoff/pending`, runs/spare_cells.rst); the 1.4 change keeps the base layers, so it cannot change them. Hold repair runs on the tree stage's estimate of the clock, where the strip's groups stand up to about 20 ps from their targets, and the final trim balances them to within 5 ps only on the extracted layout, after the buffers are in. A trim before the repair after global route was not tried. The 1,500 target of release 1.1 stays far off for the reasons in runs/clock_distribution.rst.
-- The top's `clk` spread at SS by the own clock-tree check is 138.6 ps on the 1.4 layout (1.3: 138.6, 1.2: 141.6) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
-- The 1.4 change broke 9 of the 42 flop groups of spares, and the worst reach to a complete group left is 37.0 um at the strip's south-west corner, against the 22.2 um of the spares as placed. The assignment takes the nearest spare by distance alone, without regard to the groups that it breaks.
-- The change's residual logic is mapped without the old D input as an operand, so `rdata[4]` took 8 spares where an OR onto its old input would take two or three. The targets of a change are found by random simulation of both synthesized netlists; each tap is proved, and sign-off's `equiv` proves the patched layout.
-- Sign-off's bench cannot set `STALL_WRAP` (2^32 stall cycles, and the sign-off bench may not reach inside the DUT), so its gate simulation, coverage and mutants never see the flag set. The wrap testbench and 13 flag mutants cover it outside sign-off, and on a netlist the deposit forces each counter cell's data input across one counter edge.
-- `make eco-timing`, `make eco-route-diff` and `make check-stall-wrap-patched` run in CI, not in `make signoff`; for release 1.4 they were run on the release run's layouts after it.
-- The fit of the 1.2 patch is an analysis: it counts a wider gate of the patch as one spare of its family, and its decomposition into the mix's cells (103 spares for 77 cells) was not fitted.
+- The top's `clk` spread at SS by the own clock-tree check is 137.1 ps on the 1.5 layout (1.4: 138.6 ps) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
+- The queue's port paths are still the largest class of hold buffers, from the input budgets' minimum delay of 0 at the mean arrival without reconvergence credit. A larger lead of the queue groups was not tried, because sign-off's port skew already used 39 of its 50 ps at SS in 1.4.
+- The flow's extraction and sign-off's differ: at single strip-to-tile endpoints the flow reads setup up to 240 ps better, and the routed repair's view of hold falls by up to 10.4 ps by sign-off's extraction, which the hold margin covers. The cause was not found. Vt recovery keeps its 30 ps setup floor at the top for that reason.
+- `make check-hold-cases` (the review cases of a removed hold buffer, an SLVT hold buffer and a trim without its guard) ran on the development layout `top-1.5-d` alone. On the release layout its timer session reads hold at FF about 19 ps below sign-off, so it cannot run its cases there, and it is not part of `make signoff`.
+- The breakdown of `make hold-breakdown` times each repair stage in the flow's mode, with that stage's constraints file, not in sign-off's functional mode.
+- The fit of the 1.4 patch places its cells at the points where the change connected on the 1.3 layout (`tests/cases/spare_cells/patch_1_4_points.txt`), since the patch names nets of that layout; the fit on the 1.5 layout is therefore an estimate. The fit of the 1.2 patch is reported only.
+- The next metal-only change will need the 1.5 RTL kept as its base again (doc/plan.rst, Metal-only change).
+- Sign-off's bench cannot set `STALL_WRAP` (2^32 stall cycles), so its gate simulation, coverage and mutants never see the flag set. The wrap testbench and 13 flag mutants cover it outside sign-off.
 - The unused spare flops behind clock gates clock only when their gate is enabled, and capture 0 until a change connects their D input, which no test reaches before then.
-- The top's own leakage after recovery is 12.82 uW against 8.82 uW in 1.2, with 5.0% LVT cells left by Vt recovery (1.2: 1.1%).
 - The same-edge clear of the 1.2 flags is reached only where the `hclk` phase puts the clear on the event's edge; it caught every clear-priority mutant, but is not certain to (tb/README.rst). `DROPPED` has no such test.
-- CI aims at 20 minutes and took 47 beside a release run (at 3e20c41; 1.3: 57). The 29 flag mutants and the sign-off mutants are most of it.
-- The placed total is 16.0% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
-- Hold slack is thin: +11.8 ps in the tile and +9.8 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
-- The balance is set with the placement's wire estimate and trimmed on the extracted layout by Vt flavour alone, which can only make a group earlier.
+- The placed total is 16% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
+- Hold slack is thin: +11.8 ps in the tile and +4.1 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
+- The trim changes Vt flavour alone, which can only make a group earlier.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
 
 ## Documents
@@ -178,6 +206,7 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
+| [runs/recovery_1_5.rst](runs/recovery_1_5.rst) | The release 1.5 recovery at the top: the hold buffers and low-Vt cells of 1.4 by class and cause, the changes and the attempts dropped, the hold margin, the pictures of the hold buffers before and after |
 | [runs/eco_1_4.rst](runs/eco_1_4.rst) | The release 1.4 change in metal on the 1.3 layout: the change, the base, the patch on the spares with the spare each cell uses, the patched region's picture, the frozen figures, the layers touched, timing before and after, the run time |
 | [runs/spare_cells.rst](runs/spare_cells.rst) | The release 1.3 spare cells: the mix and count at each level, their pictures, reach and fit, cost in area, leakage and power, timing before and after, the top's hold buffers |
 | [runs/eco_1_2.rst](runs/eco_1_2.rst) | The release 1.2 ECO on the 1.1 layout: the change, the base, the patch by cell type, the patched region's picture, the frozen figures, timing before and after, the run time |
@@ -191,10 +220,10 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (47 minutes from a fresh clone at 3e20c41 with an empty HOME, beside a `make signoff`): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off; the top placed with the routed tile's views and its floorplan and flow checks; the scan shift, reset and `STALL_WRAP` simulations and every check on its bad input; the 29 flag mutants and the spare-cell check on a small case and its bad inputs; then the 1.3 base routed and compared with the release's digests, the 1.4 change mapped, checked on its bad inputs, applied in metal, timed, compared net by net with the base, simulated by the wrap testbench on the patched netlist, and the patched top's early sign-off |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells and Vt recovery, shows the rebuilt top to be the 1.3 layout (`make check-eco-base`), makes the 1.4 change in metal (`make eco`), builds the hand-off views (`make handoff`, checked by `make check-views`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts, `check-spare-cells` among them |
-| `make eco` | Synthesizes the current RTL, maps the change onto the base's spare cells, checks the result against `eco/patch_1_4.tcl` (`make eco-patch`), and makes it in metal on the routed 1.3 top (doc/plan.rst, Metal-only change). `make eco-timing`, `make eco-route-diff` and `make check-stall-wrap-patched` check the result |
-| `make flag-mutants` | The 29 mutants of the flag and ID logic of releases 1.2 and 1.4 against the wrap testbench and the main testbench (also run by `make ci`) |
+| `make ci` | The test command (20 minutes, 1,213 s, from a fresh clone at 4d3e92d with an empty HOME, beside the release run of `make signoff`; 1.4: 47 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset and `STALL_WRAP` simulations, the empty ECO patch of the current RTL, and every check on its bad input; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells, hold repair on the routed top and Vt recovery, builds the hand-off views (`make handoff`, checked by `make check-views` and `make check-abstract`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts: `check-all`, `check-spare-cells`, `check-hold-buffers`, the `STALL_WRAP` bench on the top's netlist, the 29 flag mutants, `hold-breakdown` and `hold-margin` |
+| `make eco` | For a change named by `ECO_PATCH`: maps the change of the current RTL onto the base's spare cells and makes it in metal on the routed top (doc/plan.rst, Metal-only change). With no change named, `make eco-patch` checks that the current RTL gives an empty patch |
+| `make flag-mutants` | The 29 mutants of the flag and ID logic of releases 1.2 and 1.4 against the wrap testbench and the main testbench |
 | `make help` | Every stage target of both levels |
 
 Each stage saves its database under `build/` and is redone only when the content of its inputs changes.
