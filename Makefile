@@ -224,6 +224,8 @@ include scripts/flag_mutants.mk
 include scripts/stall_wrap.mk
 include scripts/hold_breakdown.mk
 include scripts/review_cases.mk
+include scripts/bench.mk
+include scripts/correlation.mk
 
 # Equivalence of the placed, scan-stitched tile with the RTL
 .PHONY: tile-equivalence-placed
@@ -289,7 +291,7 @@ ci-tile:
 	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
 	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs-tile \
 	    check-views-bad check-abstract-bad-inputs check-hold-margin-bad-inputs check-hold-buffers-bad ci-flag-mutants \
-	    check-spare-cells-case check-spare-cells-bad-inputs
+	    check-spare-cells-case check-spare-cells-bad-inputs $(CI_BENCH_CHECKS) $(CI_CORRELATION_CHECKS)
 
 ci-top:
 	@echo "ci: the top through placement, with the routed tile's views"
@@ -342,7 +344,7 @@ signoff-top: signoff-tile
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants \
-	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs
+	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs $(SIGNOFF_BENCH_CHECKS) $(SIGNOFF_CORRELATION_CHECKS)
 
 # Pictures of the spare cells at each level
 # $(1) DEF, $(2) picture, $(3) pixels across, $(4) log, $(5) further variables
