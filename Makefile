@@ -344,7 +344,8 @@ signoff-top: signoff-tile
 
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants \
-	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs $(SIGNOFF_BENCH_CHECKS) $(SIGNOFF_CORRELATION_CHECKS)
+	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs $(SIGNOFF_BENCH_CHECKS) $(SIGNOFF_CORRELATION_CHECKS) \
+	    $(SIGNOFF_REVIEW_CHECKS)
 
 # Pictures of the spare cells at each level
 # $(1) DEF, $(2) picture, $(3) pixels across, $(4) log, $(5) further variables

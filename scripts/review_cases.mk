@@ -1,5 +1,8 @@
 # Review cases of the top's hold repair and clock trim
 
+# Checks that make signoff adds
+SIGNOFF_REVIEW_CHECKS :=
+
 # Routed, extracted top to read, by default the current build's
 HOLD_CASES_RESULTS ?= $(TOP_RESULTS)
 HOLD_CASES_NETLIST ?= $(HOLD_CASES_RESULTS)/6_final.v
