@@ -1,12 +1,15 @@
 # Vt recovery in the final stage
 
+FINAL_EXTRACTION_INPUTS := flow/extraction.tcl flow/rc_extract.tcl flow/final_records.tcl
+
 # The recovery runs in each level's final report hook, so the final stage
 # is redone when its script or the level's settings change.
 $(STAMPS)/final: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TILE_RESULTS)/5_route.odb flow/vt_recovery.tcl $(TILE_CONFIG),)
+	$(call update_stamp,$(TILE_RESULTS)/5_route.odb flow/vt_recovery.tcl $(TILE_CONFIG) $(FINAL_EXTRACTION_INPUTS) \
+	    flow/mxe_tile/final_report.tcl,)
 
 $(TOP_STAMPS)/final: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/5_route.odb flow/vt_recovery.tcl $(TOP_CONFIG) $(TOP_FLOW)/layer_rc.tcl \
+	$(call update_stamp,$(TOP_RESULTS)/5_route.odb flow/vt_recovery.tcl $(TOP_CONFIG) $(FINAL_EXTRACTION_INPUTS) $(TOP_FLOW)/layer_rc.tcl \
 	    $(TOP_FLOW)/clock_trim.tcl $(TOP_FLOW)/clock_plan.tcl \
 	    $(TOP_FLOW)/final_extracted.tcl $(TOP_FLOW)/final_recovered.tcl $(TOP_FLOW)/hold_record.tcl,)
 

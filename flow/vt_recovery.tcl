@@ -22,11 +22,9 @@ set vt_start [clock milliseconds]
 set vt_report_lines {}
 
 # Extract the routed design
+source [file join [file dirname [info script]] extraction.tcl]
 set vt_spef [file join $::env(OBJECTS_DIR) 6_vt_recovery.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $vt_spef
-read_spef $vt_spef
+extract_routed $vt_spef
 
 # A level's own step on the extracted design, ahead of the swaps
 if {[info exists ::env(VT_RECOVERY_EXTRACTED_TCL)] && $::env(VT_RECOVERY_EXTRACTED_TCL) ne ""} {

@@ -101,8 +101,10 @@ export PRE_VT_RECOVERY_TCL = $(FLOW_DIR)/layer_rc.tcl
 # The clock trim swaps flavours of the clock tree stage's own cells on the
 # extracted design (clock_trim.tcl), then hold slack is recorded
 export VT_RECOVERY_EXTRACTED_TCL = $(FLOW_DIR)/final_extracted.tcl
-# Slack of the handed-over layout is recorded after the final report
+# The handed-over layout is extracted again as sign-off does, after the
+# final report, and its slack recorded in the flow's and sign-off's modes
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_recovered.tcl
+export FINAL_RECORD_SDC = $(PROJECT_DIR)/constraints/beaulor_mxe_func.sdc $(PROJECT_DIR)/constraints/beaulor_mxe.sdc
 export VT_RECOVERY_SETUP_MARGIN = 30
 export VT_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # The top's port paths are timed against its port budgets on the final

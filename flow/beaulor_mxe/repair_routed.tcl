@@ -3,11 +3,9 @@
 # Extract the routed design
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir layer_rc.tcl]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+source [file join $flow_dir .. extraction.tcl]
 set routed_spef [file join $::env(OBJECTS_DIR) 5_2_route_repair.spef]
-write_spef $routed_spef
-read_spef $routed_spef
+extract_routed $routed_spef
 
 # Trim the strip's clock balance on the extracted wires, then read the
 # constraints again, so that port budgets count from the trimmed tree
@@ -29,9 +27,7 @@ source $::env(TOP_ROUTE_TOOL_SCRIPT)
 source $::env(TOP_ROUTED_REPAIR_SCRIPT)
 
 # Extract the repaired design again, and record hold slack after the repair
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $routed_spef
-read_spef $routed_spef
+extract_routed $routed_spef
 write_slacks $::env(REPORTS_DIR)/hold_routed_after_repair.txt slack_min
 hold_misses_by_group repaired $::env(TOP_HOLD_MARGIN)
 report_worst_slack -max -digits 1

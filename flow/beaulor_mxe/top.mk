@@ -73,6 +73,7 @@ TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW)/,pre_cts.tcl clock_plan.tcl clock_trun
 TOP_GRT_INPUTS := $(addprefix $(TOP_FLOW)/,repair_route.tcl strip_join.tcl) \
     $(TOP_ROUTE_TOOL_SCRIPT)
 TOP_ROUTE_INPUTS := $(addprefix $(TOP_FLOW)/,repair_routed.tcl layer_rc.tcl clock_trim.tcl clock_plan.tcl hold_record.tcl) \
+    flow/extraction.tcl flow/rc_extract.tcl \
     $(TOP_ROUTE_TOOL_SCRIPT) $(TOP_ROUTED_REPAIR_SCRIPT)
 # The top's repairs take no SLVT cell. After recovery its few SLVT cells
 # leaked a fifth of the top's own power, and its paths keep setup slack

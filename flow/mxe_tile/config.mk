@@ -57,4 +57,8 @@ include $(FLOW_DIR)/clock.mk
 # Vt recovery on the routed tile, in the final stage
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/vt_recovery.tcl
 export VT_RECOVERY_SETUP_MARGIN = 10
+# The handed-over layout is extracted again as sign-off does, after the
+# final report, and its slack recorded in sign-off's functional mode
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/mxe_tile/final_report.tcl
+export FINAL_RECORD_SDC = $(PROJECT_DIR)/constraints/mxe_tile_func.sdc $(PROJECT_DIR)/constraints/mxe_tile.sdc
 export VT_RECOVERY_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
