@@ -32,17 +32,28 @@ if {[info exists ::env(HOLD_CASES)] && $::env(HOLD_CASES) ne ""} {
 }
 set failed 0
 set missing {}
-foreach name {HOLD_CASES_NETLIST HOLD_CASES_SPEF HOLD_CASES_VIEWS HOLD_CASES_SDC VT_RECOVERY_HOLD_MARGIN} {
+set settings {HOLD_CASES_NETLIST HOLD_CASES_SPEF_FF HOLD_CASES_SPEF_SS HOLD_CASES_VIEWS HOLD_CASES_SDC VT_RECOVERY_HOLD_MARGIN}
+foreach name $settings {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         lappend missing "$name is not set"
     }
 }
 set trim_script [file join [file dirname [info script]] .. flow beaulor_mxe clock_trim.tcl]
 if {![llength $missing]} {
-    foreach file [concat $::env(HOLD_CASES_NETLIST) $::env(HOLD_CASES_SPEF) $::env(HOLD_CASES_SDC) $trim_script \
-        $::env(HOLD_CASES_VIEWS)/mxe_tile_SS.lib $::env(HOLD_CASES_VIEWS)/mxe_tile_FF.lib] {
+    foreach file [concat $::env(HOLD_CASES_NETLIST) $::env(HOLD_CASES_SPEF_FF) $::env(HOLD_CASES_SPEF_SS) \
+        $::env(HOLD_CASES_SDC) $trim_script $::env(HOLD_CASES_VIEWS)/mxe_tile_SS.lib $::env(HOLD_CASES_VIEWS)/mxe_tile_FF.lib] {
         if {![file isfile $file]} {
             lappend missing "no file $file"
+        }
+    }
+}
+
+# Refuse parasitics extracted before the netlist was written, which would
+# belong to an earlier layout
+if {![llength $missing]} {
+    foreach name {HOLD_CASES_SPEF_FF HOLD_CASES_SPEF_SS} {
+        if {[file mtime $::env($name)] < [file mtime $::env(HOLD_CASES_NETLIST)]} {
+            lappend missing "[file tail $::env($name)] is older than [file tail $::env(HOLD_CASES_NETLIST)]"
         }
     }
 }
@@ -54,29 +65,38 @@ if {[llength $missing]} {
 }
 set margin $::env(VT_RECOVERY_HOLD_MARGIN)
 
-# Load both corners as the flow does
-define_corners slow fast
-foreach lib [asap7_libs SS] {
-    read_liberty -corner slow $lib
-}
-read_liberty -corner slow $::env(HOLD_CASES_VIEWS)/mxe_tile_SS.lib
+# Load both corners, the fast one first
+# The first corner's libraries decide which arcs a cell has. The FF SIMPLE
+# RVT library has non-unate XOR, XNOR and half-adder arcs that the SS one
+# lacks, and with SS first they are dropped at FF, which read one FF hold
+# path 4.7 ps better than sign-off.
+define_corners fast slow
 foreach lib [asap7_libs FF] {
     read_liberty -corner fast $lib
 }
 read_liberty -corner fast $::env(HOLD_CASES_VIEWS)/mxe_tile_FF.lib
+foreach lib [asap7_libs SS] {
+    read_liberty -corner slow $lib
+}
+read_liberty -corner slow $::env(HOLD_CASES_VIEWS)/mxe_tile_SS.lib
 read_verilog $::env(HOLD_CASES_NETLIST)
 link_design beaulor_mxe
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
 
-# Read the constraints on the built tree, then the parasitics
+# Read each corner's parasitics, then the constraints on the built tree
+# The parasitics come first because the port budgets take their reference
+# register from the clock arrivals as read. A SPEF read once without
+# -corner in this timer left FF hold 4.6 ps lower at the worst endpoint.
+read_spef -corner fast $::env(HOLD_CASES_SPEF_FF)
+read_spef -corner slow $::env(HOLD_CASES_SPEF_SS)
 set ::clock_tree_built 1
 foreach sdc $::env(HOLD_CASES_SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(HOLD_CASES_SPEF)
-say "[file tail $::env(HOLD_CASES_NETLIST)] read with [file tail $::env(HOLD_CASES_SPEF)], clocks propagated"
+say "[file tail $::env(HOLD_CASES_NETLIST)] read with [file tail $::env(HOLD_CASES_SPEF_FF)] at FF and\
+    [file tail $::env(HOLD_CASES_SPEF_SS)] at SS, clocks propagated"
 
 # Worst setup slack at SS and hold slack at FF, in ps
 proc worst_slacks {} {
@@ -321,11 +341,14 @@ if {$case in $cases && [layout_as_read $case]} {
     }
 }
 
-# Case: a group's balance chain made fastest at once
-# Every delay of one group's chain goes to its SLVT twin, as a trim without
-# its setup guard would. Groups are tried in order of the chain delay that
-# the swap can change against the setup slack of the paths into the group
-# (its registers and its gate's enable), until one misses setup at SS. The
+# Case: groups' balance chains made fastest at once
+# Every delay of a group's chain goes to its SLVT twin, as a trim without
+# its guard would. Groups are taken in order of the chain delay that the
+# swap can change against the setup slack of the paths into the group (its
+# registers and its gate's enable), and further groups are swapped on top
+# until the design misses setup at SS or hold at FF. A faster chain also
+# launches the group's registers earlier, so hold can fail first. On the
+# 1.5 layout as sign-off reads it, no set of groups misses setup. The
 # trim's own guard (trim_slacks_held, taken from clock_trim.tcl with its
 # floors) must reject the step.
 proc group_registers {net} {
@@ -403,34 +426,40 @@ if {$case in $cases && [layout_as_read $case]} {
         }
         say "$case: trim floors [ps $::trim_setup_floor] ps of setup and [ps $::trim_hold_floor] ps of hold"
         set missed ""
-        foreach entry [lrange $ranked 0 4] {
+        set count 0
+        foreach entry $ranked {
             lassign $entry group cells twins ends slack delay
             swap_cells $cells $twins
+            incr count
             set after [setup_into $ends]
+            lassign [worst_slacks] worst hold
             say "$case: $group, [llength $cells] of [llength [chain_before $group]] delays to SLVT\
-                ([ps $delay] ps of them at SS): setup into the group [ps $slack] -> [ps $after] ps at SS"
-            if {$after < 0} {
-                set missed $entry
+                ([ps $delay] ps of them at SS): setup into the group [ps $slack] -> [ps $after] ps,\
+                over the design [ps $worst] ps at SS, hold [ps $hold] ps at FF"
+            if {$worst < 0 || $hold < 0} {
+                set missed $group
                 break
             }
-            restore
         }
         if {$missed eq ""} {
-            verdict $case 0 "no group of the first five misses setup at SS"
+            verdict $case 0 "setup at SS [ps $worst] ps and hold at FF [ps $hold] ps with every group's chain swapped"
         } else {
-            lassign $missed group cells twins ends slack
             set held [trim_slacks_held]
-            lassign [trim_slacks] setup hold
+            lassign [trim_slacks] guard_setup guard_hold
             say "$case: delays swapped: [join [lmap {cell master} $undo {format "%s (%s -> %s)" $cell $master \
                 [get_property [get_cells $cell] ref_name]}] {, }]"
-            report_checks -path_delay max -scenes $slow -to $ends -digits 1
-            say "$case: trim_slacks_held [expr {$held ? "keeps" : "rejects"}] the step: worst setup [ps $setup] ps\
-                and hold [ps $hold] ps over the corners"
-            puts "figure: ${case}_setup_ss_ps [ps $slack] -> [ps $after]"
-            verdict $case [expr {!$held}] "setup at SS [ps $after] ps into $group, from [ps $slack] ps, and the trim's\
-                guard [expr {$held ? "keeps" : "rejects"}] the step"
-            restore
+            lassign [expr {$worst < 0 ? [list max $slow] : [list min $fast]}] side scene
+            set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack] 0]
+            report_checks -path_delay $side -scenes $scene -to [get_property $path endpoint] -digits 1
+            say "$case: trim_slacks_held [expr {$held ? "keeps" : "rejects"}] the step: worst setup [ps $guard_setup] ps\
+                and hold [ps $guard_hold] ps over the corners"
+            puts "figure: ${case}_setup_ss_ps [ps $read_setup] -> [ps $worst] (N = $count)"
+            puts "figure: ${case}_hold_ff_ps [ps $read_hold] -> [ps $hold] (N = $count)"
+            verdict $case [expr {!$held}] "setup at SS [ps $worst] ps and hold at FF [ps $hold] ps with the chains of\
+                $count groups swapped, from [ps $read_setup] and [ps $read_hold] ps, and the trim's guard\
+                [expr {$held ? "keeps" : "rejects"}] the step"
         }
+        restore
     }
 }
 
