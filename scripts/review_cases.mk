@@ -1,7 +1,7 @@
 # Review cases of the top's hold repair and clock trim
 
 # Checks that make signoff adds
-SIGNOFF_REVIEW_CHECKS :=
+SIGNOFF_REVIEW_CHECKS := check-hold-cases check-hold-cases-bad-inputs
 
 # Routed top to read, by default the current build's
 HOLD_CASES_RESULTS ?= $(TOP_RESULTS)
