@@ -8,33 +8,35 @@ HOLD_BREAKDOWN_IMAGE ?= doc/images/beaulor_mxe_hold.png
 HOLD_BREAKDOWN_IMAGE_PIXELS ?= 1200
 HOLD_BREAKDOWN_TIMEOUT ?= 1800
 
-# Final layout
+# Final layout. Vt recovery ran in the flow's own constraints, so its
+# reasons are judged in 6_final.sdc.
 HOLD_BREAKDOWN_FINAL_DB ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.odb
 HOLD_BREAKDOWN_FINAL_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.sdc
 HOLD_BREAKDOWN_FINAL_SPEF ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.spef
 HOLD_BREAKDOWN_FINAL_NETLIST ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.v
 HOLD_BREAKDOWN_FINAL_DEF ?= $(HOLD_BREAKDOWN_RESULTS)/6_final.def
 
-# Repair stages in the flow's order, each timed as its repair saw it: its
-# database, its constraints, and its parasitics (placement, global_routing,
-# extract or spef), with the clock wire layer of its estimate. A routed
-# stage is extracted in the session after the flow's own hook.
+# Every stage and the final layout are timed in sign-off's functional mode,
+# where scan_en is held at 0. The stages' own SDC files leave it free.
+HOLD_BREAKDOWN_SDC ?= constraints/beaulor_mxe_func.sdc constraints/beaulor_mxe.sdc
+
+# Repair stages in the flow's order, each timed on its database and its
+# parasitics (placement, global_routing, extract or spef), with the clock
+# wire layer of its estimate. A routed stage is extracted in the session
+# after the flow's own hook.
 HOLD_BREAKDOWN_STAGES ?= tree route routed
 HOLD_BREAKDOWN_PRE_EXTRACT_TCL ?= $(TOP_FLOW)/layer_rc.tcl
 HOLD_BREAKDOWN_tree_LABEL ?= after the tree
 HOLD_BREAKDOWN_tree_DB ?= $(HOLD_BREAKDOWN_RESULTS)/4_cts.odb
-HOLD_BREAKDOWN_tree_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/4_cts.sdc
 HOLD_BREAKDOWN_tree_PARASITICS ?= placement
 HOLD_BREAKDOWN_tree_CLOCK_LAYER ?= $(shell sed -n 's/^set_wire_rc -clock -layer \([A-Z0-9]*\)$$/\1/p' \
     $(TOP_FLOW)/pre_cts.tcl)
 HOLD_BREAKDOWN_route_LABEL ?= after global route
 HOLD_BREAKDOWN_route_DB ?= $(HOLD_BREAKDOWN_RESULTS)/5_1_grt.odb
-HOLD_BREAKDOWN_route_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/5_1_grt.sdc
 HOLD_BREAKDOWN_route_PARASITICS ?= global_routing
 HOLD_BREAKDOWN_route_CLOCK_LAYER ?=
 HOLD_BREAKDOWN_routed_LABEL ?= routed
 HOLD_BREAKDOWN_routed_DB ?= $(HOLD_BREAKDOWN_RESULTS)/5_route.odb
-HOLD_BREAKDOWN_routed_SDC ?= $(HOLD_BREAKDOWN_RESULTS)/5_route.sdc
 HOLD_BREAKDOWN_routed_PARASITICS ?= extract
 HOLD_BREAKDOWN_routed_CLOCK_LAYER ?=
 
@@ -58,7 +60,7 @@ endef
 # $(1) stage
 define hold_breakdown_stage
 	$(call hold_breakdown_layout,scripts/hold_breakdown_timing.tcl,$(HOLD_BREAKDOWN_OUT)/timing_$(1).tsv,\
-	    HOLD_DB=$(abspath $(HOLD_BREAKDOWN_$(1)_DB)) HOLD_SDC=$(abspath $(HOLD_BREAKDOWN_$(1)_SDC)) \
+	    HOLD_DB=$(abspath $(HOLD_BREAKDOWN_$(1)_DB)) HOLD_SDC="$(abspath $(HOLD_BREAKDOWN_SDC))" \
 	    HOLD_PARASITICS=$(HOLD_BREAKDOWN_$(1)_PARASITICS) HOLD_CLOCK_WIRE_LAYER=$(HOLD_BREAKDOWN_$(1)_CLOCK_LAYER) \
 	    HOLD_PRE_EXTRACT_TCL=$(abspath $(HOLD_BREAKDOWN_PRE_EXTRACT_TCL)) \
 	    HOLD_ENDPOINTS=$(abspath $(HOLD_BREAKDOWN_OUT)/endpoints.txt))
@@ -100,7 +102,7 @@ hold-breakdown:
 	$(hold_breakdown_endpoints)
 	$(foreach stage,$(HOLD_BREAKDOWN_STAGES),$(call hold_breakdown_stage,$(stage)))
 	$(call hold_breakdown_layout,scripts/hold_breakdown_timing.tcl,$(HOLD_BREAKDOWN_OUT)/timing_final.tsv,\
-	    HOLD_DB=$(abspath $(HOLD_BREAKDOWN_FINAL_DB)) HOLD_SDC=$(abspath $(HOLD_BREAKDOWN_FINAL_SDC)) \
+	    HOLD_DB=$(abspath $(HOLD_BREAKDOWN_FINAL_DB)) HOLD_SDC="$(abspath $(HOLD_BREAKDOWN_SDC))" \
 	    HOLD_PARASITICS=spef HOLD_SPEF=$(abspath $(HOLD_BREAKDOWN_FINAL_SPEF)) \
 	    HOLD_ENDPOINTS=$(abspath $(HOLD_BREAKDOWN_OUT)/endpoints.txt))
 	$(call hold_breakdown_layout,scripts/hold_breakdown_vt.tcl,$(HOLD_BREAKDOWN_OUT)/vt.tsv,\
@@ -132,7 +134,7 @@ check-hold-breakdown-bad-inputs:
 	$(call expect_failure,hold_breakdown_buffers,python3 scripts/hold_breakdown.py endpoints \
 	    --netlist tests/cases/hold_breakdown/no_hold_buffers.v --out $(CHECK_BAD)/hold_breakdown,no cell named hold)
 	$(call expect_failure,hold_breakdown_spef,(HOLD_DB=$(abspath $(HOLD_BREAKDOWN_FINAL_DB)) \
-	    HOLD_SDC=$(abspath $(HOLD_BREAKDOWN_FINAL_SDC)) HOLD_PARASITICS=spef HOLD_SPEF=$(abspath $(CHECK_BAD))/missing.spef \
+	    HOLD_SDC="$(abspath $(HOLD_BREAKDOWN_SDC))" HOLD_PARASITICS=spef HOLD_SPEF=$(abspath $(CHECK_BAD))/missing.spef \
 	    HOLD_ENDPOINTS=$(abspath tests/cases/hold_breakdown/endpoints.txt) HOLD_VIEWS=$(abspath $(HOLD_BREAKDOWN_VIEWS)) \
 	    HOLD_OUT=$(abspath $(CHECK_BAD))/hold_breakdown_timing.tsv \
 	    $(call run_layout_script,scripts/hold_breakdown_timing.tcl,$(CHECK_BAD)/hold_breakdown_timing.log)),no file .*spef)

@@ -60,13 +60,8 @@ foreach inst [$block getInsts] {
 }
 puts "hold_breakdown_timing: [llength $buffers] cells named $prefix* in [file tail $::env(HOLD_DB)]"
 
-# Read the stage's constraints, then its parasitics: the SPEF, an
-# extraction of the routed layout, or the stage's estimate with its wire
-# settings. A stage's own SDC holds its budgets' reference pins, and the
-# project's constraints choose them on the tree as read.
-set ::clock_tree_built 1
-read_sdc $::env(HOLD_SDC)
-set_propagated_clock [all_clocks]
+# Read the stage's parasitics: the SPEF, an extraction of the routed
+# layout, or the stage's estimate with its wire settings
 if {$parasitics eq "spef"} {
     read_spef $spef
     set wires "extracted, [file tail $spef]"
@@ -91,6 +86,21 @@ if {$parasitics eq "spef"} {
     set wires "[string map {_ { }} $parasitics] estimate[expr {$layer ne "" ? ", clock wires as $layer" : ""}]"
 }
 puts $out "wires\t$wires"
+
+# Read sign-off's functional constraints on the built tree
+# They come after the parasitics, as at sign-off, because the port budgets
+# take their reference register from the clock arrivals as read.
+set ::clock_tree_built 1
+foreach sdc $::env(HOLD_SDC) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Estimate again now that the clock nets are known, so that they take the
+# clock wire layer
+if {$parasitics in {placement global_routing}} {
+    estimate_parasitics -$parasitics
+}
 foreach name {slow fast} {
     set found [sta::find_scene $name]
     puts $out [format "worst\t%s\t%.2f\t%.2f" $name [sta::time_sta_ui [sta::worst_slack_scene $found max]] \
