@@ -18,8 +18,9 @@ module stall_wrap_tb;
   localparam int WAIT_AFTER_FABRIC_RESET = 4;
 
   localparam real CLK_PERIOD = 1.0;
-  localparam real HCLK_PERIOD = 2.5 * CLK_PERIOD * 1.004;
-  localparam real DRIVE = 0.1 * CLK_PERIOD;
+  localparam real CLK_DRIVE = 0.1 * CLK_PERIOD;
+  localparam real HCLK_PERIOD = 2.5 * 1.004;
+  localparam real HCLK_DRIVE = 0.1;
 
   // ports
   logic clk = 1'b0;
@@ -171,7 +172,7 @@ module stall_wrap_tb;
     int edges = 0;
     if (!immediate) begin
       @(posedge hclk);
-      #(DRIVE);
+      #(HCLK_DRIVE);
     end
     hsel = 1'b1;
     htrans = 2'b10;
@@ -179,7 +180,7 @@ module stall_wrap_tb;
     hwrite = write;
     hsize = 3'b010;
     @(posedge hclk);
-    #(DRIVE);
+    #(HCLK_DRIVE);
     hsel = 1'b0;
     htrans = 2'b00;
     hwdata = write ? wdata : 32'h0;
@@ -195,7 +196,7 @@ module stall_wrap_tb;
     end
     rdata = hrdata;
     @(posedge hclk);
-    #(DRIVE);
+    #(HCLK_DRIVE);
     if (edges > bound)
       fail($sformatf("access to 0x%03h took %0d hclk cycles, bound %0d", addr, edges, bound));
   endtask
@@ -221,7 +222,7 @@ module stall_wrap_tb;
 
   task automatic send(logic [31:0] word, logic [15:0] operand = 16'h8000);
     @(posedge clk);
-    #(DRIVE);
+    #(CLK_DRIVE);
     cmd_valid = 1'b1;
     cmd_data = word;
     op_row = {ROWS{operand}};
@@ -232,7 +233,7 @@ module stall_wrap_tb;
         break;
     end
     @(posedge clk);
-    #(DRIVE);
+    #(CLK_DRIVE);
     cmd_valid = 1'b0;
   endtask
 
@@ -250,7 +251,8 @@ module stall_wrap_tb;
 
   task automatic set_enable(bit value);
     write_register(REG_CTRL, {31'b0, value});
-    wait_edges(4 + int'(3 * HCLK_PERIOD / CLK_PERIOD) + 4);
+    #(3 * HCLK_PERIOD);
+    wait_edges(4 + 4);
     @(negedge clk);
     if (cmd_ready !== value)
       fail($sformatf("cmd_ready %b with ENABLE %0d", cmd_ready, value));
@@ -270,7 +272,7 @@ module stall_wrap_tb;
   // stall cycles: cmd_valid high for exactly count cycles with ENABLE off
   task automatic stall(longint count);
     @(posedge clk);
-    #(DRIVE);
+    #(CLK_DRIVE);
     cmd_valid = 1'b1;
     cmd_data = 32'h0;
     for (longint cycle = 0; cycle < count; cycle++) begin
@@ -279,7 +281,7 @@ module stall_wrap_tb;
         fail($sformatf("cmd_ready %b in a stall cycle", cmd_ready));
       @(posedge clk);
     end
-    #(DRIVE);
+    #(CLK_DRIVE);
     cmd_valid = 1'b0;
   endtask
 
@@ -292,7 +294,7 @@ module stall_wrap_tb;
       stall(10);
       begin
         wait_edges(5);
-        #(DRIVE);
+        #(CLK_DRIVE);
         deposit_stall_cycles(DEPOSIT_VALUE);
         if (stall_probe !== DEPOSIT_VALUE)
           fail($sformatf("deposit did not take: the counter holds 0x%08h", stall_probe));
@@ -349,7 +351,7 @@ module stall_wrap_tb;
     join
     traffic_stop = 1'b0;
     @(posedge hclk);
-    #(DRIVE);
+    #(HCLK_DRIVE);
     read_register(REG_FLAGS, value, WAIT_CORE, 1'b1);
     expect_value("FLAGS in the first hclk cycle after rst_n rises", value, 32'h0);
     read_register(REG_STALL_CYCLES, value, WAIT_CORE, 1'b1);
@@ -366,10 +368,10 @@ module stall_wrap_tb;
       begin
         wait_edges(20);
         @(posedge hclk);
-        #(DRIVE);
+        #(HCLK_DRIVE);
         hresetn = 1'b0;
         repeat (2) @(posedge hclk);
-        #(DRIVE);
+        #(HCLK_DRIVE);
         hresetn = 1'b1;
         read_register(REG_FLAGS, value, WAIT_CORE + WAIT_AFTER_FABRIC_RESET, 1'b1);
         expect_value("FLAGS in the first hclk cycle after hresetn rises", value, 32'h1F);
@@ -385,7 +387,7 @@ module stall_wrap_tb;
   task automatic write_cut_by_fabric_reset(int start, output int answer);
     answer = -1;
     @(posedge hclk);
-    #(DRIVE);
+    #(HCLK_DRIVE);
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = REG_FLAGS;
@@ -398,7 +400,7 @@ module stall_wrap_tb;
       if (cycle > 0 && cycle <= start && answer < 0 && hreadyout === 1'b1)
         answer = cycle;
       @(posedge hclk);
-      #(DRIVE);
+      #(HCLK_DRIVE);
       if (cycle == 0) begin
         hsel = 1'b0;
         htrans = 2'b00;
@@ -450,7 +452,7 @@ module stall_wrap_tb;
 `endif
              CLK_PERIOD, HCLK_PERIOD);
     repeat (6) @(posedge hclk);
-    #(DRIVE);
+    #(HCLK_DRIVE);
     hresetn = 1'b1;
     read_register(REG_ID, value, 1, 1'b1);
     expect_value("ID in the first hclk cycle after hresetn rises", value, ID_VALUE);
@@ -459,7 +461,7 @@ module stall_wrap_tb;
     #(0.4 * CLK_PERIOD);
     rst_n = 1'b1;
     @(posedge hclk);
-    #(DRIVE);
+    #(HCLK_DRIVE);
     read_register(REG_FLAGS, value, WAIT_CORE, 1'b1);
     expect_value("FLAGS in the first hclk cycle after rst_n rises", value, 32'h0);
     wait_edges(10);
