@@ -14,7 +14,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 WRAP_RUN = "stall_wrap"
-DEFAULT_RUNS = [WRAP_RUN, "+test=mac", "+test=ahb", "+test=reset_fabric", "+test=reset_core"]
+DEFAULT_RUNS = [WRAP_RUN, "+test=mac", "+test=drops", "+test=ahb", "+test=reset_fabric", "+test=reset_core"]
 RUN_SECONDS = 300
 
 CORE = "rtl/mxe_core_regs.sv"
@@ -25,6 +25,8 @@ SET_ACC1 = "(saturated_q & acc_q[ACC_DELAY-1])"
 LINE_SATURATED = "flags[0] <= (flags[0] & ~(clear_flags & req_wdata[0])) | saturated_q;"
 LINE_ACC0 = f"flags[2] <= (flags[2] & ~(clear_flags & req_wdata[2])) | {SET_ACC0};"
 LINE_ACC1 = f"flags[3] <= (flags[3] & ~(clear_flags & req_wdata[3])) | {SET_ACC1};"
+LINE_DROPPED = "flags[1] <= (flags[1] & ~(clear_flags & req_wdata[1])) | event_q[3];"
+SATURATION_LINES = f"{LINE_SATURATED}\n      {LINE_DROPPED}\n      {LINE_ACC0}\n      {LINE_ACC1}"
 LINE_WRAP = "flags[4] <= (flags[4] & ~(clear_flags & req_wdata[4])) | stall_wrap;"
 SET_WRAP = "assign stall_wrap = stall_top_q & ~counter[STALL_INDEX][31];"
 READ_FLAGS = "3'd0: rdata <= {27'd0, flags};"
@@ -49,6 +51,12 @@ MUTANTS = [
      f"flags[3] <= (flags[3] | {SET_ACC1}) & ~(clear_flags & req_wdata[3]);"),
     ("saturated_clear_wins", CORE, LINE_SATURATED,
      "flags[0] <= (flags[0] | saturated_q) & ~(clear_flags & req_wdata[0]);"),
+    ("dropped_clear_wins", CORE, LINE_DROPPED, "flags[1] <= (flags[1] | event_q[3]) & ~(clear_flags & req_wdata[1]);"),
+    ("saturation_flags_clear_win", CORE, SATURATION_LINES,
+     "flags[0] <= (flags[0] | saturated_q) & ~(clear_flags & req_wdata[0]);\n"
+     f"      {LINE_DROPPED}\n"
+     f"      flags[2] <= (flags[2] | {SET_ACC0}) & ~(clear_flags & req_wdata[2]);\n"
+     f"      flags[3] <= (flags[3] | {SET_ACC1}) & ~(clear_flags & req_wdata[3]);"),
     ("sat_acc_kept_by_reset", CORE, "      flags <= '0;", "      flags[1:0] <= '0;"),
     ("rdata_sat_acc_swapped", CORE, READ_FLAGS, "3'd0: rdata <= {27'd0, flags[4], flags[2], flags[3], flags[1:0]};"),
     ("wdata_high_bits_from_low", AHB, WRITE_DATA, "req_wdata <= {hwdata[4], hwdata[1:0], hwdata[1:0]};"),
