@@ -350,7 +350,7 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
 
 ``ID``, ``CTRL`` and ``STATUS`` are held on ``hclk`` and answer with no wait state. The registers from 0x010 to 0x024 are held on ``clk``. An access to them is carried to the core domain by a request and acknowledge handshake, and ``hreadyout`` is low until the answer returns. A read returns a snapshot of the register taken in the core domain after the request arrived. A write to ``FLAGS`` clears its bits there. With both clocks at their nominal frequencies an access completes within 12 ``hclk`` cycles. While ``STATUS.CORE_RESET`` is 1 an access to these registers completes within 3 ``hclk`` cycles, reads return 0 and writes are ignored.
 
-Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``SAT_ACC0`` and ``SAT_ACC1`` by a saturating update of accumulator tile 0 or 1 alone, and ``DROPPED`` by any dropped command. In a double-buffered program you can therefore tell whether the tile that is being drained or the one that is accumulating saturated. For one update, ``SATURATED`` and the tile's ``SAT_ACC0`` or ``SAT_ACC1`` are set at the same edge. ``STALL_WRAP`` is set by the edge at which ``STALL_CYCLES`` goes from 0xFFFFFFFF to 0, and the counter counts on from 0. At 1.0 GHz the counter wraps every 4.29 s, so a monitor that reads it less often can tell a long stall from a short one by this flag. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
+Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. A read and a write of ``FLAGS`` that the core domain serves at the same ``clk`` edge act at that edge: the read returns the flags as they were before it, and the write clears them there, so an event at that edge is kept and is seen by the next read. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``SAT_ACC0`` and ``SAT_ACC1`` by a saturating update of accumulator tile 0 or 1 alone, and ``DROPPED`` by any dropped command. In a double-buffered program you can therefore tell whether the tile that is being drained or the one that is accumulating saturated. For one update, ``SATURATED`` and the tile's ``SAT_ACC0`` or ``SAT_ACC1`` are set at the same edge. ``STALL_WRAP`` is set by the edge at which ``STALL_CYCLES`` goes from 0xFFFFFFFF to 0, and the counter counts on from 0. At 1.0 GHz the counter wraps every 4.29 s, so a monitor that reads it less often can tell a long stall from a short one by this flag. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
 
 Resets
 ------
