@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and again later on the clocking and reset rules. Each row gives a case that failed on the plan as it then stood, the fix now in the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it. Bench runs are named by their plusargs (``test=hazards``).
 
-The last rows come from release 1.5, which lays the top out again from the 1.4 RTL to recover hold buffers and leakage: hold repair after the clock trim on the routed layout, a hold margin derived from the extracted layout, Vt recovery, the abstract kept and the spare assignment. The rows before them come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
+The last rows come from release 1.6, which brings the flow's timing in line with sign-off's and sets the testbench's clocks apart. The rows before them come from release 1.5, which lays the top out again from the 1.4 RTL to recover hold buffers and leakage: hold repair after the clock trim on the routed layout, a hold margin derived from the extracted layout, Vt recovery, the abstract kept and the spare assignment. The rows before them come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +140,15 @@ The last rows come from release 1.5, which lays the top out again from the 1.4 R
    * - A step after hold repair takes out a hold buffer, and the final trim then makes the capture clock of its strip group later, so the register misses hold at FF on the extracted layout.
      - Serious
      - Hold is repaired once the top is routed, on extracted parasitics and after the strip's balance is trimmed there, to a margin derived from the change of hold slack between the repair and the extracted layout on the repaired paths. No later step removes a cell, and the final trim keeps a step only where every corner's worst setup and hold slack stay at their floors.
-     - ``make check-hold-cases``, case ``hold_buffers_removed``: the hold buffers on the worst FF hold path of a strip register are taken out of the timing and its group's last trim step is put back, and FF hold at that register fails. Run on the development layout ``top-1.5-d`` (runs/runs.rst) only; on the release layout the check's timer session reads hold at FF about 19 ps below sign-off, so its cases report that they could not run, and it is not part of ``make signoff``.
+     - ``make check-hold-cases``, case ``hold_buffers_removed``: the hold buffers on the worst FF hold path of a strip register are taken out of the timing and its group's last trim step is put back, and FF hold at that register fails. Release 1.5 ran it on the development layout ``top-1.5-d`` (runs/runs.rst) only. Since release 1.6 its session reads the layout as sign-off does and it runs on the release layouts in ``make signoff`` (runs/correlation_1_6.rst).
    * - The hold buffers of a hold path swapped to their SLVT twins, as a Vt step that ignored its hold floor would do, take FF hold below that floor.
      - Minor
      - Hold repair may use the library's RVT delay cells (``HB*xp67``) besides buffers, and no SLVT cell. Vt recovery only raises a cell's threshold, and puts back any batch that leaves the worst hold slack under the hold margin, or under the starting figure where that is lower.
-     - ``make check-hold-cases``, case ``hold_buffers_slvt``: the buffers of the worst FF hold path through hold buffers are swapped, and Vt recovery's floor check fails. Its bad input ``hold_cases_floor`` (a floor that no swap reaches) was seen to fail. Run on the development layout ``top-1.5-d`` (runs/runs.rst) only; on the release layout the check's timer session reads hold at FF about 19 ps below sign-off, so its cases report that they could not run, and it is not part of ``make signoff``.
+     - ``make check-hold-cases``, case ``hold_buffers_slvt``: the buffers of the worst FF hold path through hold buffers are swapped, and Vt recovery's floor check fails. Its bad input ``hold_cases_floor`` (a floor that no swap reaches) was seen to fail. Release 1.5 ran it on the development layout ``top-1.5-d`` (runs/runs.rst) only. Since release 1.6 its session reads the layout as sign-off does and it runs on the release layouts in ``make signoff`` (runs/correlation_1_6.rst).
    * - The trim of the strip's balance, which runs on the routed top before hold repair, makes one group's chain faster in a single step, so the group's clock arrives early and a path into it misses setup at SS.
      - Serious
      - The trim swaps the chain's cells one flavour step at a time, up to LVT, and keeps a step only where every corner's worst setup slack stays at 0 and its worst hold slack at the hold margin, or at the starting figure where that is lower (``trim_slacks_held``). Hold is then repaired on the trimmed clocks.
-     - ``make check-hold-cases``, case ``trim_without_guard``: a group's whole chain swapped to SLVT at once misses setup at SS into the group, and ``trim_slacks_held`` rejects the step. Run on the development layout ``top-1.5-d`` (runs/runs.rst) only; on the release layout the check's timer session reads hold at FF about 19 ps below sign-off, so its cases report that they could not run, and it is not part of ``make signoff``.
+     - ``make check-hold-cases``, case ``trim_without_guard``: a group's whole chain swapped to SLVT at once misses setup at SS into the group, and ``trim_slacks_held`` rejects the step. Release 1.5 ran it on the development layout ``top-1.5-d`` (runs/runs.rst) only. Since release 1.6 its session reads the layout as sign-off does and it runs on the release layouts in ``make signoff`` (runs/correlation_1_6.rst).
    * - Laying the top out again moves a pin of its abstract, so the hand-off LEF no longer fits the SoC's floorplan of release 1.4.
      - Serious
      - ``make signoff`` compares the hand-off LEF's macro size and every pin's layer and shapes with the record of the 1.4 hand-off, and fails on any change.
@@ -157,3 +157,27 @@ The last rows come from release 1.5, which lays the top out again from the 1.4 R
      - Serious
      - The assignment (``eco/map_spares.py``) takes a spare of a group that is not complete first, then one whose group stays complete, then the one whose loss leaves the least reach. The spare check fits the 1.4 patch again on the layout and judges the reach of the complete groups left at 30 um.
      - ``make check-spare-cells`` in ``make signoff`` (reach after the fit). Its bad inputs ``spare_cells_fit_reach`` and ``spare_cells_fit_points`` (``make check-spare-cells-bad-inputs``, in CI) were seen to fail.
+   * - At single strip-to-tile endpoints the flow reads setup better than sign-off, so repair and Vt recovery leave a path that sign-off fails. On the 1.5 layout ``g_row[3].g_tile[3].u_tile/in_data[166]`` read +305.9 ps in the flow's final timing against +286.9 ps at sign-off, and 562 of the top's 1,000 worst setup endpoints differed by more than 10 ps.
+     - Serious
+     - The flow's extraction read about 5% more capacitance than sign-off's with the same rules. The routed repair's readings, Vt recovery and the final stage now extract with sign-off's extraction (``flow/extraction.tcl``). On the 1.5 layout the endpoint then reads +286.7 ps. The differences left beyond 10 ps are pessimistic and listed with their causes (``signoff/correlation_causes.txt``).
+     - ``make check-correlation`` in ``make signoff`` on both levels' final layouts (runs/correlation_1_6.rst). Its bad input ``correlation_optimistic`` (an endpoint read 15 ps better) was seen to fail.
+   * - The review cases' timer session reads the layout differently from sign-off, so a case can pass or fail on a slack that sign-off does not see. On the 1.5 release layout it read hold at FF +7.2 ps and setup at SS +9.7 ps, against sign-off's +4.1 and +17.2 ps.
+     - Serious
+     - The session loads the fast corner first, reads sign-off's own SPEF of each corner with ``-corner`` before the constraints, and refuses a SPEF older than the netlist. It then reads +4.12 and +17.17 ps on that layout.
+     - ``make check-hold-cases`` in ``make signoff``, and its bad input ``hold_cases_early`` (a SPEF older than the netlist), seen to fail.
+   * - The testbench derives ``hclk`` from ``clk``, so at a ``clk`` of 0.833 ns it drives ``hclk`` at 2.09 ns and never simulates the 2.5 ns fabric clock of a faster grade.
+     - Serious
+     - ``hclk``'s period, drive and margin come from its own 2.5 ns setting, and the bench measures both clocks and checks each against its period within 1%.
+     - ``make check-bench-clock-bad`` (in CI) builds the bench with the 1.5 formula and runs ``test=ahb`` at 0.833 ns; the bench fails with ``clock check: hclk period 2.0900 ns measured, 2.5000 ns +-1% expected``. ``make bench-fast-clock`` runs every test at 0.833 ns in ``make signoff``.
+   * - A dropped command at the ``clk`` edge at which a write clears ``DROPPED`` loses the flag if the clear takes priority.
+     - Minor
+     - The event is kept (doc/interface.rst, registers). The bench finds the clear's edge with reads of the same order of clock edges and places the dropped command on it, whatever the ``hclk`` phase.
+     - Mutant ``dropped_clear_wins``, caught by ``test=drops`` (``write with the event on the edge of its clear: expected 0x2, seen 0x0``) in ``make flag-mutants``.
+   * - The same for ``SATURATED``, ``SAT_ACC0`` and ``SAT_ACC1``, which the 1.5 bench reached only where the ``hclk`` phase put the clear on the event's edge.
+     - Minor
+     - A saturating MAC is placed exactly on the clear's edge in ``test=mac``.
+     - Mutant ``saturation_flags_clear_win``, caught only by that trial (``expected 0x5, seen 0x0``), and ``sat_acc0_clear_wins``, ``sat_acc1_clear_wins`` and ``saturated_clear_wins``, which it also catches.
+   * - Sign-off's bench never sets ``STALL_WRAP``, so its gate simulations, coverage and mutants never see the flag set.
+     - Minor
+     - Not possible in sign-off's runs: the main bench may not reach inside the design, reaching 2^32 stall cycles takes about 60 hours of simulation, and an extra bench counts for coverage and mutants only, where the wrap bench's deposit did not take in sign-off's build (tb/README.rst).
+     - The wrap testbench on the RTL in CI and on the routed top's netlist in ``make signoff`` (``make check-stall-wrap``), and the flag mutants of ``make flag-mutants``.
