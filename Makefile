@@ -321,6 +321,8 @@ include scripts/abstract.mk
 
 # Whole sign-off of every level, from a clean checkout
 # The tile is signed off first, because the top's level check reads its run.
+# The project's own checks all run even where one fails, and make signoff
+# then fails.
 SIGNOFF_OUT := $(BUILD)/signoff
 CHECK_FINAL := CHECK_TILE_DEF=$(TILE_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_FINAL)/6_final.def \
     CHECK_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(TOP_FINAL)/6_final.spef \
@@ -343,7 +345,7 @@ signoff-top: signoff-tile
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants \
+	$(MAKE) --no-print-directory --keep-going $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants \
 	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs $(SIGNOFF_BENCH_CHECKS) $(SIGNOFF_CORRELATION_CHECKS) \
 	    $(SIGNOFF_REVIEW_CHECKS)
 

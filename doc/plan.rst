@@ -334,7 +334,7 @@ Both levels hold spare cells from release 1.3 on, so that a later change can be 
 
 Every spare is RVT, so the Vt mix and leakage gain from it. The inputs of each gate and the flop's D are tied low by the group's TIELO, and the outputs are open. The gates and ties are dont_touch, so repair, buffer removal and Vt recovery leave them as placed. The flop is not, because the tree builder stops on a dont_touch sink.
 
-Each spare flop takes the clock leaf of the nearest register of its level, behind that register's clock gate if it has one, and the scan enable. A group placed among a control block's registers takes the leaf of the nearest of those registers, so the groups of the AHB register block stay on ``hclk`` wherever the placer mixes that block with ``clk`` registers (release 1.6 found none on ``hclk`` otherwise, and the fit of the 1.4 patch failed). The stitching after global placement puts each flop on a scan chain like every other flop. It therefore shifts in every scan test, since every clock gate is open while ``scan_en`` is 1, and captures 0 in functional mode. Its clock pin costs clock power, which runs/spare_cells.rst gives. A first layout hung the spare flops on the clock port's net instead, and the tile's insertion delay fell from 286 to 235 ps at SS, which the top's balance then had to follow. The other choice, a flop with its clock tied, costs no clock power, but a later change would then have to route a clock leaf to it, which moves the skew of that leaf, and the new register would not be on a chain until the chain was cut and joined again in metal. With the flop already on a leaf and a chain, a change connects only D and QN. A change that needs a register on another enable, or an ungated one, moves the spare's clock pin to another leaf in metal.
+Each spare flop takes the clock leaf of the nearest register of its level, behind that register's clock gate if it has one (``clk``, or ``hclk`` beside the register block), and the scan enable, and the stitching after global placement puts it on a scan chain like every other flop. It therefore shifts in every scan test, since every clock gate is open while ``scan_en`` is 1, and captures 0 in functional mode. Its clock pin costs clock power, which runs/spare_cells.rst gives. A first layout hung the spare flops on the clock port's net instead, and the tile's insertion delay fell from 286 to 235 ps at SS, which the top's balance then had to follow. The other choice, a flop with its clock tied, costs no clock power, but a later change would then have to route a clock leaf to it, which moves the skew of that leaf, and the new register would not be on a chain until the chain was cut and joined again in metal. With the flop already on a leaf and a chain, a change connects only D and QN. A change that needs a register on another enable, or an ungated one, moves the spare's clock pin to another leaf in metal.
 
 ``flow/spare_cells.tcl`` places the groups after global placement and before the clock tree, and finds the level's registers and blocks by query:
 

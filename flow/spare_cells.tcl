@@ -116,8 +116,7 @@ if {[info exists ::env(SPARE_CONTROL)]} {
                 set sum_y [expr {$sum_y + [lindex $register 2]}]
             }
             set size [expr {$last - $first + 1}]
-            lappend spare_points [list control [expr {$sum_x / $size}] [expr {$sum_y / $size}] \
-                [lrange $members $first $last]]
+            lappend spare_points [list control [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
         }
     }
 }
@@ -171,17 +170,13 @@ set spare_counts [dict create]
 set spare_group 0
 set spare_file_rows {}
 foreach point $spare_points {
-    lassign $point source x y band
+    lassign $point source x y
     set prefix [format "spare_g%02d" $spare_group]
 
-    # Take the clock leaf of the nearest register. A group among control
-    # registers takes it from the registers that it was placed for, so that
-    # the AHB register block keeps spare flops on hclk wherever the placer
-    # mixes it with clk registers.
+    # Take the clock leaf of the nearest register
     set best ""
     set best_distance 1e30
-    set candidates [expr {$source eq "control" ? $band : $spare_registers}]
-    foreach register $candidates {
+    foreach register $spare_registers {
         set distance [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}]
         if {$distance < $best_distance && [lindex $register 3] ne ""} {
             set best_distance $distance
