@@ -274,7 +274,7 @@ The tile rows stand at multiples of 10.8 um, twice the M8 pitch, so the M8 strap
 Clock distribution
 ------------------
 
-``clk`` enters at mid-height on the west edge. A root buffer at the pin drives two branches. The trunk to the 16 tiles' clock pins is an H-tree placed at its branch points: a driver in the middle channel, one in the channel between the two rows of each quadrant, and a leaf buffer beside each tile's clock pin, on M6 and M7 with twice the spacing (``flow/beaulor_mxe/clock_trunk.tcl``). The strip's root drives its 29 clock gates and one buffer for its ungated registers; the tree builder builds the tree below each. Each gated group of the strip is then delayed until its registers meet the tiles' registers, that is the tile pin's arrival plus the tile's insertion delay from its Liberty view (``clock_balance.tcl``), so that the registers at both ends of each path between the levels see the same latency. The six queue groups that capture the operand, load and command inputs are balanced 50 ps ahead, because the port budgets' minimum input delay of 0 counts from the mean arrival without reconvergence credit (``clock_plan.tcl``). ``hclk`` drives only the register block in the strip. runs/clock_distribution.rst gives the figures.
+``clk`` enters at mid-height on the west edge. A root buffer at the pin drives two branches. The trunk to the 16 tiles' clock pins is an H-tree placed at its branch points: a driver in the middle channel, one in the channel between the two rows of each quadrant, and a leaf buffer beside each tile's clock pin, on M6 and M7 with twice the spacing (``flow/beaulor_mxe/clock_trunk.tcl``). The strip's root drives its 29 clock gates and one buffer for its ungated registers; the tree builder builds the tree below each. Each gated group of the strip is then delayed until its registers meet the tiles' registers, that is the tile pin's arrival plus the tile's insertion delay from its Liberty view (``clock_balance.tcl``), so that the registers at both ends of each path between the levels see the same latency. The six queue groups that capture the operand, load and command inputs are balanced 50 ps ahead, because the port budgets' minimum input delay of 0 counts from the mean arrival without reconvergence credit (``clock_plan.tcl``). Their gates' enables come from the command port and must arrive at the gate's clock pin, which sits above the group's whole tree, about 300 ps before the mean arrival that the 500 ps budget counts from. These six gates are therefore SLVT, whose enable setup time at SS is 36 ps against 59 ps for RVT (``pre_cts.tcl``); with RVT gates the enables missed setup by up to 27 ps on two 1.6 layouts. ``hclk`` drives only the register block in the strip. runs/clock_distribution.rst gives the figures.
 
 The tree stage balances on the placement's wire estimate, and neither it nor the global routes read the clock as the routed layout has it: on global routes the tiles' trunk reads some 50 ps slower than extracted, so the strip's groups look early there, and extracted they stand 7 to 44 ps late. Setup is therefore repaired before routing, but hold is not. Once the top is routed, in the detailed route stage (``repair_routed.tcl``), these steps run in order on the extracted layout:
 
@@ -334,7 +334,7 @@ Both levels hold spare cells from release 1.3 on, so that a later change can be 
 
 Every spare is RVT, so the Vt mix and leakage gain from it. The inputs of each gate and the flop's D are tied low by the group's TIELO, and the outputs are open. The gates and ties are dont_touch, so repair, buffer removal and Vt recovery leave them as placed. The flop is not, because the tree builder stops on a dont_touch sink.
 
-Each spare flop takes the clock leaf of the nearest register of its level, behind that register's clock gate if it has one (``clk``, or ``hclk`` beside the register block), and the scan enable, and the stitching after global placement puts it on a scan chain like every other flop. It therefore shifts in every scan test, since every clock gate is open while ``scan_en`` is 1, and captures 0 in functional mode. Its clock pin costs clock power, which runs/spare_cells.rst gives. A first layout hung the spare flops on the clock port's net instead, and the tile's insertion delay fell from 286 to 235 ps at SS, which the top's balance then had to follow. The other choice, a flop with its clock tied, costs no clock power, but a later change would then have to route a clock leaf to it, which moves the skew of that leaf, and the new register would not be on a chain until the chain was cut and joined again in metal. With the flop already on a leaf and a chain, a change connects only D and QN. A change that needs a register on another enable, or an ungated one, moves the spare's clock pin to another leaf in metal.
+Each spare flop takes the clock leaf of the nearest register of its level, behind that register's clock gate if it has one, and the scan enable. A group placed among a control block's registers stays on their clock: where the nearest register is on another clock, the flop takes the leaf of the nearest of the block's own registers, so the AHB register block keeps its spare flops on ``hclk`` (the 1.6 layout had none there by the nearest register alone, and the 1.4 patch no longer fitted). The stitching after global placement puts each flop on a scan chain like every other flop. It therefore shifts in every scan test, since every clock gate is open while ``scan_en`` is 1, and captures 0 in functional mode. Its clock pin costs clock power, which runs/spare_cells.rst gives. A first layout hung the spare flops on the clock port's net instead, and the tile's insertion delay fell from 286 to 235 ps at SS, which the top's balance then had to follow. The other choice, a flop with its clock tied, costs no clock power, but a later change would then have to route a clock leaf to it, which moves the skew of that leaf, and the new register would not be on a chain until the chain was cut and joined again in metal. With the flop already on a leaf and a chain, a change connects only D and QN. A change that needs a register on another enable, or an ungated one, moves the spare's clock pin to another leaf in metal.
 
 ``flow/spare_cells.tcl`` places the groups after global placement and before the clock tree, and finds the level's registers and blocks by query:
 

@@ -116,7 +116,8 @@ if {[info exists ::env(SPARE_CONTROL)]} {
                 set sum_y [expr {$sum_y + [lindex $register 2]}]
             }
             set size [expr {$last - $first + 1}]
-            lappend spare_points [list control [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+            lappend spare_points [list control [expr {$sum_x / $size}] [expr {$sum_y / $size}] \
+                [lrange $members $first $last]]
         }
     }
 }
@@ -170,7 +171,7 @@ set spare_counts [dict create]
 set spare_group 0
 set spare_file_rows {}
 foreach point $spare_points {
-    lassign $point source x y
+    lassign $point source x y band
     set prefix [format "spare_g%02d" $spare_group]
 
     # Take the clock leaf of the nearest register
@@ -182,6 +183,21 @@ foreach point $spare_points {
             set best_distance $distance
             set best [lindex $register 3]
             set clock_net [lindex $register 4]
+        }
+    }
+    if {$source eq "control" && $best ne ""} {
+        set band_clocks [lsort -unique [lmap register $band { lindex $register 3 }]]
+        if {$best ni $band_clocks} {
+            set best ""
+            set best_distance 1e30
+            foreach register $band {
+                set distance [expr {abs([lindex $register 1] - $x) + abs([lindex $register 2] - $y)}]
+                if {$distance < $best_distance && [lindex $register 3] ne ""} {
+                    set best_distance $distance
+                    set best [lindex $register 3]
+                    set clock_net [lindex $register 4]
+                }
+            }
         }
     }
     if {$best eq ""} {

@@ -28,6 +28,18 @@ set hclk_net [[[ord::get_db_block] findBTerm hclk] getNet]
 set tree_nets [lmap net [concat $strip_nets [list $hclk_net]] {$net getName}]
 puts "clock trees: building [llength $tree_nets] nets ([expr {[llength $strip_nets] - 2}] behind clock gates)"
 
+# Give the queue's gates whose enables come from the command port the SLVT
+# clock gate, whose enable setup time at SS is 36 ps against 59 ps in RVT
+foreach name {u_queue.u_head_operand_gate.u_cell u_queue.u_skid_operand_gate.u_cell
+              u_queue.u_head_load_gate.u_cell u_queue.u_skid_load_gate.u_cell
+              u_queue.u_head_cmd_gate.u_cell u_queue.u_skid_cmd_gate.u_cell} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "pre_cts: no clock gate $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+}
+
 clock_tree_synthesis {*}$::env(LAYOUT_CTS_OPTIONS) -clk_nets [get_nets $tree_nets] \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 source [file join $flow_dir strip_join.tcl]
