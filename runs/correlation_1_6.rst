@@ -76,6 +76,41 @@ The review cases' session
 
 The session now loads the fast corner first, reads sign-off's own SPEF of each corner with ``-corner`` before the constraints, and refuses a SPEF older than the netlist. On the 1.5 layout it reads setup +17.17 ps and hold +4.12 ps, sign-off's figures, every SS endpoint within 0.04 ps and every FF register endpoint within 0.001 ps; FF port paths differ by up to 1.4 ps, from the one reference register for both corners. The three cases run and pass on the release layouts in ``make signoff``.
 
+Laying out 1.6
+--------------
+
+The new extraction changed the tile's views, so the top was laid out again from its floorplan, and five layouts were made before the release run. Each row gives the top's final reading by the flow and, where it ran, sign-off's ``slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Setup / hold (ps)
+     - Outcome
+   * - ``top-1.6-a``
+     - the new extraction, spares as in 1.5
+     - sign-off +21.6 / +1.3, flow +21.7 / +3.7
+     - SIGNOFF PASS for both levels, but no spare flop on ``hclk``, so the fit of the 1.4 patch failed (``u_ahb_regs.req_wdata[4]``)
+   * - ``top-1.6-b``
+     - ``CORNERS = fast slow``
+     - sign-off +27.6 / -1.5
+     - dropped (see above)
+   * - ``top-1.6-c``
+     - every control group's spare flop on the nearest of its own block's registers
+     - sign-off -27.0 / +5.6
+     - the queue's operand gate enable from ``cmd_data[31]`` missed setup; its logic came out six stages deep (two in ``top-1.6-a``)
+   * - ``top-1.6-d``
+     - that rule only where the nearest register is on another clock
+     - flow -11.7 / +5.1
+     - the same enable missed setup
+   * - ``top-1.6-e``
+     - as ``top-1.6-d``, with SLVT clock gates for the queue's six groups that capture the command, operand and load ports
+     - sign-off +26.7 / +6.0, flow +26.7 / +6.0
+     - released
+
+The enables of the queue's port-capturing gates come from the command port and are checked at the gate's clock pin, which sits above the group's whole tree and 50 ps ahead of the other groups: about 316 ps before the mean arrival that the port's 500 ps budget counts from. With 30 ps of uncertainty and the RVT gate's 59 ps of enable setup time, about 95 ps were left for the logic from the port, and whether the repair had made that logic two or six stages deep decided the outcome (+18.7 ps in 1.5, +21.6 and -27.0 ps in 1.6). The SLVT gate's setup time of 36 ps gives 23 ps more. The six gates are the only SLVT clock gates.
+
 Before and after on the 1.5 layouts
 -----------------------------------
 

@@ -175,4 +175,6 @@ What was not checked
 - The breakdown times each stage in the flow's mode with that stage's constraints file, not in sign-off's functional mode.
 - The flow's extraction and sign-off's differ by up to 240 ps of setup at single strip-to-tile endpoints, and the cause was not found.
 - ``make check-hold-cases`` ran on ``top-1.5-d`` alone: on the release layout its timer session reads hold at FF about 19 ps below sign-off, so its cases cannot run there.
+
+Release 1.6 found both figures above to be misreadings (runs/correlation_1_6.rst): the 240 ps compared slack before Vt recovery with sign-off's after it, and the 19 ps came from a log of a development layout. On the 1.5 release layout the flow's final timing read setup at most 28.0 ps better than sign-off, and the review cases' session read hold 3.1 ps above it.
 - The first release run of 1.5 (at 0c5d914) stopped at ``check-abstract``: 458 pins of the south group had moved 2.592 um, because the 1.4 netlist reads ``hwdata[4]``. The pins are now placed from the 1.4 record (``flow/beaulor_mxe/pins.tcl``), and the second run (at 4d3e92d) passed.

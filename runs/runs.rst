@@ -347,3 +347,58 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 5,793
      - recovery_1_5.rst (955 hold buffers, leakage 6.53 uW spares apart)
+   * - top-1.6-a
+     - beaulor_mxe
+     - 6
+     - make signoff at 7ad6f2d, the flow's extraction as sign-off's; whole sign-off, own checks up to the spare-cell check
+     - +21.6
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 5,832
+     - correlation_1_6.rst (no hclk spare flop, the 1.4 patch does not fit)
+   * - top-1.6-b
+     - beaulor_mxe
+     - 6
+     - final stage with ``CORNERS = fast slow``, sign-off ``slack``
+     - +27.6
+     - 0
+     - -1.5
+     - -
+     - -
+     - -
+     - correlation_1_6.rst (dropped)
+   * - top-1.6-c
+     - beaulor_mxe
+     - 6
+     - final stage, control spare groups on their block's clock, sign-off ``slack``
+     - -27.0
+     - -
+     - +5.6
+     - -
+     - -
+     - -
+     - correlation_1_6.rst (queue gate enable misses setup)
+   * - top-1.6-d
+     - beaulor_mxe
+     - 6
+     - final stage, that rule only where the clock differs (flow's reading)
+     - -11.7
+     - -
+     - +5.1
+     - -
+     - -
+     - -
+     - correlation_1_6.rst (queue gate enable misses setup)
+   * - top-1.6-e
+     - beaulor_mxe
+     - 6
+     - final stage, as top-1.6-d with SLVT gates for the queue's port groups, sign-off ``slack``
+     - +26.7
+     - 0
+     - +6.0
+     - -
+     - -
+     - -
+     - correlation_1_6.rst (released)
