@@ -3,6 +3,11 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.6
+-----------
+
+Release 1.6 lays the tile and the top out again from the 1.4 RTL, with the flow's extraction made the one that sign-off uses, so every view except the LEF abstract is rebuilt and must be taken as a set. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off. The SPEF of the hand-off now comes from the same extraction as sign-off's, and the tile's Liberty views were written from it. On the released layout of 1.6 the mean insertion delay of ``clk`` is 523.2 ps at SS, 372.6 ps at TT and 285.6 ps at FF (1.5: 522.2, 371.0 and 283.9 ps), and that of ``hclk`` 71.6, 51.1 and 39.2 ps (1.5: 70.5, 50.5 and 38.8 ps). The registers that capture the operand, load and command inputs are clocked up to 39 ps ahead of the mean at SS, inside the 50 ps that the port budgets allow.
+
 Release 1.5
 -----------
 

@@ -333,6 +333,312 @@ Vt recovery (``flow/vt_recovery.tcl``)::
     clock_power: 1.5: 0 other cells on clock nets, 42 spare flops on the trees
     PASS clock_power: classes equal sign-off's clock network power in both runs, 3.450 and 3.556 mW (+106.7 uW)
 
+Release 1.6
+-----------
+
+The 1.6 release run (``make signoff`` at c6e7a50) reads the top's clock network at 3.78 mW, 334.9 uW above 1.4 and 228.2 uW above 1.5. The rise sits again in the strip's trees: the tree builder left 373 buffers below the strip root, the ungated driver and the gates, against 233 in 1.4 and 256 in 1.5, and more in nearly every tree, small ones included (22 registers of a staging row's control gate took 6 or 7 buffers against 1). The builder's options and buffer list were the same. Its input changed: the tile's views, now written from sign-off's extraction, the queue's six port-enabled gates in SLVT, and the AHB register block's spare flops on ``hclk``. Which of these moved it was not isolated. The tables below were written by ``scripts/clock_power.py`` from the 1.4 and 1.6 release runs::
+
+    clock_power: 1.4: classes sum to 3.449728 mW, sign-off's clock_power_mw 3.449728
+    clock_power: 1.6: classes sum to 3.784643 mW, sign-off's clock_power_mw 3.784643
+    PASS clock_power: classes equal sign-off's clock network power in both runs, 3.450 and 3.785 mW (+334.9 uW)
+
+.. Tables written by scripts/clock_power.py
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells 1.4
+     - Cells 1.6
+     - 1.4 internal / switching / leakage, uW
+     - 1.6 internal / switching / leakage, uW
+     - Difference, uW
+   * - Trunk: root, centre and quadrant drivers
+     - 6
+     - 6
+     - 71.0 / 130.9 / 0.017
+     - 70.6 / 125.2 / 0.017
+     - -6.1
+   * - Leaves at the tile clock pins
+     - 16
+     - 16
+     - 45.3 / 40.0 / 0.012
+     - 47.4 / 40.1 / 0.021
+     - +2.2
+   * - Strip root and ungated driver
+     - 2
+     - 2
+     - 10.5 / 17.6 / 0.001
+     - 10.6 / 22.9 / 0.001
+     - +5.4
+   * - Balance delays before the strip root
+     - 7
+     - 6
+     - 10.1 / 3.0 / 0.001
+     - 8.8 / 2.4 / 0.002
+     - -1.9
+   * - Balance delays before the groups
+     - 147
+     - 160
+     - 219.3 / 72.2 / 0.550
+     - 226.4 / 78.2 / 0.101
+     - +12.6
+   * - Clock gates
+     - 29
+     - 29
+     - 24.8 / 23.9 / 0.007
+     - 25.7 / 24.0 / 0.163
+     - +1.1
+   * - Strip tree buffers driving clock cells
+     - 55
+     - 87
+     - 178.4 / 327.6 / 0.220
+     - 285.0 / 434.7 / 0.092
+     - +213.6
+   * - Strip tree buffers driving registers
+     - 178
+     - 286
+     - 678.4 / 1577.0 / 0.185
+     - 893.4 / 1468.0 / 0.168
+     - +106.1
+   * - hclk tree buffers
+     - 5
+     - 8
+     - 10.1 / 8.7 / 0.002
+     - 11.4 / 9.2 / 0.002
+     - +1.9
+   * - Other cells on clock nets, such as hold buffers
+     - 0
+     - 0
+     - 0.0 / 0.0 / 0.000
+     - 0.0 / 0.0 / 0.000
+     - +0.0
+   * - Sum of the classes
+     - 445
+     - 600
+     - 1247.9 / 2200.8 / 0.995
+     - 1579.4 / 2204.7 / 0.568
+     - +334.9
+   * - Sign-off ``clock_power_mw``
+     - 
+     - 
+     - 3449.7 total
+     - 3784.6 total
+     - +334.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.4: flavour; size
+     - 1.6: flavour; size
+   * - Trunk: root, centre and quadrant drivers
+     - L 2, R 4; BUFx24 6
+     - L 2, R 4; BUFx24 6
+   * - Leaves at the tile clock pins
+     - L 5, R 11; BUFx6f 16
+     - L 10, R 6; BUFx6f 16
+   * - Strip root and ungated driver
+     - R 2; BUFx12 2
+     - R 2; BUFx12 2
+   * - Balance delays before the strip root
+     - R 7; BUFx3 7
+     - L 2, R 4; BUFx3 6
+   * - Balance delays before the groups
+     - SL 57, L 13, R 77; BUFx2 28, BUFx3 119
+     - L 102, R 58; BUFx2 30, BUFx3 130
+   * - Clock gates
+     - R 29; ICGx1 29
+     - SL 6, R 23; ICGx1 29
+   * - Strip tree buffers driving clock cells
+     - SL 5, L 5, R 45; BUFx4 2, BUFx8 22, BUFx12 31
+     - L 20, R 67; BUFx4 11, BUFx8 29, BUFx12 47
+   * - Strip tree buffers driving registers
+     - SL 2, L 18, R 158; BUFx4 2, BUFx8 43, BUFx12 133
+     - L 30, R 256; BUFx8 201, BUFx12 85
+   * - hclk tree buffers
+     - R 5; BUFx12 5
+     - R 8; BUFx8 7, BUFx12 1
+   * - Other cells on clock nets, such as hold buffers
+     - none
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree below
+     - Registers
+     - Buffers (leaves)
+     - Tree wire, um
+     - Power, uW
+     - Difference, uW
+   * - ``clk_strip``
+     - 0 / 0
+     - 4 (0) / 6 (0)
+     - 174 / 185
+     - 34.9 / 41.1
+     - +6.2
+   * - ``clk_strip_free``
+     - 87 / 85
+     - 13 (11) / 16 (11)
+     - 759 / 468
+     - 133.0 / 124.2
+     - -8.9
+   * - ``g_row[0].u_stage.u_control_gate.u_cell``
+     - 22 / 22
+     - 1 (1) / 6 (4)
+     - 48 / 135
+     - 13.0 / 43.0
+     - +30.0
+   * - ``g_row[0].u_stage.u_payload_gate.u_cell``
+     - 385 / 386
+     - 19 (13) / 29 (23)
+     - 1189 / 1198
+     - 266.5 / 274.6
+     - +8.1
+   * - ``g_row[1].u_stage.u_control_gate.u_cell``
+     - 22 / 22
+     - 1 (1) / 7 (5)
+     - 86 / 158
+     - 15.9 / 48.5
+     - +32.6
+   * - ``g_row[1].u_stage.u_payload_gate.u_cell``
+     - 387 / 386
+     - 13 (11) / 19 (13)
+     - 1078 / 989
+     - 222.2 / 245.5
+     - +23.3
+   * - ``g_row[2].u_stage.u_control_gate.u_cell``
+     - 22 / 22
+     - 2 (1) / 7 (5)
+     - 158 / 170
+     - 23.0 / 47.9
+     - +24.9
+   * - ``g_row[2].u_stage.u_payload_gate.u_cell``
+     - 387 / 387
+     - 12 (10) / 16 (11)
+     - 1081 / 1185
+     - 222.3 / 250.2
+     - +28.0
+   * - ``g_row[3].u_stage.u_control_gate.u_cell``
+     - 22 / 23
+     - 5 (3) / 9 (7)
+     - 272 / 308
+     - 46.8 / 63.8
+     - +16.9
+   * - ``g_row[3].u_stage.u_payload_gate.u_cell``
+     - 386 / 385
+     - 17 (11) / 24 (16)
+     - 1241 / 1125
+     - 253.8 / 280.9
+     - +27.1
+   * - ``port hclk``
+     - 55 / 55
+     - 5 (4) / 8 (7)
+     - 109 / 135
+     - 18.7 / 20.6
+     - +1.9
+   * - ``u_collect.g_stage[3].u_stage_gate.u_cell``
+     - 15 / 14
+     - 1 (1) / 1 (1)
+     - 60 / 20
+     - 13.1 / 7.6
+     - -5.4
+   * - ``u_collect.u_collect_gate.u_cell``
+     - 1037 / 1040
+     - 33 (28) / 56 (47)
+     - 2147 / 2169
+     - 551.3 / 587.5
+     - +36.2
+   * - ``u_collect.u_port_gate.u_cell``
+     - 268 / 266
+     - 12 (10) / 16 (14)
+     - 1060 / 1069
+     - 193.6 / 192.2
+     - -1.4
+   * - ``u_core_regs.g_counter[0].u_counter_gate.u_cell``
+     - 35 / 35
+     - 1 (1) / 7 (6)
+     - 97 / 84
+     - 18.4 / 37.1
+     - +18.6
+   * - ``u_core_regs.g_counter[1].u_counter_gate.u_cell``
+     - 34 / 35
+     - 2 (1) / 9 (7)
+     - 152 / 154
+     - 0.1 / 0.2
+     - +0.1
+   * - ``u_core_regs.g_counter[2].u_counter_gate.u_cell``
+     - 34 / 34
+     - 2 (1) / 8 (6)
+     - 131 / 136
+     - 22.6 / 45.8
+     - +23.2
+   * - ``u_core_regs.g_counter[3].u_counter_gate.u_cell``
+     - 35 / 35
+     - 1 (1) / 9 (8)
+     - 84 / 90
+     - 0.1 / 0.2
+     - +0.1
+   * - ``u_core_regs.u_read_gate.u_cell``
+     - 32 / 33
+     - 1 (1) / 6 (5)
+     - 62 / 53
+     - 0.0 / 0.1
+     - +0.0
+   * - ``u_issue.u_beat_gate.u_cell``
+     - 14 / 15
+     - 1 (1) / 4 (3)
+     - 53 / 76
+     - 9.4 / 23.9
+     - +14.5
+   * - ``u_queue.u_head_cmd_gate.u_cell``
+     - 31 / 33
+     - 5 (4) / 7 (6)
+     - 134 / 134
+     - 39.8 / 52.0
+     - +12.2
+   * - ``u_queue.u_head_operand_gate.u_cell``
+     - 515 / 513
+     - 18 (14) / 25 (21)
+     - 1521 / 1465
+     - 308.9 / 304.7
+     - -4.2
+   * - ``u_queue.u_skid_cmd_gate.u_cell``
+     - 32 / 31
+     - 1 (1) / 8 (7)
+     - 74 / 147
+     - 17.3 / 46.0
+     - +28.6
+   * - ``u_queue.u_skid_operand_gate.u_cell``
+     - 516 / 517
+     - 17 (14) / 23 (19)
+     - 1559 / 1530
+     - 300.3 / 309.1
+     - +8.8
+   * - 8 other trees
+     - 
+     - 51 / 55
+     - 
+     - 55.4 / 55.5
+     - +0.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spare flops
+     - Driven by
+     - Clock pins at every edge, at most uW
+   * - 1.4
+     - 42
+     - Strip tree buffers driving registers 37, hclk tree buffers 5
+     - 9.8
+   * - 1.6
+     - 42
+     - Strip tree buffers driving registers 38, hclk tree buffers 4
+     - 9.8
+
 What was not checked
 --------------------
 
