@@ -32,6 +32,20 @@ if {[llength $tiles] != 16} {
     exit 1
 }
 
+# Read parasitics, one tile file for every instance, before the constraints,
+# as sign-off does: the port budgets pick their reference register from the
+# clock arrivals when the constraints are read, and without wires those
+# arrivals are not the layout's
+if {$::env(FLAT_TILE_SPEF) ne ""} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
+    }
+    read_spef $::env(FLAT_TOP_SPEF)
+    set wires "extracted parasitics"
+} else {
+    set wires "no parasitics, wires ideal"
+}
+
 # Read the sign-off constraints of the mode
 # Clocks are propagated only when the netlists hold their trees, and the
 # port budgets then follow the mean arrival of the tree.
@@ -43,16 +57,6 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Read parasitics, one tile file for every instance
-if {$::env(FLAT_TILE_SPEF) ne ""} {
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $::env(FLAT_TILE_SPEF)
-    }
-    read_spef $::env(FLAT_TOP_SPEF)
-    set wires "extracted parasitics"
-} else {
-    set wires "no parasitics, wires ideal"
-}
 puts "flat_timing: $mode mode at $corner, $wires, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # Report the check of the corner
