@@ -181,3 +181,7 @@ The last rows come from release 1.6, which brings the flow's timing in line with
      - Minor
      - Not possible in sign-off's runs: the main bench may not reach inside the design, reaching 2^32 stall cycles takes about 60 hours of simulation, and an extra bench counts for coverage and mutants only, where the wrap bench's deposit did not take in sign-off's build (tb/README.rst).
      - The wrap testbench on the RTL in CI and on the routed top's netlist in ``make signoff`` (``make check-stall-wrap``), and the flag mutants of ``make flag-mutants``.
+   * - The flat timing check reads the constraints before the parasitics, so the port budgets take their reference register from clock arrivals without wires, and its port paths read against another reference than sign-off's. On the 1.6 layout (``make signoff`` at f731e39) the functional hold at FF over all paths read -10.0 ps, at ``scan_in[11]`` into a tile's scan input, where sign-off reads +13.4 ps at that tile pin.
+     - Minor
+     - The check judges paths between registers and reports port paths only, since sign-off holds the port budgets. It now reads the parasitics first, as sign-off and the review cases' session do (``scripts/flat_timing.tcl``).
+     - The same check on the same layout with the parasitics read first, in the release run of ``make signoff`` at 3b6c8a6: hold over all paths +9.3 ps, equal to the worst path between registers and to sign-off's slack at that endpoint (runs/correlation_1_6.rst).

@@ -336,7 +336,7 @@ Vt recovery (``flow/vt_recovery.tcl``)::
 Release 1.6
 -----------
 
-The 1.6 release run (``make signoff`` at c6e7a50) reads the top's clock network at 3.78 mW, 334.9 uW above 1.4 and 228.2 uW above 1.5. The rise sits again in the strip's trees: the tree builder left 373 buffers below the strip root, the ungated driver and the gates, against 233 in 1.4 and 256 in 1.5, and more in nearly every tree, small ones included (22 registers of a staging row's control gate took 6 or 7 buffers against 1). The builder's options and buffer list were the same. Its input changed: the tile's views, now written from sign-off's extraction, the queue's six port-enabled gates in SLVT, and the AHB register block's spare flops on ``hclk``. Which of these moved it was not isolated. The tables below were written by ``scripts/clock_power.py`` from the 1.4 and 1.6 release runs::
+A first release run of 1.6 (``make signoff`` at c6e7a50) read the top's clock network at 3.78 mW, 334.9 uW above 1.4 and 228.2 uW above 1.5. The rise sits again in the strip's trees: the tree builder left 373 buffers below the strip root, the ungated driver and the gates, against 233 in 1.4 and 256 in 1.5, and more in nearly every tree, small ones included (22 registers of a staging row's control gate took 6 or 7 buffers against 1). The builder's options and buffer list were the same. Its input changed: the tile's views, now written from sign-off's extraction, the queue's six port-enabled gates in SLVT, and the AHB register block's spare flops on ``hclk``. Which of these moved it was not isolated. The tables below were written by ``scripts/clock_power.py`` from the 1.4 release run and that run. The release run at 3b6c8a6, whose layout inputs are those of c6e7a50 (the commits between change documents and the flat timing check alone), gave the same sign-off figures, 3.784643 mW of clock network among them; its build was not passed through the script again, because the 1.4 run's build folder was no longer at hand::
 
     clock_power: 1.4: classes sum to 3.449728 mW, sign-off's clock_power_mw 3.449728
     clock_power: 1.6: classes sum to 3.784643 mW, sign-off's clock_power_mw 3.784643

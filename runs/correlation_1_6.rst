@@ -181,3 +181,102 @@ Difference flow minus sign-off on the worst 1,000 endpoints by sign-off's slack,
      - -0.1 to +0.1
 
 A strip-to-tile endpoint, ``g_row[3].g_tile[3].u_tile/in_data[166]`` at SS: sign-off +286.9 ps, the flow +305.9 ps before and +286.7 ps after.
+
+On the 1.6 release layouts
+--------------------------
+
+``make check-correlation`` in the release run of ``make signoff`` (at 3b6c8a6; the first release run at f731e39 gave the same report) compared the flow's final records with sign-off's results on the released layouts of both levels. Difference flow minus sign-off, ps, on all common endpoints and on the worst 1,000 by sign-off's slack; classes as the check's report gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - Class
+     - All endpoints: count, least to largest
+     - Worst 1,000: count, least to largest
+   * - Top, setup at SS
+     - tile inputs
+     - 3,536, -0.7 to +0.3
+     - 327, -0.5 to +0.3
+   * -
+     - staging registers
+     - 3,328, -8.5 to +0.2
+     - 122, -8.5 to +0.1
+   * -
+     - queue
+     - 3,208, -8.0 to +0.2
+     - 309, -0.5 to +0.1
+   * -
+     - store collection
+     - 2,770, -10.7 to +0.4
+     - 226, -0.5 to +0.4
+   * -
+     - other top registers
+     - 617, -7.8 to +0.1
+     - 5, -0.9 to -0.1
+   * -
+     - output ports
+     - 355, -44.4 to +0.0
+     - 11, -37.6 to -0.2
+   * -
+     - endpoints beyond 10 ps
+     -
+     - 9, all output ports (``st_data``), listed
+   * - Top, hold at FF
+     - tile inputs
+     - 3,536, -0.4 to +4.3
+     - 62, -0.0 to +4.2
+   * -
+     - staging registers
+     - 3,328, -10.6 to +4.2
+     - 116, -0.5 to +4.1
+   * -
+     - queue
+     - 3,208, -0.8 to +4.2
+     - 727, -0.0 to +4.2
+   * -
+     - store collection
+     - 2,770, -9.4 to +4.1
+     - 88, -0.1 to +0.0
+   * -
+     - output ports
+     - 355, -26.9 to +0.2
+     - none
+   * -
+     - endpoints beyond 10 ps
+     -
+     - 0
+   * - Tile, setup at SS
+     - partial products
+     - 1,589, -18.8 to +0.2
+     - 238, -18.8 to +0.2
+   * -
+     - accumulators
+     - 1,540, -16.7 to +0.1
+     - 370, -16.7 to -0.3
+   * -
+     - addend register
+     - 909, -8.2 to +0.1
+     - 390, -8.2 to -0.0
+   * -
+     - endpoints beyond 10 ps
+     -
+     - 55, products and accumulators, listed
+   * - Tile, hold at FF
+     - all
+     - 5,080, -17.3 to +3.9
+     - 1,000, -0.1 to +0.1
+
+Over every common endpoint, the flow reads setup at most 0.4 ps better than sign-off at the top (``u_collect.st_data[38]``) and 0.2 ps in the tile, and hold at most 4.3 ps better at the top (``g_row[3].g_tile[0].u_tile/scan_in[2]``) and 3.9 ps in the tile. The hold figures at the top come from the two causes within the limit above: the queue's port paths, timed against one reference register for both corners, and the fast corner's own arcs, which the flow's session drops.
+
+The setup floor and the hold margin
+-----------------------------------
+
+Vt recovery keeps a setup floor of 30 ps at each swapped cell of the top in this release, as 1.5 did, because the flow's reading could be better than sign-off's. The measured difference now supports a much smaller floor: the flow's final timing, which recovery reads on the same extraction, is at most 0.4 ps better than sign-off's on every setup endpoint of either level, so a floor of 1 ps covers the difference between the two timers.
+
+The hold margin of the routed repair is 11 ps. ``make hold-margin`` in the same run reads the largest fall of hold slack on the 1,237 endpoints that the routed repair padded, from the repair's reading after its last round to sign-off's, as 1.8 ps (9.1 ps in 1.5, when the repair read the router's extraction), and 2.0 ps to the flow's final reading. The margin must also cover an endpoint that the repair left alone because it read it above the margin, where the largest optimism of the flow's hold reading is 4.3 ps. The measured difference therefore supports a margin of 5 ps for the speed grade. Release 1.6 keeps 11 ps.
+
+The flat timing check
+---------------------
+
+The project's flat timing check (``scripts/flat_timing.tcl``) read its constraints before the parasitics, the same order as the review cases' session of 1.5, so the port budgets took their reference register from clock arrivals without wires. It judges paths between registers and reports port paths only, but its port figure did not match sign-off's. In the release run at f731e39 it read the functional hold at FF over all paths as -10.0 ps, at the path from ``scan_in[11]`` into ``g_row[0].g_tile[3].u_tile``'s scan input, whose input delay counted from a reference arrival of 266.4 ps; sign-off reads +13.4 ps at that tile pin. The same check on the same layout with the parasitics read first reads +9.3 ps over all paths, the worst path between registers, which sign-off also reads at +9.3 ps (``u_collect.g_stage[4].g_slice.slice_q[4]``). The check now reads the parasitics first, and in the release run at 3b6c8a6 it reads the functional hold at +9.3 ps over all paths and between registers, and the shift hold at +13.0 ps over all paths (+12.5 ps before) and +16.4 ps between registers; its setup figures did not change.

@@ -165,9 +165,9 @@ From the release run::
     PASS lef_abstract: the abstract of beaulor_mxe equals signoff/beaulor_mxe_abstract_1_4.txt, 1273 pins, digest f51968123630b884
     SIGNOFF PASS beaulor_mxe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The picture ``doc/images/beaulor_mxe_hold_1_4.png`` shows the 1.4 top with its hold buffers coloured by class (queue skid green, queue head yellow, both cyan, staging magenta, tile inputs red), and ``doc/images/beaulor_mxe_hold.png`` the 1.5 top from the release run.
+The picture ``doc/images/beaulor_mxe_hold_1_4.png`` shows the 1.4 top with its hold buffers coloured by class (queue skid green, queue head yellow, both cyan, staging magenta, tile inputs red), and ``doc/images/beaulor_mxe_hold_1_5.png`` the 1.5 top from the release run (``doc/images/beaulor_mxe_hold.png`` holds the current release).
 
-.. image:: ../doc/images/beaulor_mxe_hold.png
+.. image:: ../doc/images/beaulor_mxe_hold_1_5.png
 
 What was not checked
 --------------------

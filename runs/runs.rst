@@ -402,3 +402,25 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - -
      - -
      - correlation_1_6.rst (released)
+   * - tile-1.6-release
+     - mxe_tile
+     - 6
+     - make signoff from a fresh clone at 3b6c8a6, whole sign-off (a first run at f731e39 gave the same figures; its flat check then read the constraints before the parasitics)
+     - +10.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,968
+     - correlation_1_6.rst (leakage 8.57 uW a tile)
+   * - top-1.6-release
+     - beaulor_mxe
+     - 6
+     - make signoff from a fresh clone at 3b6c8a6, whole sign-off (a first run at f731e39 gave the same figures)
+     - +26.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 5,841
+     - correlation_1_6.rst (835 hold buffers, leakage 6.75 uW spares apart)

@@ -1,129 +1,129 @@
 Sign-off report excerpts
 ========================
 
-These are the check lines of the whole sign-off runs of make signoff from a fresh clone at commit 4d3e92d, with the locked files beside it, as the sign-off command printed them, copied from the run's log. The tile is rebuilt from the same RTL as in 1.4. The top is laid out again from the 1.4 RTL.
+These are the check lines of the whole sign-off runs of make signoff from a fresh clone at commit 3b6c8a6, with the locked files beside it, as the sign-off command printed them, copied from the run's log. Both levels are laid out again from the 1.4 RTL, with the flow's extraction of release 1.6.
 
 Tile, ``signoff run signoff/mxe_tile.toml``::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         3 of 3 items passed, 0 s
-    N/A   antenna      the kit has no antenna rules
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   macros       the layout holds no macro
-    PASS  placement    4 of 4 items passed, 31 s
-    PASS  grid         7 of 7 items passed, 55 s
-    PASS  design       14 of 14 items passed, 86 s
-    PASS  size         2 of 2 items passed, 90 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 11 s
+    PASS  grid         7 of 7 items passed, 22 s
+    PASS  size         2 of 2 items passed, 33 s
             note: the design has 17822 of the 52000 cells planned
-    PASS  structure    6 of 6 items passed, 95 s
-    PASS  crossings    2 of 2 items passed, 172 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  design       14 of 14 items passed, 41 s
+    PASS  crossings    2 of 2 items passed, 73 s
             note: mode shift only shifts scan chains, and was not searched
             note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-    PASS  equiv        5 of 5 items passed, 202 s
+    PASS  equiv        5 of 5 items passed, 106 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2]
-    PASS  parasitics   3 of 3 items passed, 256 s
-    PASS  electrical   13 of 13 items passed, 258 s
+    PASS  electrical   13 of 13 items passed, 119 s
             note: neither Liberty nor the SDC limits fanout
-    PASS  corners      11 of 11 items passed, 259 s
+    PASS  parasitics   3 of 3 items passed, 122 s
+    PASS  corners      11 of 11 items passed, 124 s
             note: one set of RC rules serves the slow and the fast corner
-    PASS  slack        30 of 30 items passed, 259 s
-    PASS  lvs          7 of 7 items passed, 289 s
+    PASS  slack        30 of 30 items passed, 125 s
+    PASS  lvs          7 of 7 items passed, 140 s
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-    PASS  routing      6 of 6 items passed, 312 s
+    PASS  routing      6 of 6 items passed, 158 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  bench        15 of 15 items passed, 313 s
-            note: tested through a level above, as beaulor_mxe_tb.dut.g_row[0].g_tile[0].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[1].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[2].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[3].u_tile, beaulor_mxe_tb.dut.g_row[1].g_tile[0].u_tile and 11 more
-    PASS  rtl          6 of 6 items passed, 349 s
+    PASS  rtl          6 of 6 items passed, 286 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2]
             note: not a full proof: 19 of 7569 compare points rest on 20000 random cycles (spare_g00_sdfh, spare_g01_sdfh, spare_g02_sdfh and 16 more)
-    PASS  coverage     3 of 3 items passed, 449 s
-    PASS  exceptions   3 of 3 items passed, 645 s
-    PASS  clocks       10 of 10 items passed, 646 s
-    PASS  constrained  19 of 19 items passed, 646 s
-    PASS  sdc          20 of 20 items passed, 647 s
-    PASS  drc          3 of 3 items passed, 774 s
+    PASS  bench        15 of 15 items passed, 287 s
+            note: tested through a level above, as beaulor_mxe_tb.dut.g_row[0].g_tile[0].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[1].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[2].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[3].u_tile, beaulor_mxe_tb.dut.g_row[1].g_tile[0].u_tile and 11 more
+    PASS  coverage     3 of 3 items passed, 319 s
+    PASS  exceptions   3 of 3 items passed, 410 s
+    PASS  clocks       10 of 10 items passed, 410 s
+    PASS  constrained  19 of 19 items passed, 410 s
+    PASS  sdc          20 of 20 items passed, 411 s
+    PASS  drc          3 of 3 items passed, 430 s
             note: the deck ran on 36 of the die's 56 windows; --seed draws others
             note: 10796 markers lie in 9 rules that stock blocks break too, and are not judged
-    PASS  mutants      2 of 2 items passed, 832 s
+    PASS  mutants      2 of 2 items passed, 458 s
             note: survivor 18 (all): rtl/mxe_tile.sv:145: input_load_sel[1] stuck at 0 in 'input_load_sel == SELECT_BITS'(column)', in the logic of load_hit (Yosys's $eq, pin A, bit 1 of 3)
             note: survivor 21 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of element_write
             note: survivor 94 (control): rtl/mxe_tile.sv:352: reset_n_q stuck at 1 in 'reset_n_q & saturated', in the logic of out_saturated
             note: survivor 100 (control): rtl/mxe_tile.sv:189: reset_n_q stuck at 1 in 'if (!reset_n_q) begin', in the logic of partial_store
-    PASS  gatesim      24 of 24 items passed, 932 s
-    PASS  power        3 of 3 items passed, 1125 s
+    PASS  gatesim      24 of 24 items passed, 568 s
+    PASS  power        3 of 3 items passed, 691 s
             note: activity comes from a run without cell delays, so glitch power is left out
-    PASS  ir           2 of 2 items passed, 1165 s
+    PASS  ir           2 of 2 items passed, 720 s
             note: static, with ideal supplies: VDD at the 168 points of power.sources; VSS at the 168 points of power.sources
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       19 of 19 items passed, 0 s
-    figures: bench_macs_per_cycle=192 bench_peak_macs_per_cycle=192 bench_cycles=3792 bench_workload_start_ns=53.5 bench_workload_end_ns=3845.5 synth_cells=17866 die_area_um2=4996.9 core_area_um2=4695 cell_area_um2=2968.5 wire_length_um=1.1633e+05 power_mw=11.155 period_ns=1 setup_slack_ns=0.014317 hold_slack_ns=0.011797 timed_endpoints=10160 exceptions=2 excepted_endpoints=0
+    figures: bench_macs_per_cycle=192 bench_peak_macs_per_cycle=192 bench_cycles=3792 bench_workload_start_ns=53.5 bench_workload_end_ns=3845.5 synth_cells=17866 die_area_um2=4996.9 core_area_um2=4695 cell_area_um2=2968.5 wire_length_um=1.1633e+05 power_mw=11.148 period_ns=1 setup_slack_ns=0.010143 hold_slack_ns=0.011797 timed_endpoints=10160 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS mxe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Top, ``signoff run signoff/beaulor_mxe.toml``::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 51 s
+    PASS  size         2 of 2 items passed, 33 s
             note: cells inside mxe_tile are not counted
-    PASS  placement    4 of 4 items passed, 55 s
-    PASS  structure    7 of 7 items passed, 59 s
+    PASS  placement    4 of 4 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 38 s
             note: constant outputs that are listed: 1
             note: unread inputs that are listed: 37
-    PASS  design       14 of 14 items passed, 63 s
-    PASS  crossings    7 of 7 items passed, 121 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  crossings    7 of 7 items passed, 76 s
             note: mode shift only shifts scan chains, and was not searched
             note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
             note: listed with a reason, and not verified: static/scan_in
             note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  equiv        6 of 6 items passed, 89 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 51 more
-    PASS  bench        16 of 16 items passed, 150 s
-    PASS  coverage     3 of 3 items passed, 200 s
-    PASS  electrical   13 of 13 items passed, 211 s
+    PASS  bench        16 of 16 items passed, 133 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   13 of 13 items passed, 136 s
             note: neither Liberty nor the SDC limits fanout
-    PASS  parasitics   3 of 3 items passed, 214 s
-    PASS  corners      11 of 11 items passed, 216 s
-            note: one set of RC rules serves the slow and the fast corner
-    PASS  slack        36 of 36 items passed, 216 s
+    PASS  slack        36 of 36 items passed, 138 s
             note: timed by the project's Liberty views as given, not flat: mxe_tile
-    PASS  grid         7 of 7 items passed, 262 s
-    PASS  macros       7 of 7 items passed, 380 s
-    PASS  gatesim      24 of 24 items passed, 475 s
-    PASS  power        4 of 4 items passed, 604 s
+    PASS  corners      11 of 11 items passed, 139 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  grid         7 of 7 items passed, 153 s
+    PASS  macros       7 of 7 items passed, 229 s
+    PASS  gatesim      24 of 24 items passed, 341 s
+    PASS  power        4 of 4 items passed, 348 s
             note: activity comes from a run without cell delays, so glitch power is left out
-            note: each mxe_tile counts with the 11.16 mW of its own run
-    PASS  routing      6 of 6 items passed, 783 s
-            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  constrained  19 of 19 items passed, 794 s
+            note: each mxe_tile counts with the 11.15 mW of its own run
+    PASS  constrained  19 of 19 items passed, 448 s
             note: timed by set_max_delay alone, with no port budget: rst_n
-    PASS  clocks       16 of 16 items passed, 795 s
-    PASS  exceptions   3 of 3 items passed, 795 s
-    PASS  sdc          21 of 21 items passed, 825 s
-    PASS  mutants      2 of 2 items passed, 1002 s
+    PASS  clocks       16 of 16 items passed, 448 s
+    PASS  exceptions   3 of 3 items passed, 448 s
+    PASS  sdc          21 of 21 items passed, 458 s
+    PASS  routing      6 of 6 items passed, 475 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  ir           2 of 2 items passed, 596 s
+            note: static, with ideal supplies: VDD at the 48 points of power.sources; VSS at the 48 points of power.sources
+    PASS  mutants      2 of 2 items passed, 855 s
             note: control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
             note: survivor 92 (control): rtl/mxe_stage_row.sv:137: u_queue.head_valid stuck at 1 in 'head_valid | stream_busy', in the logic of g_row[2].u_stage.control_enable
-    PASS  ir           2 of 2 items passed, 1039 s
-            note: static, with ideal supplies: VDD at the 48 points of power.sources; VSS at the 48 points of power.sources
-    PASS  lvs          7 of 7 items passed, 1506 s
+    PASS  lvs          7 of 7 items passed, 879 s
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
             note: traced to their pins, and not checked inside: mxe_tile
-    PASS  rtl          7 of 7 items passed, 1784 s
+    PASS  rtl          7 of 7 items passed, 1045 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 51 more
-            note: not a full proof: 32 of 18751 compare points rest on 20000 random cycles (spare_g02_sdfh, spare_g03_sdfh, spare_g04_sdfh and 29 more)
-    PASS  drc          3 of 3 items passed, 2999 s
+            note: not a full proof: 33 of 18750 compare points rest on 20000 random cycles (spare_g02_sdfh, spare_g03_sdfh, spare_g04_sdfh and 30 more)
+    PASS  drc          3 of 3 items passed, 1530 s
             note: the deck ran on 255 of the die's 1271 windows; --seed draws others
-            note: 101261 markers lie in 13 rules that stock blocks break too, and are not judged
+            note: 99939 markers lie in 12 rules that stock blocks break too, and are not judged
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
-    figures: bench_macs_per_cycle=192 bench_peak_macs_per_cycle=192 bench_cycles=3792 bench_workload_start_ns=53.5 bench_workload_end_ns=3845.5 synth_cells=16435 die_area_um2=1.2368e+05 core_area_um2=1.2215e+05 cell_area_um2=5793.2 wire_length_um=1.3332e+06 power_mw=206.99 period_ns=1 setup_slack_ns=0.017173 hold_slack_ns=0.004115 timed_endpoints=27712 exceptions=15 excepted_endpoints=464 max_delays_ns=14.2 sustained_rate_ratio=1
+    figures: bench_macs_per_cycle=192 bench_peak_macs_per_cycle=192 bench_cycles=3792 bench_workload_start_ns=53.5 bench_workload_end_ns=3845.5 synth_cells=16435 die_area_um2=1.2368e+05 core_area_um2=1.2215e+05 cell_area_um2=5840.6 wire_length_um=1.3339e+06 power_mw=207.11 period_ns=1 setup_slack_ns=0.026683 hold_slack_ns=0.006038 timed_endpoints=27712 exceptions=15 excepted_endpoints=464 max_delays_ns=14.2 sustained_rate_ratio=1
     SIGNOFF PASS beaulor_mxe: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -6,30 +6,30 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.5. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 4d3e92d, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check (limits and testbench) passing at both levels and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the recovery work in [runs/recovery_1_5.rst](runs/recovery_1_5.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57) and `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7). Release 1.5 changes no RTL.
+Release 1.6. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 3b6c8a6, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels (the locked limits; the testbench, whose lock is lifted for this release, is not among the locked files) and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the comparison of the flow's timing with sign-off's in [runs/correlation_1_6.rst](runs/correlation_1_6.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57) and `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7). Releases 1.5 and 1.6 change no RTL.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +14.3 ps | +17.2 ps |
-| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +4.1 ps |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +10.1 ps | +26.7 ps |
+| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +6.0 ps |
 | Fabric clock 400 MHz, AHB-Lite at 1.1 ns, both modes | setup and hold met | | met in the same runs |
-| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.1 ps at SS between registers over every path group, hold +11.0 ps at FF over all paths, port paths included (functional), shift hold +11.8 over all paths and +14.7 between registers ps |
+| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.2 ps at SS and hold +9.3 ps at FF over all paths, port paths included, and between registers (functional); shift hold +16.4 ps between registers and +13.0 ps over all paths |
 | Sustained rate while a store streams | 1 outer product a cycle | | 192 of 192 MACs a cycle (bench run `test=workload`) |
 | Static IR drop, each rail | 1.0% tile, 2.0% top | 0.30%, fed at the 168 M8 crossings of each rail | 1.70%, fed at the bumps |
-| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.3%, RVT 85.7% | SLVT 0.0%, RVT 99.3% (own cells, 13 SLVT and 269 LVT of 43,294) |
-| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.86 uW a tile, the spares 0.026 uW | 15.16 to 6.60 uW own cells (6.53 uW with the spares apart), the spares 0.068 uW |
-| Power at TT, bench workload | reported | 11.2 mW (clock network 1.07 mW) | 207.0 mW with 16 tiles (the top's own cells 28.5 mW, clock network 3.56 mW) |
-| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 42,550 own and 744 spare cells, 358,502 in all (-16.6%) and 5,224 spare cells apart |
-| Spare cells, each level (own check `check-spare-cells`) | 1% to 2% of the placed function cells | 280 (1.42%), 20 groups | 744 (1.75%), 54 groups |
-| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top, as placed and at the top after fitting the 1.4 patch | 16.4 um | 22.0 um as placed; 22.0 um after fitting the 1.4 patch (6 groups broken, 36 complete left) |
+| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.1%, RVT 86.2% | SLVT 0.0%, RVT 99.4% (own cells, 11 SLVT and 241 LVT of 43,397) |
+| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.57 uW a tile, the spares 0.026 uW | 14.52 to 6.82 uW own cells (6.75 uW with the spares apart), the spares 0.068 uW |
+| Power at TT, bench workload | reported | 11.1 mW (clock network 1.07 mW) | 207.1 mW with 16 tiles (the top's own cells 28.7 mW, clock network 3.78 mW) |
+| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 42,653 own and 744 spare cells, 358,605 in all (-16.6%) and 5,224 spare cells apart |
+| Spare cells, each level (own check `check-spare-cells`) | 1% to 2% of the placed function cells | 280 (1.42%), 20 groups | 744 (1.74%), 54 groups |
+| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top, as placed and at the top after fitting the 1.4 patch | 16.4 um | 28.9 um as placed; 28.9 um after fitting the 1.4 patch (6 groups broken, 36 complete left) |
 | Die area | at most 123,700 um2 | 77.112 x 64.8 um | 406.08 x 304.56 um, 123,677 um2, aspect 1.333 |
 | LEF macro size and pin shapes (own check `check-abstract`) | equal to 1.4's | | equal (1,273 pins, digest f51968123630b884) |
-| Tile start utilization (own floorplan check) | 58% | 57.995% (61.4% after placement, 60.9% without the spares) | |
+| Tile start utilization (own floorplan check) | 58% | 57.995% (63.7% on the final layout, 63.1% without the spares, by `check-cell-total`) | |
 | Channels between tiles (own floorplan check) | at most 12 um | | 11.016 um in a row, 10.8 um between rows |
 | Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check and `check-spare-cells`) |
-| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | latest at most 650 ps | 268.2 to 319.0 ps (50.8 ps) | 473.9 to 610.9 ps (137.1 ps; 1.4: 138.6) |
-| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 65.6 ps, mean 553 ps, port registers up to 41 ps from it |
-| Hold buffers at the top (own check `check-hold-buffers`) | at most 2,746, 1,500 the aim | | 955: 100 after the tree, 100 after global route, 755 on the routed layout (1.4: 3,085) |
+| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | latest at most 650 ps | 267.0 to 316.9 ps (49.8 ps) | 476.5 to 614.6 ps (138.1 ps; 1.5: 137.1) |
+| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 65.1 ps, mean 551 ps, port registers up to 39 ps from it |
+| Hold buffers at the top (own check `check-hold-buffers`) | at most 2,746, 1,500 the aim | | 835: 61 after the tree, 75 after global route, 699 on the routed layout (1.5: 955) |
 | Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 824 | 56 chains, top chains of 54 to 705 |
 | Four-state reset (own check) | no control output unknown after reset | | RTL and netlist pass |
 | DRC, LVS, routing | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 |
@@ -37,13 +37,47 @@ Release 1.5. Both levels are signed off: one run of `make signoff` from a fresh 
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 145 minutes on this machine for release 1.5 (8 threads, the top's layout on 4), with CI beside it for 20 of them. Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 29 flag mutants. The top's flow from synthesis to GDS takes about 9 minutes of it.
+`make signoff` took 102 minutes on this machine for release 1.6 (8 threads, the top's layout on 4), with CI beside it for 15 of them (86 minutes for a first run at f731e39; 1.5: 145 minutes on the machine of that run). Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 31 flag mutants. The top's flow from synthesis to GDS took 5 minutes of it.
+
+## Changes since 1.5
+
+Release 1.5 is commit a28d20f (tag v1.5; its `make signoff` ran at 4d3e92d). Release 1.6 brings the flow's timing in line with sign-off's and sets the testbench's two clocks apart, ahead of a second speed grade at 1.2 GHz. The RTL is that of 1.4, and the function, ports, pins and pin order, clocks, modes, budgets, die, channels, keep-out and layers are unchanged. The new extraction changed the tile's timing views, so both levels were laid out and signed off again; the LEF's macro size and pin shapes are still those of 1.4.
+
+![The 1.6 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold.png)
+
+- The flow now extracts every routed layout as sign-off does: it writes DEF and runs OpenROAD's extraction with the kit's rules and the platform's via resistances on the cut layers (`flow/extraction.tcl`, `flow/rc_extract.tcl`). On the 1.5 top this gives sign-off's SPEF byte for byte. The router's own extraction had read 246.7 pF of net capacitance against sign-off's 235.4 pF, which moved setup by -65.8 to +28.3 ps and hold by -17.3 to +25.7 ps at single endpoints. The routed repair's readings, Vt recovery, the final stage and the tile's timing views use the new extraction (runs/correlation_1_6.rst).
+- The 240 ps of the 1.5 notes compared the final stage's record before Vt recovery with sign-off's slack after it; on the same layout the flow read setup at most 28.0 ps better than sign-off. The final stage of each level now records every endpoint's setup at SS and hold at FF in sign-off's functional mode, and `make check-correlation`, in `make signoff`, compares the 1,000 worst endpoints of each level and check with sign-off's and fails on any difference beyond 10 ps that `signoff/correlation_causes.txt` does not explain. Two causes are listed, both on the pessimistic side: the router's timer derates the clock arrival at the output budgets' reference pin (up to 48 ps at setup), and its delay calculation adds delay where several inputs of a tile gate switch together (up to 19 ps).
+- `make check-hold-cases` reads the layout as sign-off does: the fast corner's Liberty first, sign-off's own SPEF for each corner, the constraints after the parasitics. Its 19 ps was not found again on the 1.5 release layout; four differences, each tested alone, are given in runs/correlation_1_6.rst. Its three review cases and their bad inputs now run in `make signoff` on the release layouts.
+- `make hold-breakdown` times every repair stage in sign-off's functional mode.
+- The flat timing check reads the parasitics before the constraints, as sign-off does. It had the review cases' fault: its port budgets took their reference register from clock arrivals without wires, and in a first release run of 1.6 (at f731e39) its functional hold over all paths read -10.0 ps at a scan input into a tile, which sign-off reads at +13.4 ps. It judges paths between registers, whose figures did not change.
+- The top's clock network rose 0.11 mW from 1.4 to 1.5 through 23 more buffers in the strip's trees, from the tree builder (runs/clock_power_1_6.rst, written by `scripts/clock_power.py` from sign-off's per-instance power and checked to add up to sign-off's figure). In 1.6 it is 3.78 mW, 0.23 mW above 1.5: the builder left 373 buffers below the strip root against 256, with the same options and buffer list, and which of its changed inputs moved it was not isolated.
+- The testbench's `hclk` takes its period, drive and sample margin from its own 2.5 ns setting, every wait that mixes the clocks uses each clock's own period, and a clock check measures both clocks' periods (the `hclk` within 1% of 2.5 ns). `make bench-fast-clock` runs every test on the RTL at a `clk` of 0.833 ns in `make signoff`, its short form runs in CI, and `make check-bench-clock-bad` shows the 1.5 formula (2.09 ns) failing the check. Same-edge trials place a dropped command and a saturating MAC exactly on the edge at which a write clears their flag; the two clear-priority mutants that they alone catch are among the 31 flag mutants, all caught. tb/README.rst lists every change.
+- Sign-off's bench cannot set `STALL_WRAP`: its gate simulations run only the main bench, whose runs cannot reach 2^32 stall cycles, and an extra bench runs on the RTL only. The wrap testbench stands in, on the routed top's netlist in `make signoff` (tb/README.rst).
+- The AHB register block's spare flops stay on `hclk`, so the 1.4 patch still fits, and the queue's six clock gates that capture the command, operand and load ports are SLVT cells, whose 36 ps of enable setup time against the RVT cell's 59 ps keeps the enable from the command port inside the cycle (runs/correlation_1_6.rst, Laying out 1.6).
+- The hand-off views were built again from the 1.6 layouts in `make signoff` and checked there (`make check-views`, 14 views; `make check-abstract`); doc/integration.rst gives the new insertion delays.
+
+| Figure | 1.5 (release run at 4d3e92d) | 1.6 (release run at 3b6c8a6) | 1.6 target |
+|---|---|---|---|
+| Flow against sign-off: the 1,000 worst endpoints of each level, setup at SS and hold at FF (`check-correlation`) | up to 240 ps setup at single strip-to-tile endpoints (a comparison across Vt recovery; 28.0 ps optimistic on one layout); `check-hold-cases` 19 ps below sign-off | the flow reads at most 0.4 ps better at setup and 4.2 ps at hold; 64 endpoints beyond 10 ps, all on the pessimistic side and listed with their cause (9 output ports of the top, up to 37.6 ps; 55 product and accumulator endpoints of the tile, up to 18.8 ps) | at most 10 ps, each endpoint beyond listed with its cause: met |
+| `check-hold-cases` on the release layouts, in `make signoff` | development layout only | runs and passes: the removed hold buffer reads -16.3 ps, the SLVT hold buffer 3.6 ps against its 6.0 ps floor, the trim without its guard -0.4 ps of setup, every case caught | met |
+| Setup / hold WNS, every corner and mode (sign-off `slack`) | tile +14.3 / +11.8 ps, top +17.2 / +4.1 ps | tile +10.1 / +11.8 ps, top +26.7 / +6.0 ps | at least 0: met. The tile's setup fell by 4.2 ps because Vt recovery, whose floor in the tile is 10 ps, now reads the tile as sign-off does. On the 1.5 layout the flow had read the product and accumulator endpoints among the tile's 1,000 worst setup endpoints 4.5 to 35.5 ps worse than sign-off (runs/correlation_1_6.rst), so recovery stopped at its floor by the flow's reading while sign-off read +14.3 ps; now both read +10.1 ps, and the tile's leakage fell from 8.86 to 8.57 uW |
+| Flat timing check (own) | setup +10.1, hold +11.0, shift hold +11.8 ps | setup +10.2, hold +9.3 (over all paths and between registers), shift hold +16.4 ps between registers (+13.0 over all paths) | passing: met. The functional hold figure is a path of the store collection (`u_collect.g_stage[3]` to `g_stage[4]`, `slice_q[4]`), which sign-off also reads at +9.3 ps; 1.5 read +11.0 ps on its own layout |
+| Top hold buffers (`check-hold-buffers`); top own leakage at TT after recovery, spares apart | 955; 6.53 uW | 835 (61 after the tree, 75 after global route, 699 routed); 6.75 uW, 11 SLVT and 241 LVT cells, 43,397 own cells against 43,294, among them 114 more clock cells and 120 fewer hold buffers; the 0.22 uW rise was not broken down further | at most 1,500; at most 8.82 uW: met |
+| Top own power at TT, bench workload; clock network (sign-off `power`) | 28.5 mW; 3.56 mW | 28.7 mW; 3.78 mW | reported; the rise of 0.11 mW from 1.4 to 1.5 is explained (23 more buffers in the strip's trees), that of 0.23 mW from 1.5 to 1.6 is located (117 more) but its cause not isolated |
+| Hold margin needed: the largest fall of hold slack on the padded endpoints from the routed repair to sign-off (`hold-margin`) | 9.1 ps | 1.8 ps | at most the 11 ps used: met |
+| LEF macro size and pin shapes (`check-abstract`) | equal to 1.4's | equal (1,273 pins, digest f51968123630b884) | equal: met |
+| Bench at `clk` 0.833 ns, `hclk` 2.5 ns, RTL, every test (`bench-fast-clock`) | the bench drives `hclk` at 2.09 ns | 12 of 12 runs pass; `clk` measured 0.834 ns, `hclk` 2.508 to 2.514 ns | passes, `hclk` within 1%: met |
+| `STALL_WRAP` in sign-off's bench runs | never set | cannot be: sign-off's gate simulation runs only the main bench, and an extra bench runs on the RTL only (tb/README.rst); the wrap testbench runs on the routed top in `make signoff` | the reason given |
+| Same-edge clear of `DROPPED` and of the 1.2 flags | `DROPPED` untested; the 1.2 flags by the `hclk` phase | exact trials in `drops` and `mac`; the clear-priority mutants caught, 31 of 31 flag mutants | met |
+| Coverage (lines / branches) and mutants (all and control) at the top (sign-off) | 99.8 / 99.3%; 100% and 95% | 99.8 / 99.3%; 100% and 95% | no fall: met |
+| Vt mix, spares, reach, die, channels, keep-out, layers, IR, port budgets, DRC, LVS, routing | met | met (top SLVT 0.0%, reach 28.9 um, IR 1.70%, port skew 39 ps, DRC 0, LVS pass, router 0) | met |
+| CI from a fresh clone with an empty HOME, beside a release run | 20 minutes | 15 minutes (899 s, at 3b6c8a6; 703 s beside the first release run, at f731e39) | at most 30 minutes: met |
 
 ## Changes since 1.4
 
 Release 1.4 is commit 2c2f831 (tag v1.4; its `make signoff` ran at 7796de4). Release 1.5 lays the top out again from the 1.4 RTL as new base layers, to recover the hold buffers and the leakage that release 1.3 had added. The RTL, function, ports, pins and pin order, clocks, modes, budgets, die, channels, keep-out, layers and the tile are those of 1.4, and the testbench is locked as it landed in 1.4. The 1.3 base and the 1.4 change in metal are no longer stages of the build (they remain at v1.4); the `eco/` tools take the current release as their base.
 
-![The 1.5 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold.png)
+![The 1.5 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold_1_5.png)
 
 - Hold is no longer repaired before routing. On global routes the tiles' clock trunk reads some 50 ps slower than extracted, and every hold repair of 1.4 ran before the final trim moved the strip's groups by 17 to 41 ps. The routed top is now extracted in the detailed route stage, the strip's balance trimmed there, the constraints read again, and hold repaired on extracted wires, with the library's delay cells allowed (doc/plan.rst, Clock distribution).
 - The hold margin is 11 ps (15 before), the largest fall of hold slack from the routed repair's view to sign-off over the endpoints that it padded; `make hold-margin` reports it on every layout.
@@ -182,18 +216,19 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 
 ### Open items
 
-- The top's `clk` spread at SS by the own clock-tree check is 137.1 ps on the 1.5 layout (1.4: 138.6 ps) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
-- The queue's port paths are still the largest class of hold buffers, from the input budgets' minimum delay of 0 at the mean arrival without reconvergence credit. A larger lead of the queue groups was not tried, because sign-off's port skew already used 39 of its 50 ps at SS in 1.4.
-- The flow's extraction and sign-off's differ: at single strip-to-tile endpoints the flow reads setup up to 240 ps better, and the routed repair's view of hold falls by up to 10.4 ps by sign-off's extraction, which the hold margin covers. The cause was not found. Vt recovery keeps its 30 ps setup floor at the top for that reason.
-- `make check-hold-cases` (the review cases of a removed hold buffer, an SLVT hold buffer and a trim without its guard) ran on the development layout `top-1.5-d` alone. On the release layout its timer session reads hold at FF about 19 ps below sign-off, so it cannot run its cases there, and it is not part of `make signoff`.
-- The breakdown of `make hold-breakdown` times each repair stage in the flow's mode, with that stage's constraints file, not in sign-off's functional mode.
-- The fit of the 1.4 patch places its cells at the points where the change connected on the 1.3 layout (`tests/cases/spare_cells/patch_1_4_points.txt`), since the patch names nets of that layout; the fit on the 1.5 layout is therefore an estimate. The fit of the 1.2 patch is reported only.
-- The next metal-only change will need the 1.5 RTL kept as its base again (doc/plan.rst, Metal-only change).
-- Sign-off's bench cannot set `STALL_WRAP` (2^32 stall cycles), so its gate simulation, coverage and mutants never see the flag set. The wrap testbench and 13 flag mutants cover it outside sign-off.
+- The top's `clk` spread at SS by the own clock-tree check is 138.1 ps on the 1.6 layout (1.5: 137.1 ps) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
+- The queue's port paths are still the largest class of hold buffers, from the input budgets' minimum delay of 0 at the mean arrival without reconvergence credit. A larger lead of the queue groups was not tried, because sign-off's port skew already uses 39 of its 50 ps at SS.
+- The enable of the queue's port-capturing clock gates comes from the command port and leaves about 95 ps for its logic with an RVT gate; the six gates are SLVT cells for that reason (`top-1.6-c` and `top-1.6-d` missed setup there with RVT gates). It is the top's path with the least room to spare, and the first to look at for the 1.2 GHz grade.
+- The router's timer reads two classes of endpoint more than 10 ps away from sign-off, both pessimistic, and the check lists them with their causes: output ports, where it derates the clock arrival at the budgets' reference pin (up to 48 ps at setup and 22 ps at hold), and the tile's product and accumulator paths, where its delay calculation adds delay for inputs that switch together (up to 19 ps). No setting of the router removes either. Two smaller optimistic differences remain: the flow's one session holds both corners, so at FF it drops the fast Liberty's own non-unate arcs (up to 4.7 ps of hold on three endpoints of the 1.5 top) and picks one reference register for the port budgets (2.4 ps of hold on the queue's port paths).
+- The router's repair after detailed routing still extracts with its own engine between its rounds; the flow's readings after it use sign-off's extraction. On the 1.6 layout the hold slack of the endpoints that the routed repair padded fell by at most 1.8 ps from the repair's reading to sign-off (9.1 ps in 1.5), and the flow's final hold reading is at most 4.3 ps better than sign-off's at any endpoint, so the measured difference supports a hold margin of 5 ps for the speed grade; 1.6 keeps 11 ps (runs/correlation_1_6.rst).
+- Vt recovery keeps its 30 ps setup floor in this release. Over every endpoint of both levels the flow's final timing reads setup at most 0.4 ps better than sign-off, which supports a floor of 1 ps for the speed grade; the measured optimism of hold is at most 4.3 ps (runs/correlation_1_6.rst).
+- The rise of the top's clock network from 1.5 to 1.6 (0.23 mW) sits in the strip's trees, where the builder left 373 buffers against 256; its options and buffer list were unchanged, and which of its changed inputs moved it was not isolated.
+- Sign-off's bench cannot set `STALL_WRAP` (2^32 stall cycles), so sign-off's gate simulation, coverage and mutants never see the flag set. The wrap testbench on the routed top's netlist and the 31 flag mutants stand in.
+- The fit of the 1.4 patch places its cells at the points where the change connected on the 1.3 layout (`tests/cases/spare_cells/patch_1_4_points.txt`), since the patch names nets of that layout; the fit on the 1.6 layout is therefore an estimate. The fit of the 1.2 patch is reported only.
+- The next metal-only change will need the 1.6 release kept as its base (doc/plan.rst, Metal-only change).
 - The unused spare flops behind clock gates clock only when their gate is enabled, and capture 0 until a change connects their D input, which no test reaches before then.
-- The same-edge clear of the 1.2 flags is reached only where the `hclk` phase puts the clear on the event's edge; it caught every clear-priority mutant, but is not certain to (tb/README.rst). `DROPPED` has no such test.
-- The placed total is 16% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
-- Hold slack is thin: +11.8 ps in the tile and +4.1 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
+- The placed total is 16.6% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
+- Hold slack is thin: +11.8 ps in the tile and +6.0 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
 - The trim changes Vt flavour alone, which can only make a group earlier.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
 
@@ -206,6 +241,8 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
+| [runs/correlation_1_6.rst](runs/correlation_1_6.rst) | The release 1.6 comparison of the flow's timing with sign-off's: the method, the causes with their evidence and fixes, before and after by endpoint class, the attempts dropped, the layouts of 1.6, and the setup floor and hold margin that the measured difference supports |
+| [runs/clock_power_1_6.rst](runs/clock_power_1_6.rst) | The top's clock network power by class of cell in 1.4, 1.5 and 1.6, written by `scripts/clock_power.py` from sign-off's per-instance power |
 | [runs/recovery_1_5.rst](runs/recovery_1_5.rst) | The release 1.5 recovery at the top: the hold buffers and low-Vt cells of 1.4 by class and cause, the changes and the attempts dropped, the hold margin, the pictures of the hold buffers before and after |
 | [runs/eco_1_4.rst](runs/eco_1_4.rst) | The release 1.4 change in metal on the 1.3 layout: the change, the base, the patch on the spares with the spare each cell uses, the patched region's picture, the frozen figures, the layers touched, timing before and after, the run time |
 | [runs/spare_cells.rst](runs/spare_cells.rst) | The release 1.3 spare cells: the mix and count at each level, their pictures, reach and fit, cost in area, leakage and power, timing before and after, the top's hold buffers |
@@ -220,10 +257,10 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (20 minutes, 1,213 s, from a fresh clone at 4d3e92d with an empty HOME, beside the release run of `make signoff`; 1.4: 47 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset and `STALL_WRAP` simulations, the empty ECO patch of the current RTL, and every check on its bad input; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells, hold repair on the routed top and Vt recovery, builds the hand-off views (`make handoff`, checked by `make check-views` and `make check-abstract`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts: `check-all`, `check-spare-cells`, `check-hold-buffers`, the `STALL_WRAP` bench on the top's netlist, the 29 flag mutants, `hold-breakdown` and `hold-margin` |
+| `make ci` | The test command (15 minutes, 899 s, from a fresh clone at 3b6c8a6 with an empty HOME, beside the release run of `make signoff`; 1.5: 20 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset and `STALL_WRAP` simulations, the empty ECO patch of the current RTL, and every check on its bad input, the flow-against-sign-off comparison on small made-up cases among them; the bench at a `clk` of 0.833 ns (short form) and the 1.5 `hclk` formula failing the bench's clock check; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells, hold repair on the routed top and Vt recovery, builds the hand-off views (`make handoff`, checked by `make check-views` and `make check-abstract`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts: `check-all`, `check-spare-cells`, `check-hold-buffers`, the `STALL_WRAP` bench on the top's netlist, the 31 flag mutants, `hold-breakdown` and `hold-margin`, `check-correlation` (the flow's final timing against sign-off's, both levels), `check-hold-cases` (the review cases) and `bench-fast-clock` (every test on the RTL at a `clk` of 0.833 ns) |
 | `make eco` | For a change named by `ECO_PATCH`: maps the change of the current RTL onto the base's spare cells and makes it in metal on the routed top (doc/plan.rst, Metal-only change). With no change named, `make eco-patch` checks that the current RTL gives an empty patch |
-| `make flag-mutants` | The 29 mutants of the flag and ID logic of releases 1.2 and 1.4 against the wrap testbench and the main testbench |
+| `make flag-mutants` | The 31 mutants of the flag and ID logic of releases 1.2 and 1.4 (two of them, of the clear priority, added in 1.6) against the wrap testbench and the main testbench |
 | `make help` | Every stage target of both levels |
 
 Each stage saves its database under `build/` and is redone only when the content of its inputs changes.
