@@ -41,6 +41,7 @@ help:
 	@echo "  eco-timing            timing of the paths that the change made (also eco-route-diff, eco-image)"
 	@echo "  check-spare-cells     reach of the spare cells at both levels, and the fit of the 1.4 patch at the top"
 	@echo "  check-stall-wrap      STALL_WRAP testbench on the RTL and on a netlist of the top (STALL_WRAP_NETLIST)"
+	@echo "  check-read-hold       read data held through a core reset during a register read, on the RTL"
 	@echo "  check-hold-buffers    hold buffers of the routed top, grouped by path"
 	@echo "  spare-netlists        synthesized netlists with the layout's spare cells, which sign-off compares"
 	@echo "  spare-images          pictures of both levels with the spare cells marked"
@@ -222,6 +223,7 @@ include eco/eco.mk
 include scripts/spare_cells.mk
 include scripts/flag_mutants.mk
 include scripts/stall_wrap.mk
+include scripts/read_hold.mk
 include scripts/hold_breakdown.mk
 include scripts/review_cases.mk
 include scripts/bench.mk
@@ -289,7 +291,8 @@ ci-layout:
 ci-tile:
 	@echo "ci: the placed tile's checks, the RTL simulations, and the checks on bad inputs and small cases"
 	$(MAKE) --no-print-directory check-flow-tile tile-check-floorplan tile-equivalence-placed tile-early
-	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-bad-inputs-tile \
+	$(MAKE) --no-print-directory check-scan-shift-tile check-reset-rtl check-stall-wrap-rtl check-read-hold \
+	    check-read-hold-bad check-bad-inputs-tile \
 	    check-views-bad check-abstract-bad-inputs check-hold-margin-bad-inputs check-hold-buffers-bad ci-flag-mutants \
 	    check-spare-cells-case check-spare-cells-bad-inputs $(CI_BENCH_CHECKS) $(CI_CORRELATION_CHECKS)
 
@@ -345,7 +348,7 @@ signoff-top: signoff-tile
 	signoff run signoff/beaulor_mxe.toml --out $(SIGNOFF_OUT)/beaulor_mxe
 
 signoff-checks: signoff-top
-	$(MAKE) --no-print-directory --keep-going $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap flag-mutants \
+	$(MAKE) --no-print-directory --keep-going $(CHECK_FINAL) check-all check-spare-cells check-hold-buffers check-stall-wrap check-read-hold flag-mutants \
 	    hold-breakdown hold-margin check-hold-breakdown-bad-inputs $(SIGNOFF_BENCH_CHECKS) $(SIGNOFF_CORRELATION_CHECKS) \
 	    $(SIGNOFF_REVIEW_CHECKS)
 

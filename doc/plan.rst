@@ -99,7 +99,7 @@ Only the two low payload words differ between the tiles of a die row (their row 
 
 Each die row's store return is collected in a 256-bit register at edge 6. Word c of tile k goes to position 2k xor c of that register, so the two words of a column slice land at positions 2k and 2k+1, and the up to six words of a row slice, which come from one tile of the row, at distinct positions. The tiles of a row are merged by a chain of OR stages from the east tile to the west one, so each tile boundary carries one 256-bit return bus. A row slice, which comes from one tile in each of two die rows, is put in order at the store port register at edge 7.
 
-The register block holds ``ID``, ``CTRL`` and ``STATUS`` on ``hclk``. ``FLAGS`` and the counters are held on ``clk`` and reached through one four-phase request and acknowledge handshake with the address and write data held in ``hclk`` registers and the read data held in a ``clk`` register.
+The register block holds ``ID``, ``CTRL`` and ``STATUS`` on ``hclk``. ``FLAGS`` and the counters are held on ``clk`` and reached through one four-phase request and acknowledge handshake with the address and write data held in ``hclk`` registers and the read data held in a ``clk`` register. The core domain loads the read data once for each request, at the edge that raises the acknowledge. The acknowledge has no reset and follows the synchronized request, so a core reset cannot load the read data again while the ``hclk`` side may still be copying it, and the read data stays still until the request falls.
 
 Clocks, resets and modes
 ------------------------
@@ -156,7 +156,7 @@ Clocks, resets and modes
 
 Both edges of ``rst_n`` are synchronized to ``clk``, so ``cmd_ready`` and ``st_valid`` change only at ``clk`` edges and never in the setup window of the core's or the register file's registers. The synchronizer's second register clears ``cmd_ready`` and ``st_valid``, and a third register resets the rest of the core domain one edge later, so no command is taken while the logic behind the port is in reset. Every register of the core domain has a synchronous reset or none. The accumulators have none. The synchronizer's registers lie on a scan chain, so a tester sets the core reset by shifting and no bypass is needed. ``scan_mode`` is therefore not used inside the macro. A bypass multiplexer was tried first, and synthesis built it with a redundant term that kept ``rst_n`` connected to the core reset when ``scan_mode`` was held low, so the reset crossing could not be proved.
 
-``rst_n`` must stay low for 4 cycles of ``clk``: 2 for the synchronizer, in the worst case 3 with a sampling edge lost to metastability, and 1 for the third register. It must also stay low for 4 cycles of ``hclk``, so that the ``hclk`` synchronizer of ``STATUS.CORE_RESET`` sees it in the worst case and the handshake is abandoned on the ``hclk`` side before the core domain answers again. At the nominal clocks this is 10 ns. ``hresetn`` is released on an ``hclk`` edge by AHB-Lite and is a timed synchronous reset of the ``hclk`` logic, with no synchronizer, so the first transfer after the release is taken. It must stay low for 2 cycles of ``hclk``, which clears every ``hclk`` register and the handshake's request. Its effect on the handshake's acknowledge, which is held on ``clk``, needs no time of its own, because the ``hclk`` side waits for the acknowledge to fall before its next request.
+``rst_n`` must stay low for 4 cycles of ``clk``: 2 for the synchronizer, in the worst case 3 with a sampling edge lost to metastability, and 1 for the third register. It must also stay low for 4 cycles of ``hclk``, so that the ``hclk`` synchronizer of ``STATUS.CORE_RESET`` sees it in the worst case. At the nominal clocks this is 10 ns. ``hresetn`` is released on an ``hclk`` edge by AHB-Lite and is a timed synchronous reset of the ``hclk`` logic, with no synchronizer, so the first transfer after the release is taken. It must stay low for 2 cycles of ``hclk``, which clears every ``hclk`` register and the handshake's request. Its effect on the handshake's acknowledge, which is held on ``clk``, needs no time of its own, because the ``hclk`` side waits for the acknowledge to fall before its next request.
 
 ``ENABLE`` resets to 1, so a reset of ``hresetn`` alone never stops or holds the command stream.
 

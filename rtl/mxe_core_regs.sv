@@ -133,12 +133,12 @@ module mxe_core_regs
   assign serve = req_seen & ~ack;
   assign clear_flags = serve & req_write & (req_index == INDEX_FLAGS);
 
+  // The acknowledge follows the synchronized request and has no reset, so a
+  // core reset cannot drop it under a request that the hclk side may still
+  // be answering. The read data is therefore loaded once for each request
+  // and held from before the acknowledge rises until the request falls.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      ack <= 1'b0;
-    end else begin
-      ack <= req_seen;
-    end
+    ack <= req_seen;
   end
 
   // sticky flags; a new event wins over a clear in the same cycle
