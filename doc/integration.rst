@@ -6,22 +6,22 @@ Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place onc
 Release 1.6
 -----------
 
-Release 1.6 lays the tile and the top out again from the 1.4 RTL, with the flow's extraction made the one that sign-off uses, so every view except the LEF abstract is rebuilt and must be taken as a set. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off. The SPEF of the hand-off now comes from the same extraction as sign-off's, and the tile's Liberty views were written from it. On the released layout of 1.6 the mean insertion delay of ``clk`` is 523.2 ps at SS, 372.6 ps at TT and 285.6 ps at FF (1.5: 522.2, 371.0 and 283.9 ps), and that of ``hclk`` 71.6, 51.1 and 39.2 ps (1.5: 70.5, 50.5 and 38.8 ps). The registers that capture the operand, load and command inputs are clocked up to 39 ps ahead of the mean at SS, inside the 50 ps that the port budgets allow.
+Release 1.6 lays the tile and the top out again from the 1.4 RTL, with the flow's extraction made the one that sign-off uses, so every view except the LEF abstract is rebuilt and must be taken as a set. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off. The SPEF of the hand-off now comes from the same extraction as sign-off's, and the tile's Liberty views were written from it. The insertion delays of both clocks have changed, so rebalance your tree to those given under Clocks.
 
 Release 1.5
 -----------
 
-Release 1.5 is a new layout of the top from the 1.4 RTL, so its base layers are new and the masks of 1.4 cannot be reused. The function, registers, ports, pins and pin order, the outline, clocks, modes, budgets and the tile are those of 1.4. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off, so a floorplan and routing built for 1.4 take 1.5 unchanged; only its obstructions may differ. Every other view (GDS, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) is rebuilt from the new layout and must be taken as a set. The SDC of each mode no longer holds the 1.4 exception for a spare flop, because the write-data bit of ``FLAGS`` bit 4 is now an ordinary register under the handshake's exception. On the released layout of 1.5 the mean insertion delay of ``clk`` is 522.2 ps at SS, 371.0 ps at TT and 283.9 ps at FF (1.4: 541.0, 383.3 and 292.5 ps), and that of ``hclk`` 70.5, 50.5 and 38.8 ps (1.4: 67.7, 48.3 and 37.0 ps). Rebalance your tree to these figures. The registers that capture the operand, load and command inputs are clocked up to 41 ps ahead of the mean at SS, inside the 50 ps that the port budgets allow.
+Release 1.5 is a new layout of the top from the 1.4 RTL, so its base layers are new and the masks of 1.4 cannot be reused. The function, registers, ports, pins and pin order, the outline, clocks, modes, budgets and the tile are those of 1.4. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off, so a floorplan and routing built for 1.4 take 1.5 unchanged; only its obstructions may differ. Every other view (GDS, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) is rebuilt from the new layout and must be taken as a set. The SDC of each mode no longer holds the 1.4 exception for a spare flop, because the write-data bit of ``FLAGS`` bit 4 is now an ordinary register under the handshake's exception. The insertion delays of both clocks changed, so rebalance your tree to those of the release's ``beaulor_mxe_latency.txt``.
 
 Release 1.4
 -----------
 
-Release 1.4 adds ``FLAGS`` bit 4 ``STALL_WRAP``, which is set when ``STALL_CYCLES`` wraps and is cleared by writing 1, and ``ID`` reads 0x4D580306 (revision 0x03). The change was made in the metal layers alone on the 1.3 layout, so the base layers (every cell, its place and orientation, and the fill) are those of 1.3 and the masks of those layers can be reused. Ports, pins, pin order, outline, clocks, modes, budgets and the tile are unchanged, and the LEF is the same abstract. A write to ``FLAGS`` now reads ``hwdata[4]``, which is timed with the other AHB inputs under the same budget. The other views (GDS, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) are rebuilt from the patched layout and must be taken as a set. The SDC of each mode now includes one more exception, for the spare flop that holds the handshake's new write-data bit (``constraints/beaulor_mxe_eco.sdc``). On the released layout of 1.4 the LEF is byte for byte 1.3's, and the mean insertion delays are 1.3's at every corner (``clk`` 541.0, 383.3 and 292.5 ps at SS, TT and FF, ``hclk`` 67.7, 48.3 and 37.0 ps), since the change only moved two spare flops from one leaf of the strip's tree to another.
+Release 1.4 adds ``FLAGS`` bit 4 ``STALL_WRAP``, which is set when ``STALL_CYCLES`` wraps and is cleared by writing 1, and ``ID`` reads 0x4D580306 (revision 0x03). The change was made in the metal layers alone on the 1.3 layout, so the base layers (every cell, its place and orientation, and the fill) are those of 1.3 and the masks of those layers can be reused. Ports, pins, pin order, outline, clocks, modes, budgets and the tile are unchanged, and the LEF is 1.3's byte for byte. A write to ``FLAGS`` now reads ``hwdata[4]``, which is timed with the other AHB inputs under the same budget. The other views (GDS, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) are rebuilt from the patched layout and must be taken as a set. The SDC of each mode now includes one more exception, for the spare flop that holds the handshake's new write-data bit (``constraints/beaulor_mxe_eco.sdc``). The mean insertion delays are those of 1.3 at every corner, since the change only moved two spare flops from one leaf of the strip's tree to another.
 
 Release 1.3
 -----------
 
-Release 1.3 is a new layout of both levels from the 1.2 RTL, with spare cells placed in the tile and in the top, so that a later change can be made in the metal layers alone. The function, ports, pins and pin order, clocks, modes, budgets, the outline and the tile placement are those of 1.2, so a floorplan built for 1.2 takes 1.3 unchanged. Every view of the macro (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) is rebuilt from the new layout and must be taken as a set. The spare cells are counted in the netlists and the Vt record. Each spare flop sits on a clock leaf and a scan chain, so the chains are longer than in 1.2 and the insertion delays differ (below).
+Release 1.3 is a new layout of both levels from the 1.2 RTL, with spare cells placed in the tile and in the top, so that a later change can be made in the metal layers alone. The function, ports, pins and pin order, clocks, modes, budgets, the outline and the tile placement are those of 1.2, so a floorplan built for 1.2 takes 1.3 unchanged. Every view of the macro (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC and the latency and Vt records) is rebuilt from the new layout and must be taken as a set. The spare cells are counted in the netlists and the Vt record. Each spare flop sits on a clock leaf and a scan chain, so the chains are longer than in 1.2 and the insertion delays differ from 1.2's.
 
 Release 1.2
 -----------
@@ -120,7 +120,7 @@ The static IR drop limit is 3% of the supply per rail, counted from the bumps to
      - 1.0%
      - The crossings of the top's M8 straps with the tile's M5 straps
 
-No share is left for the SoC. The SoC must therefore hold the nominal supply at the bumps, and any drop in the package, the bumps or the redistribution layer counts against the SoC's own supply budget. On the released layout the analysis gave 1.70% at the top and 0.34% in the tile.
+No share is left for the SoC. The SoC must therefore hold the nominal supply at the bumps, and any drop in the package, the bumps or the redistribution layer counts against the SoC's own supply budget. On the released layout the analysis gave 1.70% at the top and 0.30% in the tile.
 
 Clocks
 ------
@@ -143,7 +143,7 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
 
-Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout of 1.3 the mean insertion delay of ``clk`` is 541.0 ps at SS, 383.3 ps at TT and 292.5 ps at FF (1.2: 546.7, 387.6 and 295.9 ps), and that of ``hclk`` 67.7 ps, 48.3 ps and 37.0 ps (1.2: 34.2, 25.0 and 19.8 ps), because the tree builder gave its 55 sinks, five of them spare flops, two levels of buffers where the 50 registers of 1.2 had one. The registers that capture the operand, load and command inputs are clocked about 40 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow; the budgets themselves are unchanged.
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout the mean insertion delay of ``clk`` is 523.2 ps at SS, 372.6 ps at TT and 285.6 ps at FF, and that of ``hclk`` 71.6, 51.1 and 39.2 ps. The registers that capture the operand, load and command inputs are clocked up to 39 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow.
 
 Resets
 ------
@@ -207,7 +207,7 @@ Every port is registered inside the macro. The budgets below are the delays outs
      - 2,000 ps
      - 2,000 ps
 
-Some ports are untimed on purpose in functional mode, and the models give them no arcs. ``scan_en`` is held at 0. ``scan_mode`` is not read inside the macro. ``cmd_data[10:8]``, ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and ``hwdata[31:2]`` are not read, and ``hresp`` is tied low (OKAY). ``scan_in`` and ``scan_out`` carry nothing in functional mode and are only bounded there (700 ps from ``scan_in``, one period to ``scan_out``). The models time ``scan_out`` as an ordinary output, because they leave out bounds that end at a port.
+Some ports are untimed on purpose in functional mode, and the models give them no arcs. ``scan_en`` is held at 0. ``scan_mode`` is not read inside the macro. ``cmd_data[10:8]``, ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and ``hwdata[31:5]`` are not read, and ``hresp`` is tied low (OKAY). ``scan_in`` and ``scan_out`` carry nothing in functional mode and are only bounded there (700 ps from ``scan_in``, one period to ``scan_out``). The models time ``scan_out`` as an ordinary output, because they leave out bounds that end at a port.
 
 Scan and test modes
 -------------------
@@ -226,7 +226,7 @@ The macro has 56 scan chains, from ``scan_in[55:0]`` to ``scan_out[55:0]``.
    * - 55
      - The top's ``hclk`` registers
 
-No chain holds more than 1,000 registers. On the released layout of 1.3 the tile's chains hold 824 registers each and the top's chains between 55 and 705, spare flops included. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
+No chain holds more than 1,000 registers. On the released layout the tile's chains hold 824 registers each and the top's chains between 54 and 705, spare flops included. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
 
 The constraints cover two modes, functional (``beaulor_mxe_func.sdc``, ``scan_en`` at 0) and scan shift (``beaulor_mxe_shift.sdc``, ``scan_en`` at 1). The timing models are of the functional mode. To time scan shift, use the netlists and parasitics with the shift SDC.
 
@@ -235,7 +235,7 @@ Vt mix and leakage
 
 Each level must have at most 28% SLVT cells and at least 30% RVT cells. ``make check-vt-mix`` counts them with ``scripts/vt_mix.py`` on the final netlists of both levels and reports the leakage of each level's own cells at TT, with the tiles left out of the top's figure. ``make handoff`` runs it on the layouts that it hands off and copies both reports into ``beaulor_mxe_vt_mix.txt``, so the figures there always belong to the delivered views. The macro's leakage is the top's figure plus 16 times the tile's.
 
-On the released layout, after Vt recovery, the tile has 2.4% SLVT and 84.5% RVT cells with 8.99 uW of leakage at TT, and the top's own cells 0.6% SLVT and 97.7% RVT with 12.23 uW, so the macro leaks 156.1 uW at TT in all. The hand-off file ``beaulor_mxe_vt_mix.txt`` holds the figures of the build it comes with.
+On the released layout, after Vt recovery, the tile has 2.1% SLVT and 86.2% RVT cells with 8.57 uW of leakage at TT, and the top's own cells 0.0% SLVT and 99.4% RVT with 6.82 uW, so the macro leaks 143.9 uW at TT in all. The hand-off file ``beaulor_mxe_vt_mix.txt`` holds the figures of the build it comes with.
 
 Checking the views
 ------------------

@@ -161,7 +161,7 @@ A row slice and a column slice share exactly one element when the column lies in
 Commands
 --------
 
-A command is accepted at a rising edge of ``clk`` at which ``cmd_valid`` and ``cmd_ready`` are both high. ``op_row`` and ``op_col`` are sampled at that edge for a MAC or MAC with STORE, and ``ld_data`` for a LOAD. They are ignored for other commands.
+A command is accepted at a rising edge of ``clk`` at which ``cmd_valid`` and ``cmd_ready`` are both high. ``op_row`` and ``op_col`` are sampled at that edge for a MAC or MAC with STORE, and ``ld_data`` for a LOAD. They are ignored for other commands. While ``cmd_ready`` is low, the core may change the command and its operands, or lower ``cmd_valid``.
 
 .. list-table:: Command word
    :header-rows: 1
@@ -287,12 +287,12 @@ A LOAD that does not overlap a running STORE of its tile is not held. Its beats 
 Command flow control
 --------------------
 
-The issue stage holds at most two accepted commands that are not yet issued. ``cmd_ready`` is a register. It is high in the cycle after an edge when, after that edge, at most one command is waiting, the engine is enabled (``CTRL.ENABLE`` as seen by the core domain) and the core domain is out of reset. So one command can be accepted in every cycle while nothing is held, and ``cmd_ready`` falls when a held command and one more wait. Setting ``CTRL.ENABLE`` to 0 only lowers ``cmd_ready``: commands that were accepted, and running STOREs, complete normally. The change reaches ``cmd_ready`` within 3 ``hclk`` cycles plus 4 ``clk`` cycles of the write's data phase.
+The issue stage holds at most two accepted commands that are not yet issued. ``cmd_ready`` is a register. It is high in the cycle after an edge when, after that edge, at most one command is waiting, the engine is enabled (``CTRL.ENABLE`` as seen by the core domain) and the core domain is out of reset. So one command can be accepted in every cycle while nothing is held, and ``cmd_ready`` falls when a held command and one more wait. Setting ``CTRL.ENABLE`` to 0 only lowers ``cmd_ready``: commands that were accepted, and running STOREs, complete normally. The change reaches ``cmd_ready`` within 3 ``hclk`` cycles plus 4 ``clk`` cycles of the end of the write's data phase.
 
 Register block
 --------------
 
-The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transfer is taken in an address phase with ``hsel``, ``htrans[1]`` and ``hready`` high. Registers are 32 bits wide and addressed by ``haddr[11:2]``; every access is treated as a word access whatever ``hsize`` says. ``hresp`` is always OKAY. Unmapped addresses read as 0 and ignore writes, with no wait state. Writes to read-only registers are ignored.
+The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transfer is taken in an address phase with ``hsel``, ``htrans[1]`` and ``hready`` high. Registers are 32 bits wide and addressed by ``haddr[11:2]``; every access is treated as a word access whatever ``hsize`` says. ``hresp`` is always OKAY, and ``hreadyout`` is low only in the wait states of a transfer to a core-domain register (0x010 to 0x024). Unmapped addresses read as 0 and ignore writes, with no wait state. Writes to read-only registers are ignored. Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +348,9 @@ The register block is an AHB-Lite slave on ``hclk`` with a 4 KB window. A transf
      - 0
      - Cycles in which ``cmd_valid`` was high and ``cmd_ready`` low
 
-``ID``, ``CTRL`` and ``STATUS`` are held on ``hclk`` and answer with no wait state. The registers from 0x010 to 0x024 are held on ``clk``. An access to them is carried to the core domain by a request and acknowledge handshake, and ``hreadyout`` is low until the answer returns. A read returns a snapshot of the register taken in the core domain after the request arrived. A write to ``FLAGS`` clears its bits there. With both clocks at their nominal frequencies an access completes within 12 ``hclk`` cycles. While ``STATUS.CORE_RESET`` is 1 an access to these registers completes within 3 ``hclk`` cycles, reads return 0 and writes are ignored.
+``ID``, ``CTRL`` and ``STATUS`` are held on ``hclk`` and answer with no wait state. The registers from 0x010 to 0x024 are held on ``clk``. An access to them is carried to the core domain by a request and acknowledge handshake, and ``hreadyout`` is low until the answer returns. A read returns a snapshot of the register taken in the core domain after the request arrived. A write to ``FLAGS`` clears its bits there. The two clocks may run at any ratio up to their nominal frequencies, and ``hclk`` may stop between transfers. At the nominal frequencies an access completes within 12 ``hclk`` cycles. While ``STATUS.CORE_RESET`` is 1 an access to these registers completes within 3 ``hclk`` cycles, reads return 0 and writes are ignored.
 
-Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. A read and a write of ``FLAGS`` that the core domain serves at the same ``clk`` edge act at that edge: the read returns the flags as they were before it, and the write clears them there, so an event at that edge is kept and is seen by the next read. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``SAT_ACC0`` and ``SAT_ACC1`` by a saturating update of accumulator tile 0 or 1 alone, and ``DROPPED`` by any dropped command. In a double-buffered program you can therefore tell whether the tile that is being drained or the one that is accumulating saturated. For one update, ``SATURATED`` and the tile's ``SAT_ACC0`` or ``SAT_ACC1`` are set at the same edge. ``STALL_WRAP`` is set by the edge at which ``STALL_CYCLES`` goes from 0xFFFFFFFF to 0, and the counter counts on from 0. At 1.0 GHz the counter wraps every 4.29 s, so a monitor that reads it less often can tell a long stall from a short one by this flag. A counter or flag changes at most 4 cycles after the event that it records. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
+Flags and counters are cleared by a reset of ``rst_n``. An event in the same cycle as a write that clears its flag leaves the flag set. A read and a write of ``FLAGS`` that the core domain serves at the same ``clk`` edge act at that edge: the read returns the flags as they were before it, and the write clears them there, so an event at that edge is kept and is seen by the next read. Counters are 32 bits and wrap. ``SATURATED`` is set by any saturating update, ``SAT_ACC0`` and ``SAT_ACC1`` by a saturating update of accumulator tile 0 or 1 alone, and ``DROPPED`` by any dropped command. In a double-buffered program you can therefore tell whether the tile that is being drained or the one that is accumulating saturated. For one update, ``SATURATED`` and the tile's ``SAT_ACC0`` or ``SAT_ACC1`` are set at the same edge. ``STALL_WRAP`` is set by the edge at which ``STALL_CYCLES`` goes from 0xFFFFFFFF to 0, and the counter counts on from 0. At 1.0 GHz the counter wraps every 4.29 s, so a monitor that reads it less often can tell a long stall from a short one by this flag. A counter or flag changes at most 4 cycles after the event that it records. A MAC, LOAD or dropped command is recorded at its issue edge, and a store beat at the edge from which it is driven. ``STALL_CYCLES`` counts only cycles in which the core domain is out of reset.
 
 Resets
 ------
@@ -358,9 +358,9 @@ Resets
 ``rst_n`` resets the core domain. It may fall and rise at any time, and must stay low for at least 4 cycles of ``clk`` and 4 cycles of ``hclk``. It is synchronized to ``clk`` by two registers, in both directions, so every output of the core domain changes only at a rising edge of ``clk``. Let E be the first edge at which the synchronizer's second register holds the reset (2 or 3 edges after ``rst_n`` falls).
 
 * ``cmd_ready`` and ``st_valid`` are low from edge E.
-* The rest of the core domain is reset at edge E + 2. Every command accepted before that edge, which includes a command accepted at edge E, is discarded with its store beats, whether or not it has been issued. Flags and counters are cleared.
-* After ``rst_n`` rises, ``cmd_ready`` rises within 4 edges (when ``ENABLE`` is 1), never before the core domain is out of reset. A command accepted at the first edge at which ``cmd_ready`` is high is executed normally.
-* On ``hclk``, ``STATUS.CORE_RESET`` follows ``rst_n`` through a two-register synchronizer. A handshake that is in progress when ``rst_n`` falls completes with either the register's value or 0. The handshake restarts cleanly after the reset.
+* The rest of the core domain is reset at edge E + 2. A MAC or LOAD that writes at edge E + 2 or earlier takes effect. Every later write is discarded, and so is every store beat that would be driven from edge E on, so a command accepted at edge E has no effect. Flags and counters are cleared.
+* After ``rst_n`` rises, the core domain leaves reset at the third or fourth ``clk`` edge, and ``cmd_ready`` rises at that edge when ``ENABLE`` is 1. A command accepted at the first edge at which ``cmd_ready`` is high is executed normally.
+* On ``hclk``, ``STATUS.CORE_RESET`` follows ``rst_n`` through a two-register synchronizer. A handshake that is in progress when ``rst_n`` falls completes, with either the register's value or 0, at most 5 ``hclk`` cycles after the fall. The handshake restarts cleanly after the reset.
 * The register block on ``hclk`` (``CTRL`` included) is not affected.
 
 ``hresetn`` resets the register block on ``hclk``. It is a synchronous reset sampled on ``hclk``, released on a rising edge of ``hclk`` as AHB-Lite requires, and must stay low for at least 2 cycles of ``hclk``.
@@ -368,7 +368,7 @@ Resets
 * From the first edge at which it is sampled low, ``hreadyout`` is high and ``hresp`` is OKAY, and no transfer is taken.
 * ``CTRL`` returns to its reset value, so ``ENABLE`` becomes 1. A write to ``FLAGS`` whose handshake was in progress may or may not take effect.
 * The core domain is not affected: accepted commands and running STOREs continue, and counters keep counting.
-* A transfer whose address phase is in the first cycle after ``hresetn`` rises is taken normally. A first access to a core-domain register may take up to 4 more ``hclk`` cycles while the previous handshake settles.
+* A transfer whose address phase is in the first cycle after ``hresetn`` rises is taken normally. At the nominal frequencies a first access to a core-domain register may take up to 4 more ``hclk`` cycles while the previous handshake settles.
 
 Both resets may be asserted together, in any order and overlap.
 
