@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers who had no part in it, and again later on the clocking and reset rules. Each row gives a case that failed on the plan as it then stood, the fix now in the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it. Bench runs are named by their plusargs (``test=hazards``).
 
-The last rows come from release 1.6, which brings the flow's timing in line with sign-off's and sets the testbench's clocks apart. The rows before them come from release 1.5, which lays the top out again from the 1.4 RTL to recover hold buffers and leakage: hold repair after the clock trim on the routed layout, a hold margin derived from the extracted layout, Vt recovery, the abstract kept and the spare assignment. The rows before them come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
+The last row comes from release 1.7, which keeps the read data of a core-register read still through a core reset. The rows before it come from release 1.6, which brings the flow's timing in line with sign-off's and sets the testbench's clocks apart. The rows before them come from release 1.5, which lays the top out again from the 1.4 RTL to recover hold buffers and leakage: hold repair after the clock trim on the routed layout, a hold margin derived from the extracted layout, Vt recovery, the abstract kept and the spare assignment. The rows before them come from the release 1.4 change request, which adds ``FLAGS`` bit 4 ``STALL_WRAP`` and raises the ``ID`` revision to 0x03, made in the metal layers alone on the spare cells of the 1.3 layout. The rows on spare cells before them come from the release 1.3 plan, which places spares in both levels so that a later change can be made in the metal layers alone. The rows before them come from the release 1.2 change request, which adds the per-tile saturation flags ``SAT_ACC0`` and ``SAT_ACC1`` and raises the ``ID`` revision to 0x02. Where a mutant of ``scripts/flag_mutants.py`` shows the failing case, it is named in the last column, and the bench runs were seen to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The last rows come from release 1.6, which brings the flow's timing in line with
      - Bench run ``test=workload`` asserts that ``cmd_ready`` never falls and that every beat arrives at its predicted edge. Bench run ``test=hazards`` checks the issue edge of each held command against the interface's bounds.
    * - ``cmd_ready`` as a synchronously reset register stays high for up to a cycle after ``rst_n`` falls, so the core retires a command at the edge that clears the issue queue.
      - Serious
-     - Superseded by the row on asynchronous outputs below. ``cmd_ready`` falls one edge before the core domain is reset, so a command taken at that edge was accepted while the logic ran and is discarded with the rest of the pipeline, as the interface states.
+     - Superseded by the row on asynchronous outputs below. ``cmd_ready`` falls one edge before the core domain is reset, so a command taken at that edge was accepted while the logic ran and has no effect, as the interface states.
      - Bench run ``test=reset_core``: ``rst_n`` asserted at several phases in mid-traffic, with no handshake after the reset reaches ``cmd_ready`` and no store beat valid.
    * - With a synchronizer on ``hresetn``, an AHB write in the first cycle after release is answered OKAY and ignored.
      - Serious
@@ -185,3 +185,7 @@ The last rows come from release 1.6, which brings the flow's timing in line with
      - Minor
      - The check judges paths between registers and reports port paths only, since sign-off holds the port budgets. It now reads the parasitics first, as sign-off and the review cases' session do (``scripts/flat_timing.tcl``).
      - The same check on the same layout with the parasitics read first, in the release run of ``make signoff`` at 3b6c8a6: hold over all paths +9.3 ps, equal to the worst path between registers and to sign-off's slack at that endpoint (runs/correlation_1_6.rst).
+   * - A core reset during a read of a core-domain register clears the acknowledge while the synchronized request is still high, because the ``hclk`` side sees ``rst_n`` later through its own synchronizer. The core domain then serves the request again and loads the read data from the cleared registers at the ``clk`` edge before the ``hclk`` edge that copies it into ``hrdata``, so a read can return bits of both values or go metastable, and the ``held_read`` exception and the qualified crossing no longer hold. No port-level check sees it in a simulation without delays.
+     - Serious
+     - The acknowledge has no reset and follows the synchronized request, so the read data is loaded once for each request and stays still until the request falls (rtl/mxe_core_regs.sv).
+     - ``make check-read-hold``: reads of a nonzero ``STALL_CYCLES`` with ``rst_n`` falling 2.0 to 3.5 ns after the acknowledge rises, four times over, with the read data watched from the acknowledge's rise to the request's fall. On the 1.6 RTL 45 of 124 reads changed it. ``make check-read-hold-bad`` gives the acknowledge its reset back and must fail.
