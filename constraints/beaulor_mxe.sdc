@@ -63,6 +63,18 @@ source /opt/signoff/sdc.tcl
 set at_clk [at_mean_arrival clk]
 set at_hclk [at_mean_arrival hclk]
 
+# Input hold margin of the flow
+# Each budget counts from the register nearest the mean clock arrival, which
+# every timing session picks for itself. Registers that lie that near the
+# mean at one corner differ by up to 10 ps at FF, so a session with other
+# parasitics or corners can pick one that moves every input hold path by as
+# much. The flow therefore times input hold 10 ps tighter than sign-off.
+if {$top_mode eq "flow"} {
+    set input_hold_delay -10
+} else {
+    set input_hold_delay 0
+}
+
 # Core clock ports
 # In shift mode every port gets 2000 ps of the tester's cycle.
 if {$top_mode eq "shift"} {
@@ -75,11 +87,11 @@ if {$top_mode eq "shift"} {
     set store_budget 380
 }
 set_input_delay {*}$at_clk -max $command_budget $command_inputs
-set_input_delay {*}$at_clk -min 0 $command_inputs
+set_input_delay {*}$at_clk -min $input_hold_delay $command_inputs
 set_output_delay {*}$at_clk -max $command_budget $command_outputs
 set_output_delay {*}$at_clk -min 0 $command_outputs
 set_input_delay {*}$at_clk -max $operand_budget $operand_inputs
-set_input_delay {*}$at_clk -min 0 $operand_inputs
+set_input_delay {*}$at_clk -min $input_hold_delay $operand_inputs
 set_output_delay {*}$at_clk -max $store_budget $store_outputs
 set_output_delay {*}$at_clk -min 0 $store_outputs
 
@@ -104,6 +116,8 @@ if {$top_mode eq "shift"} {
     # clock pin at SS. scan_en is constant in both sign-off modes.
     set_input_delay {*}$at_clk 0 $scan_inputs
     set_input_delay {*}$at_hclk 0 $hclk_scan_input
+    set_input_delay {*}$at_clk -min $input_hold_delay $scan_inputs
+    set_input_delay {*}$at_hclk -min $input_hold_delay $hclk_scan_input
     set_max_delay 700 -from [get_ports scan_in*]
     set_max_delay -ignore_clock_latency $clk_period -to [get_ports scan_out*]
     set_min_delay 0 -to [get_ports scan_out*]
@@ -126,7 +140,7 @@ if {$top_mode eq "shift"} {
     set ahb_budget 1100
 }
 set_input_delay {*}$at_hclk -max $ahb_budget $ahb_inputs
-set_input_delay {*}$at_hclk -min 0 $ahb_inputs
+set_input_delay {*}$at_hclk -min $input_hold_delay $ahb_inputs
 set_output_delay {*}$at_hclk -max $ahb_budget $ahb_outputs
 set_output_delay {*}$at_hclk -min 0 $ahb_outputs
 
