@@ -711,7 +711,16 @@ def fit(args, level, lines, failures):
     print(f"spare_cells: reading {args.patch}", flush=True)
     cells, changed = patch_cells(args.patch)
 
-    # Locate the base-layout endpoints
+    # Registers by their name without the kind suffix of synthesis
+    registers = {}
+    renamed = set()
+    for component, item in components.items():
+        if "$" in component and REGISTER.match(item["master"]):
+            registers.setdefault(component.split("$", 1)[0], []).append(component)
+
+    # Locate the base-layout endpoints. A register whose kind changed since
+    # the patch was written (a reset taken off, say) keeps its name but not
+    # its suffix, so it is found by the name alone where that is unique.
     def endpoint(kind, name, pin, where):
         if kind == "port":
             item = design["pins"].get(name)
@@ -719,6 +728,13 @@ def fit(args, level, lines, failures):
                 raise CheckError(f"{where}: port {name} is not a placed pin of the DEF")
             return item["location"]
         item = components.get(name)
+        if item is None and kind == "reg" and "$" in name:
+            found = registers.get(name.split("$", 1)[0], [])
+            if len(found) == 1:
+                if name not in renamed:
+                    renamed.add(name)
+                    say(lines, f"register {name} of the patch taken as {found[0]}")
+                item = components[found[0]]
         if item is None or item["location"] is None:
             label = {"reg": "patch register", "macro": "patch macro", "gate": "patch gate"}[kind]
             raise CheckError(f"{where}: {label} {name} is not in the DEF")

@@ -92,11 +92,12 @@ PATCH_REGISTERS = [
 # With a fit radius of 20 um, eco_cell_1 can take the AND3 of spare_g00 or
 # spare_g01 and is nearer to spare_g00, and eco_cell_2 can take only the one
 # of spare_g00, so a nearest-first pass in patch order leaves eco_cell_2
-# without a spare.
+# without a spare. eco_cell_1 names u_regs.flag with another kind suffix, as
+# a patch written before a register lost its reset does.
 PATCH_CELLS = [
     "{eco_cell_0 INVx1_ASAP7_75t_R {A {reg {u_regs.data[0]$_DFF_P_} QN} Y {eco_net_0}}}",
     "{eco_cell_1 AND3x1_ASAP7_75t_R {A {reg {u_regs.data[1]$_DFF_P_} QN} B {reg {u_regs.data[0]$_DFF_P_} QN} "
-    "C {reg {u_regs.flag$_DFF_P_} QN} Y {eco_net_1}}}",
+    "C {reg {u_regs.flag$_SDFF_PP0_} QN} Y {eco_net_1}}}",
     "{eco_cell_2 AND4x1_ASAP7_75t_R {A {eco_net_0} B {port {din[0]}} C {port {din[1]}} "
     "D {reg {u_regs.data[0]$_DFF_P_} QN} Y {eco_net_2}}}",
     "{eco_cell_3 NOR2x1_ASAP7_75t_R {A {eco_net_5} B {gate {u_logic_0} Y} Y {eco_net_3}}}",
