@@ -147,8 +147,9 @@ check-hold-breakdown-bad-inputs:
 
 # Hold margin: the fall of hold slack at FF on the endpoints that the routed
 # repair padded, from its own view to the flow's final extraction and to
-# sign-off's (read from sign-off's timing table). Scan enables are held at 0
-# in sign-off's functional mode, so they are left out there.
+# sign-off's (read from sign-off's timing table). Scan enables, the flops'
+# SE pins and the tiles' scan_en pins, are held at 0 in sign-off's functional
+# mode, so they are left out there.
 HOLD_MARGIN_REPORTS := $(TOP_LAYOUT)/reports/asap7/beaulor_mxe/base
 HOLD_MARGIN_SIGNOFF ?= $(BUILD)/signoff/beaulor_mxe/timing/func/FF/sta.tsv
 
@@ -163,7 +164,7 @@ hold-margin:
 	    > $(HOLD_BREAKDOWN_OUT)/hold_signoff_ff.txt
 	python3 scripts/hold_margin.py --before $(HOLD_MARGIN_REPORTS)/hold_routed_before_repair.txt \
 	    --after $(HOLD_MARGIN_REPORTS)/hold_routed_after_repair.txt --extracted $(HOLD_BREAKDOWN_OUT)/hold_signoff_ff.txt \
-	    --margin $(HOLD_BREAKDOWN_HOLD_MARGIN) --untimed '/SE$$' --report $(HOLD_BREAKDOWN_OUT)/hold_margin_signoff.txt
+	    --margin $(HOLD_BREAKDOWN_HOLD_MARGIN) --untimed '/(SE|scan_en)$$' --report $(HOLD_BREAKDOWN_OUT)/hold_margin_signoff.txt
 
 # The margin report on bad inputs: an unparsed line, and a padded endpoint
 # that the extracted record lacks
