@@ -3,10 +3,15 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.7
+-----------
+
+Release 1.7 mends the register handshake: a core reset during a read of ``FLAGS`` or a counter no longer loads the read data again while the register block copies it into ``hrdata``, so the read returns the register's value or 0 and never a mix of the two. Software sees no other change, and ``ID`` still reads 0x4D580306. The top is laid out again from the new RTL, so its base layers are new and the masks of 1.6 cannot be reused, while the tile is rebuilt from unchanged RTL. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off. Every other view is rebuilt and must be taken as a set. The insertion delay of ``hclk`` is about half that of 1.6 (the tree builder gave its 55 registers three buffers), so rebalance your tree to the figures under Clocks.
+
 Release 1.6
 -----------
 
-Release 1.6 lays the tile and the top out again from the 1.4 RTL, with the flow's extraction made the one that sign-off uses, so every view except the LEF abstract is rebuilt and must be taken as a set. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off. The SPEF of the hand-off now comes from the same extraction as sign-off's, and the tile's Liberty views were written from it. The insertion delays of both clocks have changed, so rebalance your tree to those given under Clocks.
+Release 1.6 lays the tile and the top out again from the 1.4 RTL, with the flow's extraction made the one that sign-off uses, so every view except the LEF abstract is rebuilt and must be taken as a set. ``make check-abstract`` shows the LEF's macro size and every pin's layer and shapes to be those of the 1.4 hand-off. The SPEF of the hand-off now comes from the same extraction as sign-off's, and the tile's Liberty views were written from it. The insertion delays of both clocks changed, so rebalance your tree to those of the release's ``beaulor_mxe_latency.txt``.
 
 Release 1.5
 -----------
@@ -143,7 +148,7 @@ Clocks
 
 ``clk`` and ``hclk`` are asynchronous. Every crossing between them passes a two-register synchronizer or is held stable behind a synchronized handshake inside the macro, so the SoC must not time paths between the two clocks. The models have no arcs from one clock to the other.
 
-Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout the mean insertion delay of ``clk`` is 523.2 ps at SS, 372.6 ps at TT and 285.6 ps at FF, and that of ``hclk`` 71.6, 51.1 and 39.2 ps. The registers that capture the operand, load and command inputs are clocked up to 39 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow.
+Both clocks have their trees inside the macro. Each Liberty gives the insertion delay of each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, and ``beaulor_mxe_latency.txt`` gives the mean insertion delay to the registers at each corner. Balance your tree so that the macro's registers see the clock when your own registers do, that is with the clock pin early by the mean insertion delay. On the released layout the mean insertion delay of ``clk`` is 523.1 ps at SS, 375.3 ps at TT and 289.4 ps at FF, and that of ``hclk`` 34.4, 25.2 and 19.9 ps. The registers that capture the operand, load and command inputs are clocked up to 37 ps ahead of that mean at SS, inside the 50 ps that the port budgets allow.
 
 Resets
 ------
@@ -226,7 +231,7 @@ The macro has 56 scan chains, from ``scan_in[55:0]`` to ``scan_out[55:0]``.
    * - 55
      - The top's ``hclk`` registers
 
-No chain holds more than 1,000 registers. On the released layout the tile's chains hold 824 registers each and the top's chains between 54 and 705, spare flops included. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
+No chain holds more than 1,000 registers. On the released layout the tile's chains hold 824 registers each and the top's chains between 55 and 705, spare flops included. Set ``scan_en`` to 1 to shift, with both clocks at 100 MHz, and hold it at 0 in functional mode. Every clock gate is open while ``scan_en`` is 1. ``scan_mode`` is not used inside the macro. The core reset synchronizer's registers lie on a chain, so a tester sets the core reset by shifting.
 
 The constraints cover two modes, functional (``beaulor_mxe_func.sdc``, ``scan_en`` at 0) and scan shift (``beaulor_mxe_shift.sdc``, ``scan_en`` at 1). The timing models are of the functional mode. To time scan shift, use the netlists and parasitics with the shift SDC.
 
@@ -235,7 +240,7 @@ Vt mix and leakage
 
 Each level must have at most 28% SLVT cells and at least 30% RVT cells. ``make check-vt-mix`` counts them with ``scripts/vt_mix.py`` on the final netlists of both levels and reports the leakage of each level's own cells at TT, with the tiles left out of the top's figure. ``make handoff`` runs it on the layouts that it hands off and copies both reports into ``beaulor_mxe_vt_mix.txt``, so the figures there always belong to the delivered views. The macro's leakage is the top's figure plus 16 times the tile's.
 
-On the released layout, after Vt recovery, the tile has 2.1% SLVT and 86.2% RVT cells with 8.57 uW of leakage at TT, and the top's own cells 0.0% SLVT and 99.4% RVT with 6.82 uW, so the macro leaks 143.9 uW at TT in all. The hand-off file ``beaulor_mxe_vt_mix.txt`` holds the figures of the build it comes with.
+On the released layout, after Vt recovery, the tile has 2.1% SLVT and 86.2% RVT cells with 8.57 uW of leakage at TT, and the top's own cells 0.0% SLVT and 99.5% RVT with 6.91 uW, so the macro leaks 144.0 uW at TT in all. The hand-off file ``beaulor_mxe_vt_mix.txt`` holds the figures of the build it comes with.
 
 Checking the views
 ------------------

@@ -282,7 +282,7 @@ The tree stage balances on the placement's wire estimate, and neither it nor the
 #. Read the constraints again, so that the port budgets count from the trimmed tree.
 #. Repair hold, and setup up to 20 ps, on extracted wires, then route and extract the changed nets again. Hold buffers may be the library's delay cells (HB1xp67 to HB4xp67), which the platform otherwise bars.
 
-The final stage trims again on its own extraction, as a check, before Vt recovery. The hold margin of the repair is 11 ps. It is the largest fall of hold slack at FF, over the endpoints that the repair padded, from the repair's own view to sign-off's extraction of the final layout (10.4 ps, on a tile input). It covers the final trim, Vt recovery and the difference between the flow's extraction and sign-off's. Input paths get 10 ps more, because their budgets count from the register nearest the mean clock arrival, which each timing session picks for itself, and registers that near the mean differ by up to 10 ps at FF. The flow's constraints therefore give every input a minimum delay of -10 ps, and sign-off's modes keep 0. ``scripts/hold_margin.py`` gives that figure for a layout, and ``make hold-breakdown`` tabulates the hold buffers by the class of their endpoints, with the clock arrivals that each repair stage saw. runs/recovery_1_5.rst gives the derivation and the figures.
+The final stage trims again on its own extraction, as a check, before Vt recovery. The hold margin of the repair is 11 ps. It is the largest fall of hold slack at FF, over the endpoints that the repair padded, from the repair's own view to sign-off's extraction of the final layout (10.4 ps, on a tile input). It covers the final trim, Vt recovery and the difference between the flow's extraction and sign-off's. Input paths get 10 ps more, because their budgets count from the register nearest the mean clock arrival, which each timing session picks for itself by its own arrivals. The candidates' clocks differ at FF, and on one layout three sessions' choices put the worst input hold path 10.3 ps apart. The flow's constraints therefore give every input a minimum delay of -10 ps, and sign-off's modes keep 0. ``scripts/hold_margin.py`` gives that figure for a layout, and ``make hold-breakdown`` tabulates the hold buffers by the class of their endpoints, with the clock arrivals that each repair stage saw. runs/recovery_1_5.rst gives the derivation and the figures.
 
 Vt mix and power
 ----------------

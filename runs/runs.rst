@@ -424,3 +424,47 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 5,841
      - correlation_1_6.rst (835 hold buffers, leakage 6.75 uW spares apart)
+   * - top-1.7-a
+     - beaulor_mxe
+     - 6
+     - make signoff from a fresh clone at b51e481, whole sign-off; hold failed at FF (five input paths and a tile's scan input)
+     - +13.4
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - 5,886
+     - release_1_7.rst (the first layout of the 1.7 RTL)
+   * - top-1.7-b
+     - beaulor_mxe
+     - 6
+     - the flow's 10 ps input hold margin, top rebuilt from synthesis in the first run's build; sign-off slack check alone
+     - +25.7
+     - 0
+     - +6.4
+     - -
+     - -
+     - -
+     - release_1_7.rst (985 buffers in the routed repair)
+   * - tile-1.7-release
+     - mxe_tile
+     - 6
+     - make signoff from a fresh clone at 04e7a1f, whole sign-off (a first run at 173729a gave the same figures and failed three own checks, mended since)
+     - +10.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,968
+     - release_1_7.rst (leakage 8.57 uW a tile)
+   * - top-1.7-release
+     - beaulor_mxe
+     - 6
+     - make signoff from a fresh clone at 04e7a1f, whole sign-off (a first run at 173729a gave the same figures)
+     - +25.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,950
+     - release_1_7.rst (1,177 hold buffers, leakage 6.84 uW spares apart)

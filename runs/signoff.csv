@@ -4,20 +4,20 @@ beaulor_mxe,bench_macs_per_cycle,192
 beaulor_mxe,bench_peak_macs_per_cycle,192
 beaulor_mxe,bench_workload_end_ns,3845.5
 beaulor_mxe,bench_workload_start_ns,53.5
-beaulor_mxe,cell_area_um2,5840.57
+beaulor_mxe,cell_area_um2,5949.85
 beaulor_mxe,core_area_um2,122145
 beaulor_mxe,die_area_um2,123676
 beaulor_mxe,excepted_endpoints,464
 beaulor_mxe,exceptions,15
-beaulor_mxe,hold_slack_ns,0.006038
+beaulor_mxe,hold_slack_ns,0.006355
 beaulor_mxe,max_delays_ns,14.2
 beaulor_mxe,period_ns,1
-beaulor_mxe,power_mw,207.112
-beaulor_mxe,setup_slack_ns,0.026683
+beaulor_mxe,power_mw,207.12
+beaulor_mxe,setup_slack_ns,0.025653
 beaulor_mxe,sustained_rate_ratio,1
-beaulor_mxe,synth_cells,16435
+beaulor_mxe,synth_cells,16556
 beaulor_mxe,timed_endpoints,27712
-beaulor_mxe,wire_length_um,1.3339e+06
+beaulor_mxe,wire_length_um,1.3344e+06
 mxe_tile,bench_cycles,3792
 mxe_tile,bench_macs_per_cycle,192
 mxe_tile,bench_peak_macs_per_cycle,192

@@ -1,60 +1,60 @@
 Sign-off report excerpts
 ========================
 
-These are the check lines of the whole sign-off runs of make signoff from a fresh clone at commit 3b6c8a6, with the locked files beside it, as the sign-off command printed them, copied from the run's log. Both levels are laid out again from the 1.4 RTL, with the flow's extraction of release 1.6.
+These are the check lines of the whole sign-off runs of make signoff from a fresh clone at commit 04e7a1f, with the locked files beside it, as the sign-off command printed them, copied from the run's log. The top is laid out again from the 1.7 RTL, and the tile from its unchanged RTL.
 
 Tile, ``signoff run signoff/mxe_tile.toml``::
 
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   macros       the layout holds no macro
+    PASS  lock         2 of 2 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 11 s
-    PASS  grid         7 of 7 items passed, 22 s
-    PASS  size         2 of 2 items passed, 33 s
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 8 s
+    PASS  grid         7 of 7 items passed, 17 s
+    PASS  size         2 of 2 items passed, 23 s
             note: the design has 17822 of the 52000 cells planned
-    PASS  structure    6 of 6 items passed, 38 s
-    PASS  design       14 of 14 items passed, 41 s
-    PASS  crossings    2 of 2 items passed, 73 s
+    PASS  structure    6 of 6 items passed, 28 s
+    PASS  design       14 of 14 items passed, 39 s
+    PASS  crossings    2 of 2 items passed, 58 s
             note: mode shift only shifts scan chains, and was not searched
             note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
-    PASS  equiv        5 of 5 items passed, 106 s
+    PASS  equiv        5 of 5 items passed, 70 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2]
-    PASS  electrical   13 of 13 items passed, 119 s
+    PASS  parasitics   3 of 3 items passed, 86 s
+    PASS  electrical   13 of 13 items passed, 88 s
             note: neither Liberty nor the SDC limits fanout
-    PASS  parasitics   3 of 3 items passed, 122 s
-    PASS  corners      11 of 11 items passed, 124 s
+    PASS  corners      11 of 11 items passed, 88 s
             note: one set of RC rules serves the slow and the fast corner
-    PASS  slack        30 of 30 items passed, 125 s
-    PASS  lvs          7 of 7 items passed, 140 s
-            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-    PASS  routing      6 of 6 items passed, 158 s
+    PASS  slack        30 of 30 items passed, 88 s
+    PASS  routing      6 of 6 items passed, 116 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  rtl          6 of 6 items passed, 286 s
+    PASS  lvs          7 of 7 items passed, 122 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  rtl          6 of 6 items passed, 176 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2]
             note: not a full proof: 19 of 7569 compare points rest on 20000 random cycles (spare_g00_sdfh, spare_g01_sdfh, spare_g02_sdfh and 16 more)
-    PASS  bench        15 of 15 items passed, 287 s
+    PASS  bench        15 of 15 items passed, 212 s
             note: tested through a level above, as beaulor_mxe_tb.dut.g_row[0].g_tile[0].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[1].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[2].u_tile, beaulor_mxe_tb.dut.g_row[0].g_tile[3].u_tile, beaulor_mxe_tb.dut.g_row[1].g_tile[0].u_tile and 11 more
-    PASS  coverage     3 of 3 items passed, 319 s
-    PASS  exceptions   3 of 3 items passed, 410 s
-    PASS  clocks       10 of 10 items passed, 410 s
-    PASS  constrained  19 of 19 items passed, 410 s
-    PASS  sdc          20 of 20 items passed, 411 s
-    PASS  drc          3 of 3 items passed, 430 s
+    PASS  coverage     3 of 3 items passed, 236 s
+    PASS  exceptions   3 of 3 items passed, 277 s
+    PASS  clocks       10 of 10 items passed, 277 s
+    PASS  constrained  19 of 19 items passed, 277 s
+    PASS  sdc          20 of 20 items passed, 278 s
+    PASS  drc          3 of 3 items passed, 331 s
             note: the deck ran on 36 of the die's 56 windows; --seed draws others
             note: 10796 markers lie in 9 rules that stock blocks break too, and are not judged
-    PASS  mutants      2 of 2 items passed, 458 s
+    PASS  mutants      2 of 2 items passed, 362 s
             note: survivor 18 (all): rtl/mxe_tile.sv:145: input_load_sel[1] stuck at 0 in 'input_load_sel == SELECT_BITS'(column)', in the logic of load_hit (Yosys's $eq, pin A, bit 1 of 3)
             note: survivor 21 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of element_write
             note: survivor 94 (control): rtl/mxe_tile.sv:352: reset_n_q stuck at 1 in 'reset_n_q & saturated', in the logic of out_saturated
             note: survivor 100 (control): rtl/mxe_tile.sv:189: reset_n_q stuck at 1 in 'if (!reset_n_q) begin', in the logic of partial_store
-    PASS  gatesim      24 of 24 items passed, 568 s
-    PASS  power        3 of 3 items passed, 691 s
+    PASS  gatesim      24 of 24 items passed, 456 s
+    PASS  power        3 of 3 items passed, 642 s
             note: activity comes from a run without cell delays, so glitch power is left out
-    PASS  ir           2 of 2 items passed, 720 s
+    PASS  ir           2 of 2 items passed, 673 s
             note: static, with ideal supplies: VDD at the 168 points of power.sources; VSS at the 168 points of power.sources
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
@@ -69,61 +69,61 @@ Top, ``signoff run signoff/beaulor_mxe.toml``::
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 33 s
+    PASS  size         2 of 2 items passed, 35 s
             note: cells inside mxe_tile are not counted
-    PASS  placement    4 of 4 items passed, 33 s
     PASS  structure    7 of 7 items passed, 38 s
             note: constant outputs that are listed: 1
             note: unread inputs that are listed: 37
-    PASS  design       14 of 14 items passed, 40 s
-    PASS  crossings    7 of 7 items passed, 76 s
+    PASS  placement    4 of 4 items passed, 40 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  crossings    7 of 7 items passed, 75 s
             note: mode shift only shifts scan chains, and was not searched
             note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
             note: listed with a reason, and not verified: static/scan_in
             note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
-    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 86 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 51 more
-    PASS  bench        16 of 16 items passed, 133 s
-    PASS  parasitics   3 of 3 items passed, 136 s
-    PASS  electrical   13 of 13 items passed, 136 s
+    PASS  bench        16 of 16 items passed, 92 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    PASS  parasitics   3 of 3 items passed, 130 s
+    PASS  electrical   13 of 13 items passed, 130 s
             note: neither Liberty nor the SDC limits fanout
-    PASS  slack        36 of 36 items passed, 138 s
+    PASS  slack        36 of 36 items passed, 132 s
             note: timed by the project's Liberty views as given, not flat: mxe_tile
-    PASS  corners      11 of 11 items passed, 139 s
+    PASS  corners      11 of 11 items passed, 132 s
             note: one set of RC rules serves the slow and the fast corner
-    PASS  coverage     3 of 3 items passed, 144 s
-    PASS  grid         7 of 7 items passed, 153 s
-    PASS  macros       7 of 7 items passed, 229 s
-    PASS  gatesim      24 of 24 items passed, 341 s
-    PASS  power        4 of 4 items passed, 348 s
+    PASS  grid         7 of 7 items passed, 155 s
+    PASS  macros       7 of 7 items passed, 230 s
+    PASS  gatesim      24 of 24 items passed, 315 s
+    PASS  power        4 of 4 items passed, 339 s
             note: activity comes from a run without cell delays, so glitch power is left out
             note: each mxe_tile counts with the 11.15 mW of its own run
-    PASS  constrained  19 of 19 items passed, 448 s
-            note: timed by set_max_delay alone, with no port budget: rst_n
-    PASS  clocks       16 of 16 items passed, 448 s
-    PASS  exceptions   3 of 3 items passed, 448 s
-    PASS  sdc          21 of 21 items passed, 458 s
-    PASS  routing      6 of 6 items passed, 475 s
+    PASS  routing      6 of 6 items passed, 474 s
             note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-    PASS  ir           2 of 2 items passed, 596 s
+    PASS  clocks       16 of 16 items passed, 474 s
+    PASS  constrained  19 of 19 items passed, 475 s
+            note: timed by set_max_delay alone, with no port budget: rst_n
+    PASS  exceptions   3 of 3 items passed, 475 s
+    PASS  sdc          21 of 21 items passed, 479 s
+    PASS  ir           2 of 2 items passed, 656 s
             note: static, with ideal supplies: VDD at the 48 points of power.sources; VSS at the 48 points of power.sources
-    PASS  mutants      2 of 2 items passed, 855 s
-            note: control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
-            note: survivor 92 (control): rtl/mxe_stage_row.sv:137: u_queue.head_valid stuck at 1 in 'head_valid | stream_busy', in the logic of g_row[2].u_stage.control_enable
-    PASS  lvs          7 of 7 items passed, 879 s
+    PASS  lvs          7 of 7 items passed, 792 s
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
             note: traced to their pins, and not checked inside: mxe_tile
-    PASS  rtl          7 of 7 items passed, 1045 s
+    PASS  rtl          7 of 7 items passed, 976 s
             note: compared only with scan_en = 0
             note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 51 more
-            note: not a full proof: 33 of 18750 compare points rest on 20000 random cycles (spare_g02_sdfh, spare_g03_sdfh, spare_g04_sdfh and 30 more)
-    PASS  drc          3 of 3 items passed, 1530 s
+            note: not a full proof: 33 of 18751 compare points rest on 20000 random cycles (spare_g01_sdfh, spare_g02_sdfh, spare_g03_sdfh and 30 more)
+    PASS  mutants      2 of 2 items passed, 1128 s
+            note: control: set aside by rule, without proof, and redrawn: 97. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 92 (control): rtl/mxe_stage_row.sv:137: u_queue.head_valid stuck at 1 in 'head_valid | stream_busy', in the logic of g_row[2].u_stage.control_enable
+    PASS  drc          3 of 3 items passed, 1359 s
             note: the deck ran on 255 of the die's 1271 windows; --seed draws others
-            note: 99939 markers lie in 12 rules that stock blocks break too, and are not judged
+            note: 100804 markers lie in 12 rules that stock blocks break too, and are not judged
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
-    figures: bench_macs_per_cycle=192 bench_peak_macs_per_cycle=192 bench_cycles=3792 bench_workload_start_ns=53.5 bench_workload_end_ns=3845.5 synth_cells=16435 die_area_um2=1.2368e+05 core_area_um2=1.2215e+05 cell_area_um2=5840.6 wire_length_um=1.3339e+06 power_mw=207.11 period_ns=1 setup_slack_ns=0.026683 hold_slack_ns=0.006038 timed_endpoints=27712 exceptions=15 excepted_endpoints=464 max_delays_ns=14.2 sustained_rate_ratio=1
+    figures: bench_macs_per_cycle=192 bench_peak_macs_per_cycle=192 bench_cycles=3792 bench_workload_start_ns=53.5 bench_workload_end_ns=3845.5 synth_cells=16556 die_area_um2=1.2368e+05 core_area_um2=1.2215e+05 cell_area_um2=5949.9 wire_length_um=1.3344e+06 power_mw=207.12 period_ns=1 setup_slack_ns=0.025653 hold_slack_ns=0.006355 timed_endpoints=27712 exceptions=15 excepted_endpoints=464 max_delays_ns=14.2 sustained_rate_ratio=1
     SIGNOFF PASS beaulor_mxe: 30 passed; not applicable: frozen, antenna, rebuilt, faults

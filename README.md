@@ -6,44 +6,76 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.6. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 3b6c8a6, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels (the locked limits; the testbench, whose lock is lifted for this release, is not among the locked files) and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the comparison of the flow's timing with sign-off's in [runs/correlation_1_6.rst](runs/correlation_1_6.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57) and `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7). Releases 1.5 and 1.6 change no RTL.
+Release 1.7. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 04e7a1f, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels (the locked limits; the testbench, whose lock is lifted for this release, is not among the locked files) and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the release's record in [runs/release_1_7.rst](runs/release_1_7.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57), `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7) and the handshake's acknowledge of 1.7 (commit b51e481). Releases 1.5 and 1.6 change no RTL.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +10.1 ps | +26.7 ps |
-| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +6.0 ps |
+| Core clock 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | setup slack >= 0 | +10.1 ps | +25.7 ps |
+| Hold at FF (and SS, TT), 8 ps uncertainty | hold slack >= 0 | +11.8 ps | +6.4 ps |
 | Fabric clock 400 MHz, AHB-Lite at 1.1 ns, both modes | setup and hold met | | met in the same runs |
-| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.2 ps at SS and hold +9.3 ps at FF over all paths, port paths included, and between registers (functional); shift hold +16.4 ps between registers and +13.0 ps over all paths |
+| Flat timing across the hierarchy, extracted, propagated clocks (own check) | met between registers | | setup +10.2 ps at SS and hold +6.4 ps at FF over all paths, port paths included, and between registers (functional); shift hold +14.1 ps between registers and over all paths |
 | Sustained rate while a store streams | 1 outer product a cycle | | 192 of 192 MACs a cycle (bench run `test=workload`) |
 | Static IR drop, each rail | 1.0% tile, 2.0% top | 0.30%, fed at the 168 M8 crossings of each rail | 1.70%, fed at the bumps |
-| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.1%, RVT 86.2% | SLVT 0.0%, RVT 99.4% (own cells, 11 SLVT and 241 LVT of 43,397) |
-| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.57 uW a tile, the spares 0.026 uW | 14.52 to 6.82 uW own cells (6.75 uW with the spares apart), the spares 0.068 uW |
-| Power at TT, bench workload | reported | 11.1 mW (clock network 1.07 mW) | 207.1 mW with 16 tiles (the top's own cells 28.7 mW, clock network 3.78 mW) |
-| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 42,653 own and 744 spare cells, 358,605 in all (-16.6%) and 5,224 spare cells apart |
+| Vt mix after recovery, spares included (own check `check-vt-mix`) | SLVT <= 28%, RVT >= 30% | SLVT 2.1%, RVT 86.2% | SLVT 0.0%, RVT 99.5% (own cells, 6 SLVT and 235 LVT of 44,166) |
+| Leakage at TT, before and after Vt recovery (own check) | reported | 15.29 to 8.57 uW a tile, the spares 0.026 uW | 12.20 to 6.91 uW own cells (6.84 uW with the spares apart), the spares 0.068 uW |
+| Power at TT, bench workload | reported | 11.1 mW (clock network 1.07 mW) | 207.1 mW with 16 tiles (the top's own cells 28.7 mW, clock network 3.47 mW) |
+| Placed cells (own check `check-cell-total`) | about 430,000 | 19,747 a tile and 280 spare cells | 43,422 own and 744 spare cells, 359,374 in all (-16.4%) and 5,224 spare cells apart |
 | Spare cells, each level (own check `check-spare-cells`) | 1% to 2% of the placed function cells | 280 (1.42%), 20 groups | 744 (1.74%), 54 groups |
-| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top, as placed and at the top after fitting the 1.4 patch | 16.4 um | 28.9 um as placed; 28.9 um after fitting the 1.4 patch (6 groups broken, 36 complete left) |
+| Reach of every register to a complete spare group (same check) | 20 um tile, 30 um top, as placed and at the top after fitting the 1.4 patch | 16.4 um | 22.4 um as placed; 22.4 um after fitting the 1.4 patch (6 groups broken, 36 complete left) |
 | Die area | at most 123,700 um2 | 77.112 x 64.8 um | 406.08 x 304.56 um, 123,677 um2, aspect 1.333 |
 | LEF macro size and pin shapes (own check `check-abstract`) | equal to 1.4's | | equal (1,273 pins, digest f51968123630b884) |
 | Tile start utilization (own floorplan check) | 58% | 57.995% (63.7% on the final layout, 63.1% without the spares, by `check-cell-total`) | |
 | Channels between tiles (own floorplan check) | at most 12 um | | 11.016 um in a row, 10.8 um between rows |
 | Keep-out, 40 x 40 um at the northeast corner | no cells, no signal wire | | clear (own floorplan check and `check-spare-cells`) |
-| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | latest at most 650 ps | 267.0 to 316.9 ps (49.8 ps) | 476.5 to 614.6 ps (138.1 ps; 1.5: 137.1) |
-| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 65.1 ps, mean 551 ps, port registers up to 39 ps from it |
-| Hold buffers at the top (own check `check-hold-buffers`) | at most 2,746, 1,500 the aim | | 835: 61 after the tree, 75 after global route, 699 on the routed layout (1.5: 955) |
-| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 824 | 56 chains, top chains of 54 to 705 |
+| Clock latency at SS (own clock-tree check: the earliest early and the latest late arrival over every register clock pin, 5% derates, extracted parasitics; a tile's registers count as its pin's arrival plus its view's internal latency) | latest at most 650 ps | 267.0 to 316.9 ps (49.8 ps) | 477.8 to 617.3 ps (139.4 ps; 1.6: 138.1) |
+| Clock skew and mean arrival at SS (sign-off `clocks`) | registers on port paths within 50 ps of the mean | skew 7.4 ps, mean 291 ps | skew 62.9 ps, mean 550 ps, port registers up to 37 ps from it |
+| Hold buffers at the top (own check `check-hold-buffers`) | at most 2,746, 1,500 the aim | | 1,177: 101 after the tree, 91 after global route, 985 on the routed layout (1.6: 835) |
+| Scan chains (own scan shift simulation) | every chain shifts, at most 1,000 registers | 3 chains of 824 | 56 chains, top chains of 55 to 705 |
 | Four-state reset (own check) | no control output unknown after reset | | RTL and netlist pass |
 | DRC, LVS, routing | no class beyond a stock block's | 0, pass, 0 | 0, pass, 0 |
 | Coverage (lines / branches), mutants caught (all and control) | 90% / 90%, 85% and 70% | 100% / 100%, mutants 93% and 90% | 99.8% / 99.3%, mutants 100% and 95% |
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 102 minutes on this machine for release 1.6 (8 threads, the top's layout on 4), with CI beside it for 15 of them (86 minutes for a first run at f731e39; 1.5: 145 minutes on the machine of that run). Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 31 flag mutants. The top's flow from synthesis to GDS took 5 minutes of it.
+`make signoff` took 91 minutes on this machine for release 1.7 (8 threads, the top's layout on 4), with CI beside it for 14 of them (1.6: 102 minutes). Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 31 flag mutants. The top's flow from synthesis to GDS took under 6 minutes when it was run alone for 1.7 (`top-1.7-b`).
+
+## Changes since 1.6
+
+Release 1.6 is commit aba8519 (tag v1.6; its `make signoff` ran at 3b6c8a6). Release 1.7 mends a fault of the register handshake. A core reset during a read of a core-domain register could clear the acknowledge while the synchronized request was still high, so the core domain loaded the read data again from its cleared registers while the `hclk` side copied it into `hrdata`: the read could return bits of two values, or leave `hrdata` metastable. The function at the ports, `ID`, the registers, ports, pins and pin order, clocks, modes, budgets, die, channels, keep-out and layers are unchanged. The top is laid out again from the new RTL, so its base layers are new and the masks of 1.6 cannot be reused. The tile's RTL is unchanged, and its sign-off figures are those of 1.6.
+
+![The 1.7 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold.png)
+
+- The acknowledge has no reset and follows the synchronized request (commit b51e481), so the read data is loaded once for each request and stays still until the request falls, as the `held_read` exception and sign-off's qualified crossing state.
+- `tb/read_hold_tb.sv` reads `STALL_CYCLES` with a nonzero count while `rst_n` falls 2.0 to 3.5 ns after the acknowledge rises, in 50 ps steps, four times over, and fails on any change of the read data from the acknowledge's rise to the request's fall. On the 1.6 RTL 45 of its 124 reads changed it; on the 1.7 RTL none did, 107 of them with the core domain in reset under the request. `make check-read-hold` runs it in CI and in `make signoff`, and `make check-read-hold-bad`, in CI, puts the acknowledge's reset back and must fail.
+- The first layout of the new RTL missed hold at FF by 1.9 ps at sign-off on five input paths into the queue and a tile's scan input. The input budgets count from the register nearest the mean clock arrival, which each timing session picks for itself, and on that layout three sessions read the worst endpoint at +8.0, -2.3 and -1.9 ps. The flow's constraints now time every input's hold 10 ps tighter than sign-off (commit 173729a), and the layout closed at +6.4 ps (runs/release_1_7.rst).
+- `check-correlation` lists one more cause: three stage-row endpoints that the flow read 10.0 to 10.1 ps pessimistic, 9.4 ps of it at one OA332x1 whose inputs switch together, the cause already listed for the tile's complex gates. `hold-margin` leaves the tiles' `scan_en` pins out of sign-off's reading, as the flops' SE pins are, since the flow now pads them and sign-off holds them constant. The spare check finds a patch's register by its name alone where synthesis gave it another kind suffix, so the 1.2 patch still fits now that `u_core_regs.ack` has no reset.
+- The interface and the integration notes were corrected where they were wrong (`hwdata[31:5]` are the unread write-data bits, which commands take effect at a core reset, and the figures of earlier releases given as current ones), and the interface now states eight points that it left open, among them the reset bounds, the clock ratios and when `hreadyout` is low.
+- The hand-off views were built again from the 1.7 layout in `make signoff` and checked there (`make check-views`, `make check-abstract`). The LEF equals 1.4's. The tree builder gave `hclk`'s 55 registers three buffers, and the mean insertion delay of `hclk` fell from 71.6 to 34.4 ps at SS; doc/integration.rst gives every insertion delay.
+- The patch of the 1.2 ECO and the patch and scripts of the 1.4 metal-only change stay in `eco/`. Only the two patches are read now, by the spare check as sample changes to fit on the spares. `eco/apply_spares.tcl`, which makes such a change in metal, runs only for a named change (`make eco`), in neither the build nor CI. The 1.4 change was last made by the `make signoff` at 7796de4 (tag v1.4 on 2c2f831), and the 1.2 ECO by the one at 6470f8a (tag v1.2 on 29a7aa4).
+
+| Figure | 1.6 (release run at 3b6c8a6) | 1.7 (release run at 04e7a1f) | 1.7 target |
+|---|---|---|---|
+| Read data changed by a core reset during a read (`check-read-hold`) | 45 of 124 reads (on the 1.6 RTL) | 0 of 124 | 0: met |
+| Top setup / hold WNS, every corner and mode (sign-off `slack`) | +26.7 / +6.0 ps | +25.7 / +6.4 ps (the first 1.7 layout: +13.4 / -1.9 ps) | at least 0: met |
+| Tile setup / hold (sign-off `slack`) | +10.1 / +11.8 ps | +10.1 / +11.8 ps | at least 0: met |
+| Flat timing check (own) | setup +10.2, hold +9.3, shift hold +16.4 ps | setup +10.2, hold +6.4, shift hold +14.1 ps | passing: met |
+| Top hold buffers (`check-hold-buffers`) | 835 | 1,177 (101 after the tree, 91 after global route, 985 routed) | at most 2,746: met |
+| Hold margin needed on the padded endpoints, repair to sign-off (`hold-margin`) | 1.8 ps | 5.0 ps (the flow's readings of inputs include the 10 ps) | at most the 11 ps used: met |
+| Flow against sign-off, 1,000 worst endpoints of each level (`check-correlation`) | at most 0.4 ps better at setup, 4.2 ps at hold; 64 beyond 10 ps, all pessimistic and listed | at most 0.4 ps better at setup and 2.4 ps at hold (3.9 ps over all endpoints); 67 beyond 10 ps, all pessimistic and listed (12 at the top, 55 in the tile) | each beyond 10 ps listed: met |
+| Top own leakage at TT after recovery, spares apart; top own power; clock network (sign-off `power`) | 6.75 uW; 28.7 mW; 3.78 mW | 6.84 uW; 28.7 mW; 3.47 mW | reported |
+| Top `clk` spread at SS (own clock-tree check) | 138.1 ps | 139.4 ps | 50 ps: not met, pending |
+| Mean insertion delay at SS, TT, FF (hand-off) | `clk` 523.2, 372.6, 285.6 ps; `hclk` 71.6, 51.1, 39.2 ps | `clk` 523.1, 375.3, 289.4 ps; `hclk` 34.4, 25.2, 19.9 ps | reported |
+| Reach of the top's spares, as placed and after fitting the 1.4 patch (`check-spare-cells`) | 28.9 and 28.9 um | 22.4 and 22.4 um | 30 um: met |
+| LEF macro size and pin shapes (`check-abstract`) | equal to 1.4's | equal (1,273 pins, digest f51968123630b884) | equal: met |
+| Bench at `clk` 0.833 ns, every test; flag mutants; coverage and mutants at the top | 12 of 12; 31 of 31; 99.8 / 99.3%, 100% and 95% | 12 of 12; 31 of 31; 99.8 / 99.3%, 100% and 95% | met |
+| Power, IR, Vt mix, die, channels, keep-out, layers, port budgets, DRC, LVS, routing | met | met (207.1 mW, IR 1.70%, top SLVT 0.0%, port skew 37 ps, DRC 0, LVS pass, router 0) | met |
+| CI from a fresh clone with an empty HOME, beside a release run | 15 minutes | 14 minutes | at most 30 minutes: met |
 
 ## Changes since 1.5
 
 Release 1.5 is commit a28d20f (tag v1.5; its `make signoff` ran at 4d3e92d). Release 1.6 brings the flow's timing in line with sign-off's and sets the testbench's two clocks apart, ahead of a second speed grade at 1.2 GHz. The RTL is that of 1.4, and the function, ports, pins and pin order, clocks, modes, budgets, die, channels, keep-out and layers are unchanged. The new extraction changed the tile's timing views, so both levels were laid out and signed off again; the LEF's macro size and pin shapes are still those of 1.4.
 
-![The 1.6 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold.png)
+![The 1.6 top with its hold buffers coloured by the class of their endpoints](doc/images/beaulor_mxe_hold_1_6.png)
 
 - The flow now extracts every routed layout as sign-off does: it writes DEF and runs OpenROAD's extraction with the kit's rules and the platform's via resistances on the cut layers (`flow/extraction.tcl`, `flow/rc_extract.tcl`). On the 1.5 top this gives sign-off's SPEF byte for byte. The router's own extraction had read 246.7 pF of net capacitance against sign-off's 235.4 pF, which moved setup by -65.8 to +28.3 ps and hold by -17.3 to +25.7 ps at single endpoints. The routed repair's readings, Vt recovery, the final stage and the tile's timing views use the new extraction (runs/correlation_1_6.rst).
 - The 240 ps of the 1.5 notes compared the final stage's record before Vt recovery with sign-off's slack after it; on the same layout the flow read setup at most 28.0 ps better than sign-off. The final stage of each level now records every endpoint's setup at SS and hold at FF in sign-off's functional mode, and `make check-correlation`, in `make signoff`, compares the 1,000 worst endpoints of each level and check with sign-off's and fails on any difference beyond 10 ps that `signoff/correlation_causes.txt` does not explain. Two causes are listed, both on the pessimistic side: the router's timer derates the clock arrival at the output budgets' reference pin (up to 48 ps at setup), and its delay calculation adds delay where several inputs of a tile gate switch together (up to 19 ps).
@@ -54,7 +86,7 @@ Release 1.5 is commit a28d20f (tag v1.5; its `make signoff` ran at 4d3e92d). Rel
 - The testbench's `hclk` takes its period, drive and sample margin from its own 2.5 ns setting, every wait that mixes the clocks uses each clock's own period, and a clock check measures both clocks' periods (the `hclk` within 1% of 2.5 ns). `make bench-fast-clock` runs every test on the RTL at a `clk` of 0.833 ns in `make signoff`, its short form runs in CI, and `make check-bench-clock-bad` shows the 1.5 formula (2.09 ns) failing the check. Same-edge trials place a dropped command and a saturating MAC exactly on the edge at which a write clears their flag; the two clear-priority mutants that they alone catch are among the 31 flag mutants, all caught. tb/README.rst lists every change.
 - Sign-off's bench cannot set `STALL_WRAP`: its gate simulations run only the main bench, whose runs cannot reach 2^32 stall cycles, and an extra bench runs on the RTL only. The wrap testbench stands in, on the routed top's netlist in `make signoff` (tb/README.rst).
 - The AHB register block's spare flops stay on `hclk`, so the 1.4 patch still fits, and the queue's six clock gates that capture the command, operand and load ports are SLVT cells, whose 36 ps of enable setup time against the RVT cell's 59 ps keeps the enable from the command port inside the cycle (runs/correlation_1_6.rst, Laying out 1.6).
-- The hand-off views were built again from the 1.6 layouts in `make signoff` and checked there (`make check-views`, 14 views; `make check-abstract`); doc/integration.rst gives the new insertion delays.
+- The hand-off views were built again from the 1.6 layouts in `make signoff` and checked there (`make check-views`, 14 views; `make check-abstract`), with the insertion delays that the table of the changes since 1.6 gives.
 
 | Figure | 1.5 (release run at 4d3e92d) | 1.6 (release run at 3b6c8a6) | 1.6 target |
 |---|---|---|---|
@@ -216,20 +248,22 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 
 ### Open items
 
-- The top's `clk` spread at SS by the own clock-tree check is 138.1 ps on the 1.6 layout (1.5: 137.1 ps) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
-- The queue's port paths are still the largest class of hold buffers, from the input budgets' minimum delay of 0 at the mean arrival without reconvergence credit. A larger lead of the queue groups was not tried, because sign-off's port skew already uses 39 of its 50 ps at SS.
+- The top's `clk` spread at SS by the own clock-tree check is 139.4 ps on the 1.7 layout (1.6: 138.1 ps) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
+- The queue's port paths are still the largest class of hold buffers, from the input budgets' minimum delay of 0 at the mean arrival without reconvergence credit. A larger lead of the queue groups was not tried, because sign-off's port skew already uses 37 of its 50 ps at SS. The flow's 10 ps input hold margin adds to them: 1,177 hold buffers against 835 in 1.6.
 - The enable of the queue's port-capturing clock gates comes from the command port and leaves about 95 ps for its logic with an RVT gate; the six gates are SLVT cells for that reason (`top-1.6-c` and `top-1.6-d` missed setup there with RVT gates). It is the top's path with the least room to spare, and the first to look at for the 1.2 GHz grade.
-- The router's timer reads two classes of endpoint more than 10 ps away from sign-off, both pessimistic, and the check lists them with their causes: output ports, where it derates the clock arrival at the budgets' reference pin (up to 48 ps at setup and 22 ps at hold), and the tile's product and accumulator paths, where its delay calculation adds delay for inputs that switch together (up to 19 ps). No setting of the router removes either. Two smaller optimistic differences remain: the flow's one session holds both corners, so at FF it drops the fast Liberty's own non-unate arcs (up to 4.7 ps of hold on three endpoints of the 1.5 top) and picks one reference register for the port budgets (2.4 ps of hold on the queue's port paths).
-- The router's repair after detailed routing still extracts with its own engine between its rounds; the flow's readings after it use sign-off's extraction. On the 1.6 layout the hold slack of the endpoints that the routed repair padded fell by at most 1.8 ps from the repair's reading to sign-off (9.1 ps in 1.5), and the flow's final hold reading is at most 4.3 ps better than sign-off's at any endpoint, so the measured difference supports a hold margin of 5 ps for the speed grade; 1.6 keeps 11 ps (runs/correlation_1_6.rst).
-- Vt recovery keeps its 30 ps setup floor in this release. Over every endpoint of both levels the flow's final timing reads setup at most 0.4 ps better than sign-off, which supports a floor of 1 ps for the speed grade; the measured optimism of hold is at most 4.3 ps (runs/correlation_1_6.rst).
-- The rise of the top's clock network from 1.5 to 1.6 (0.23 mW) sits in the strip's trees, where the builder left 373 buffers against 256; its options and buffer list were unchanged, and which of its changed inputs moved it was not isolated.
+- The router's timer reads two classes of endpoint more than 10 ps away from sign-off, both pessimistic, and the check lists them with their causes: output ports, where it derates the clock arrival at the budgets' reference pin (up to 48 ps at setup and 22 ps at hold), and the tile's product and accumulator paths, where its delay calculation adds delay for inputs that switch together (up to 19 ps). No setting of the router removes either. Two smaller optimistic differences remain: the flow's one session holds both corners, so at FF it drops the fast Liberty's own non-unate arcs (up to 4.7 ps of hold on three endpoints of the 1.5 top) and picks one reference register for the port budgets. That choice moved the worst input hold path of the first 1.7 layout between +8.0 and -1.9 ps across three sessions, and it is why the flow times input hold 10 ps tighter than sign-off. The 10 ps comes from that one layout and was not measured over every register near the mean.
+- The router's repair after detailed routing still extracts with its own engine between its rounds; the flow's readings after it use sign-off's extraction. On the first 1.7 layout the repair's own extraction read hold at +7.9 ps or more after its round, while sign-off's extraction after it still read 304 queue inputs under the 11 ps margin, and the layout's worst hold at +1.7 ps. On the 1.7 release layout the hold slack of the padded endpoints fell by at most 5.0 ps from the repair's reading to sign-off (1.8 ps in 1.6), counted with the flow's 10 ps input margin. The 5 ps hold margin that 1.6's measurement supported for the speed grade (runs/correlation_1_6.rst) does not hold for input paths.
+- Vt recovery keeps its 30 ps setup floor in this release. Over every endpoint of both levels the flow's final timing reads setup at most 0.4 ps better than sign-off, which supports a floor of 1 ps for the speed grade; the measured optimism of hold is at most 4.3 ps (runs/correlation_1_6.rst). On the 1.7 layouts the flow reads setup at most 0.4 ps and hold at most 3.9 ps better than sign-off over every endpoint of both levels.
+- The top's clock network was 3.56 mW in 1.5, 3.78 mW in 1.6 and is 3.47 mW in 1.7, with the same options and buffer list. The 1.6 rise sat in the strip's trees, where the builder left 373 buffers against 256; what moves the builder's count from layout to layout was not isolated, and the 1.7 trees were not counted by class.
 - Sign-off's bench cannot set `STALL_WRAP` (2^32 stall cycles), so sign-off's gate simulation, coverage and mutants never see the flag set. The wrap testbench on the routed top's netlist and the 31 flag mutants stand in.
-- The fit of the 1.4 patch places its cells at the points where the change connected on the 1.3 layout (`tests/cases/spare_cells/patch_1_4_points.txt`), since the patch names nets of that layout; the fit on the 1.6 layout is therefore an estimate. The fit of the 1.2 patch is reported only.
-- The next metal-only change will need the 1.6 release kept as its base (doc/plan.rst, Metal-only change).
+- The fit of the 1.4 patch places its cells at the points where the change connected on the 1.3 layout (`tests/cases/spare_cells/patch_1_4_points.txt`), since the patch names nets of that layout; the fit on the 1.7 layout is therefore an estimate. The fit of the 1.2 patch is reported only.
+- The next metal-only change will need the 1.7 release kept as its base (doc/plan.rst, Metal-only change). The 1.7 fix itself was made by a new layout of the top, not in metal on 1.6.
 - The unused spare flops behind clock gates clock only when their gate is enabled, and capture 0 until a change connects their D input, which no test reaches before then.
-- The placed total is 16.6% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
-- Hold slack is thin: +11.8 ps in the tile and +6.0 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
-- The trim changes Vt flavour alone, which can only make a group earlier.
+- The placed total is 16.4% short of the estimate of 430,000 cells at the largest accepted array (C = 6), spares left out. The design is not padded to reach it.
+- Hold slack is thin: +11.8 ps in the tile and +6.4 ps at the top at FF, and Vt recovery brings many tile paths to within 10 to 20 ps of the setup limit.
+- The trim changes Vt flavour alone, which can only make a group earlier. Its guard times input paths against the reference register picked before its steps. On the first 1.7 layout the final trim kept +1.7 ps of hold by its guard, and the flow's final record, read afterwards in a session of its own, gave -3.0 ps at the same input paths; the two sessions' reference registers were not compared. The 10 ps input margin covers such a difference, and the guard was not changed.
+- The read hold testbench runs on the RTL only; sign-off's `equiv` and `rtl` checks tie the routed top to the RTL.
+- The testbench reads the interface's bound on a handshake in progress when `rst_n` falls as 15 `hclk` cycles from the address phase (tb/README.rst), looser than the 5 `hclk` cycles after the fall that the interface now states. It was not tightened in this release.
 - Mutants that survive and that no port can show are listed with their reasons in tb/README.rst.
 
 ## Documents
@@ -241,6 +275,7 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
+| [runs/release_1_7.rst](runs/release_1_7.rst) | The release 1.7 record: the handshake fault and its fix, the read hold testbench before and after, the first layout's hold miss and its cause, the input hold margin, and the release run against 1.6 |
 | [runs/correlation_1_6.rst](runs/correlation_1_6.rst) | The release 1.6 comparison of the flow's timing with sign-off's: the method, the causes with their evidence and fixes, before and after by endpoint class, the attempts dropped, the layouts of 1.6, and the setup floor and hold margin that the measured difference supports |
 | [runs/clock_power_1_6.rst](runs/clock_power_1_6.rst) | The top's clock network power by class of cell in 1.4, 1.5 and 1.6, written by `scripts/clock_power.py` from sign-off's per-instance power |
 | [runs/recovery_1_5.rst](runs/recovery_1_5.rst) | The release 1.5 recovery at the top: the hold buffers and low-Vt cells of 1.4 by class and cause, the changes and the attempts dropped, the hold margin, the pictures of the hold buffers before and after |
@@ -257,8 +292,8 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (15 minutes, 899 s, from a fresh clone at 3b6c8a6 with an empty HOME, beside the release run of `make signoff`; 1.5: 20 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset and `STALL_WRAP` simulations, the empty ECO patch of the current RTL, and every check on its bad input, the flow-against-sign-off comparison on small made-up cases among them; the bench at a `clk` of 0.833 ns (short form) and the 1.5 `hclk` formula failing the bench's clock check; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells, hold repair on the routed top and Vt recovery, builds the hand-off views (`make handoff`, checked by `make check-views` and `make check-abstract`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts: `check-all`, `check-spare-cells`, `check-hold-buffers`, the `STALL_WRAP` bench on the top's netlist, the 31 flag mutants, `hold-breakdown` and `hold-margin`, `check-correlation` (the flow's final timing against sign-off's, both levels), `check-hold-cases` (the review cases) and `bench-fast-clock` (every test on the RTL at a `clk` of 0.833 ns) |
+| `make ci` | The test command (14 minutes, 852 s, from a fresh clone at 04e7a1f with an empty HOME, beside the release run of `make signoff`; 1.6: 15 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset, `STALL_WRAP` and read hold simulations, the read hold bench failing on the acknowledge's old reset, the empty ECO patch of the current RTL, and every check on its bad input, the flow-against-sign-off comparison on small made-up cases among them; the bench at a `clk` of 0.833 ns (short form) and the 1.5 `hclk` formula failing the bench's clock check; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
+| `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells, hold repair on the routed top and Vt recovery, builds the hand-off views (`make handoff`, checked by `make check-views` and `make check-abstract`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts: `check-all`, `check-spare-cells`, `check-hold-buffers`, the `STALL_WRAP` bench on the top's netlist, the read hold bench on the RTL, the 31 flag mutants, `hold-breakdown` and `hold-margin`, `check-correlation` (the flow's final timing against sign-off's, both levels), `check-hold-cases` (the review cases) and `bench-fast-clock` (every test on the RTL at a `clk` of 0.833 ns) |
 | `make eco` | For a change named by `ECO_PATCH`: maps the change of the current RTL onto the base's spare cells and makes it in metal on the routed top (doc/plan.rst, Metal-only change). With no change named, `make eco-patch` checks that the current RTL gives an empty patch |
 | `make flag-mutants` | The 31 mutants of the flag and ID logic of releases 1.2 and 1.4 (two of them, of the clear priority, added in 1.6) against the wrap testbench and the main testbench |
 | `make help` | Every stage target of both levels |
