@@ -167,7 +167,7 @@ Resets
    * - ``hresetn``
      - Fabric (``hclk``)
      - Released on a rising edge of ``hclk``, as AHB-Lite requires
-     - 2 cycles of ``hclk``
+     - 2 cycles of ``hclk`` plus 4 cycles of ``clk`` (4 cycles of ``hclk`` at the nominal clocks)
 
 ``rst_n`` is not budgeted as a synchronous input. It is bounded to one period of ``clk`` from the port to its synchronizers, and its hold check is cut, so the models give it setup checks only. ``hresetn`` is timed like the other AHB-Lite inputs. Every output of the core domain changes only at a rising edge of ``clk``, also while ``rst_n`` changes.
 

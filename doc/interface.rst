@@ -363,7 +363,7 @@ Resets
 * On ``hclk``, ``STATUS.CORE_RESET`` follows ``rst_n`` through a two-register synchronizer. A handshake that is in progress when ``rst_n`` falls completes, with either the register's value or 0, at most 5 ``hclk`` cycles after the fall. The handshake restarts cleanly after the reset.
 * The register block on ``hclk`` (``CTRL`` included) is not affected.
 
-``hresetn`` resets the register block on ``hclk``. It is a synchronous reset sampled on ``hclk``, released on a rising edge of ``hclk`` as AHB-Lite requires, and must stay low for at least 2 cycles of ``hclk``.
+``hresetn`` resets the register block on ``hclk``. It is a synchronous reset sampled on ``hclk``, released on a rising edge of ``hclk`` as AHB-Lite requires, and must stay low for at least 2 cycles of ``hclk`` plus 4 cycles of ``clk``, with ``htrans`` IDLE.
 
 * From the first edge at which it is sampled low, ``hreadyout`` is high and ``hresp`` is OKAY, and no transfer is taken.
 * ``CTRL`` returns to its reset value, so ``ENABLE`` becomes 1. A write to ``FLAGS`` whose handshake was in progress may or may not take effect.

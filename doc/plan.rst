@@ -156,7 +156,9 @@ Clocks, resets and modes
 
 Both edges of ``rst_n`` are synchronized to ``clk``, so ``cmd_ready`` and ``st_valid`` change only at ``clk`` edges and never in the setup window of the core's or the register file's registers. The synchronizer's second register clears ``cmd_ready`` and ``st_valid``, and a third register resets the rest of the core domain one edge later, so no command is taken while the logic behind the port is in reset. Every register of the core domain has a synchronous reset or none. The accumulators have none. The synchronizer's registers lie on a scan chain, so a tester sets the core reset by shifting and no bypass is needed. ``scan_mode`` is therefore not used inside the macro. A bypass multiplexer was tried first, and synthesis built it with a redundant term that kept ``rst_n`` connected to the core reset when ``scan_mode`` was held low, so the reset crossing could not be proved.
 
-``rst_n`` must stay low for 4 cycles of ``clk``: 2 for the synchronizer, in the worst case 3 with a sampling edge lost to metastability, and 1 for the third register. It must also stay low for 4 cycles of ``hclk``, so that the ``hclk`` synchronizer of ``STATUS.CORE_RESET`` sees it in the worst case. At the nominal clocks this is 10 ns. ``hresetn`` is released on an ``hclk`` edge by AHB-Lite and is a timed synchronous reset of the ``hclk`` logic, with no synchronizer, so the first transfer after the release is taken. It must stay low for 2 cycles of ``hclk``, which clears every ``hclk`` register and the handshake's request. Its effect on the handshake's acknowledge, which is held on ``clk``, needs no time of its own, because the ``hclk`` side waits for the acknowledge to fall before its next request.
+``rst_n`` must stay low for 4 cycles of ``clk``: 2 for the synchronizer, in the worst case 3 with a sampling edge lost to metastability, and 1 for the third register. It must also stay low for 4 cycles of ``hclk``, so that the ``hclk`` synchronizer of ``STATUS.CORE_RESET`` sees it in the worst case. At the nominal clocks this is 10 ns.
+
+``hresetn`` is released on an ``hclk`` edge by AHB-Lite and is a timed synchronous reset of the ``hclk`` logic, with no synchronizer, so the first transfer after the release is taken. It must stay low for 2 cycles of ``hclk`` plus 4 cycles of ``clk``, with ``htrans`` IDLE. The first edge at which it is sampled low clears every ``hclk`` register and drops the handshake's request. A request that the reset cuts can still be served up to 2 ``clk`` edges after the fall of ``req`` reaches the core domain's synchronizer, because the synchronizer may have taken it at the edge before, and the acknowledge rises at the second edge. That acknowledge must reach the ``hclk`` synchronizer before the last edge at which ``hresetn`` is sampled low, so that the first transfer after the release waits for it to fall instead of taking it as its own answer. The 4 cycles of ``clk`` cover those 2 edges, the crossing of ``req``, bounded to 1 cycle of ``clk``, and 1 cycle of margin. The 2 cycles of ``hclk`` cover the cycle up to the edge that drops the request and the crossing of the acknowledge, bounded to 1 cycle of ``hclk``. At the nominal clocks this is 9 ns, or 4 cycles of ``hclk``.
 
 ``ENABLE`` resets to 1, so a reset of ``hresetn`` alone never stops or holds the command stream.
 

@@ -96,7 +96,7 @@ module reset_x_tb;
     hresetn = 1'b0;
     $display("reset_x: both resets asserted from an unknown state");
 
-    // hresetn low for its minimum of 2 hclk cycles, released on an hclk edge
+    // hresetn low for 2 hclk cycles, released on an hclk edge
     repeat (2) @(posedge hclk);
     #(HCLK_PERIOD / 10);
     hresetn = 1'b1;
