@@ -3,6 +3,11 @@ Beaulor-MXE integration notes
 
 Beaulor-MXE is delivered as one hard macro, ``beaulor_mxe``, which you place once in each DSP core, next to the core's tile register file. Inside it, 16 hardened tiles (``mxe_tile``) stand in four die rows, and a strip along the west edge holds the port registers, the command issue logic, the operand staging, the store collection and the AHB-Lite register block. The behaviour at the ports is specified in Beaulor-MXE interface, and the floorplan and budgets are derived in the design plan. These notes give what you need to place the macro, connect it, time it and test it.
 
+Release 1.8
+-----------
+
+Release 1.8 changes no view. The layouts are those of 1.7, and the views built again from them differ from 1.7's only in their dates, build paths and the commit that they name, with the GDS equal shape for shape. The minimum length of ``hresetn`` is now 2 cycles of ``hclk`` plus 4 cycles of ``clk``, with ``htrans`` IDLE while it is low (Resets, below), which is 4 cycles of ``hclk`` at the nominal clocks. A shorter reset can end too early when ``clk`` runs slow against ``hclk``, and accesses to the core-domain registers after it can then return the previous access's value, so check that your reset controller holds ``hresetn`` this long at the slowest ``clk`` that you run.
+
 Release 1.7
 -----------
 

@@ -468,3 +468,25 @@ Each row is one run of a level's flow, with the stage that it reached. Slack is 
      - 0
      - 5,950
      - release_1_7.rst (1,177 hold buffers, leakage 6.84 uW spares apart)
+   * - tile-1.8-release
+     - mxe_tile
+     - 6
+     - make signoff from a fresh clone at 940184a, whole sign-off, layout equal to tile-1.7-release
+     - +10.1
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 2,968
+     - release_1_8.rst
+   * - top-1.8-release
+     - beaulor_mxe
+     - 6
+     - make signoff from a fresh clone at 940184a, whole sign-off, layout equal to top-1.7-release
+     - +25.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 5,950
+     - release_1_8.rst

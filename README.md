@@ -6,7 +6,7 @@ Beaulor-MXE is the fixed-point outer-product engine of a DSP core's matrix copro
 
 ## Status
 
-Release 1.7. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 04e7a1f, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels (the locked limits; the testbench, whose lock is lifted for this release, is not among the locked files) and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the release's record in [runs/release_1_7.rst](runs/release_1_7.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57), `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7) and the handshake's acknowledge of 1.7 (commit b51e481). Releases 1.5 and 1.6 change no RTL.
+Release 1.8. Both levels are signed off: one run of `make signoff` from a fresh clone with an empty build folder, at commit 940184a, rebuilt the tile and the top from RTL to GDS and ended with SIGNOFF PASS for `mxe_tile` and for `beaulor_mxe`, with the lock check passing at both levels (the locked limits; the testbench, whose lock is lifted for this release, is not among the locked files) and every check of the project's own passing on the final layouts. The figures below come from that run (excerpts in [runs/signoff_excerpts.rst](runs/signoff_excerpts.rst), the release's record in [runs/release_1_8.rst](runs/release_1_8.rst)), except rows that name one of the project's own checks, which ran in the same `make signoff`. One target of an earlier release is still not met and stands in `signoff/pending`: the top's clock spread (below, and in [runs/clock_distribution.rst](runs/clock_distribution.rst)). The RTL was frozen at commit fb9dc3b; its changes since are the per-tile saturation flags of 1.2 (commit 96eaf57), `STALL_WRAP` with the `ID` revision 0x03 of 1.4 (commit 6b38dd7) and the handshake's acknowledge of 1.7 (commit b51e481). Releases 1.5, 1.6 and 1.8 change no RTL.
 
 | Target | Requirement | Tile (`mxe_tile`) | Top (`beaulor_mxe`) |
 |---|---|---|---|
@@ -37,7 +37,22 @@ Release 1.7. Both levels are signed off: one run of `make signoff` from a fresh 
 
 COLS_PER_TILE is 6, the largest that the architects accept, because the tile synthesized to half the planned size (runs, trial synthesis). The tile's core is the whole number of sites nearest to 58% of its scan netlist, and the die is 4:3 of the height that four tile rows need (doc/plan.rst, Floorplan).
 
-`make signoff` took 91 minutes on this machine for release 1.7 (8 threads, the top's layout on 4), with CI beside it for 14 of them (1.6: 102 minutes). Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 31 flag mutants. The top's flow from synthesis to GDS took under 6 minutes when it was run alone for 1.7 (`top-1.7-b`).
+`make signoff` took 119 minutes on this machine for release 1.8 (8 threads, the top's layout on 4), with CI beside it for 16 of them (1.7: 91 minutes). Most of it is the two sign-off runs and the project's own checks, most of them the flat timing at four corners and modes and the 31 flag mutants. The top's flow from synthesis to GDS took under 6 minutes when it was run alone for 1.7 (`top-1.7-b`).
+
+## Changes since 1.7
+
+Release 1.7 is commit 1b426d7 (tag v1.7; its `make signoff` ran at 04e7a1f). Release 1.8 corrects the minimum length of `hresetn`, which was too short for a register handshake that the reset cuts when `clk` runs slow against `hclk`. The RTL, constraints, flow, function, ports, pins, clocks, modes, budgets and layouts are those of 1.7.
+
+- A reset of `hresetn` drops the handshake's request, but the core domain can still serve a request that its synchronizer already holds and raise the acknowledge after the reset has begun. With 2 cycles of `hclk` and `clk` at 2.5 ns or slower, that acknowledge could arrive after the first transfer of the release had raised its own request and end it in its place, so every later access to a core-domain register was ended by the acknowledge of the one before it. At the nominal clocks 2 cycles are long enough.
+- `hresetn` must now stay low for at least 2 cycles of `hclk` plus 4 cycles of `clk`, with `htrans` IDLE, which is 4 cycles of `hclk` at the nominal clocks (doc/interface.rst, Resets, and doc/integration.rst). The plan derives it (doc/plan.rst, Clocks, resets and modes), and runs/release_1_8.rst gives the case cycle by cycle.
+- The benches keep their 2-cycle pulses of `hresetn`, and their messages and tb/README.rst now give that length instead of calling it the minimum.
+
+| Figure | 1.7 (release run at 04e7a1f) | 1.8 (release run at 940184a) |
+|---|---|---|
+| Minimum length of `hresetn` | 2 cycles of `hclk` | 2 cycles of `hclk` plus 4 cycles of `clk`, with `htrans` IDLE |
+| Layouts (digests of the final DEF files of both levels) | | equal to 1.7's |
+| Top setup / hold, tile setup / hold (sign-off `slack`) | +25.7 / +6.4 ps, +10.1 / +11.8 ps | +25.7 / +6.4 ps, +10.1 / +11.8 ps |
+| `make signoff`; CI from a fresh clone with an empty HOME, beside it | 91 minutes; 14 minutes | 119 minutes; 16 minutes |
 
 ## Changes since 1.6
 
@@ -248,6 +263,7 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 
 ### Open items
 
+- No run of the benches uses a `clk` slower than its nominal 1.0 ns, so the fault of 1.7's minimum length of `hresetn` and the new minimum were not simulated by the project. The new minimum rests on the plan's derivation and on the crossings' bounds in the constraints. The benches hold `hresetn` low for 2 cycles of `hclk`, shorter than the new minimum, which at their clocks still lets a cut request's acknowledge arrive in time.
 - The top's `clk` spread at SS by the own clock-tree check is 139.4 ps on the 1.7 layout (1.6: 138.1 ps) against the 50 ps target of release 1.1 (`signoff/pending`). The six queue groups that capture the operand, load and command inputs are clocked 50 ps ahead on purpose, and without them the 5% derates on a path of about 600 ps and the tile's own spread inside would still leave about 75 ps.
 - The queue's port paths are still the largest class of hold buffers, from the input budgets' minimum delay of 0 at the mean arrival without reconvergence credit. A larger lead of the queue groups was not tried, because sign-off's port skew already uses 37 of its 50 ps at SS. The flow's 10 ps input hold margin adds to them: 1,177 hold buffers against 835 in 1.6.
 - The enable of the queue's port-capturing clock gates comes from the command port and leaves about 95 ps for its logic with an RVT gate; the six gates are SLVT cells for that reason (`top-1.6-c` and `top-1.6-d` missed setup there with RVT gates). It is the top's path with the least room to spare, and the first to look at for the 1.2 GHz grade.
@@ -275,6 +291,7 @@ The 1.1 column is the `make signoff` run at 033937b; the reset path's slack is r
 | [doc/design_review.rst](doc/design_review.rst) | Review findings on the plan and the tests that cover them |
 | [doc/integration.rst](doc/integration.rst) | Notes for chip integration: views, supplies, clocks, scan |
 | [runs/runs.rst](runs/runs.rst) | Table of layout runs, with a record of each run that decided something |
+| [runs/release_1_8.rst](runs/release_1_8.rst) | The release 1.8 record: the minimum length of `hresetn`, the case that it missed, the derivation of the new minimum, and the release run against 1.7 |
 | [runs/release_1_7.rst](runs/release_1_7.rst) | The release 1.7 record: the handshake fault and its fix, the read hold testbench before and after, the first layout's hold miss and its cause, the input hold margin, and the release run against 1.6 |
 | [runs/correlation_1_6.rst](runs/correlation_1_6.rst) | The release 1.6 comparison of the flow's timing with sign-off's: the method, the causes with their evidence and fixes, before and after by endpoint class, the attempts dropped, the layouts of 1.6, and the setup floor and hold margin that the measured difference supports |
 | [runs/clock_power_1_6.rst](runs/clock_power_1_6.rst) | The top's clock network power by class of cell in 1.4, 1.5 and 1.6, written by `scripts/clock_power.py` from sign-off's per-instance power |
@@ -292,7 +309,7 @@ The project needs the tools named in [tools/README.rst](tools/README.rst), OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (14 minutes, 852 s, from a fresh clone at 04e7a1f with an empty HOME, beside the release run of `make signoff`; 1.6: 15 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset, `STALL_WRAP` and read hold simulations, the read hold bench failing on the acknowledge's old reset, the empty ECO patch of the current RTL, and every check on its bad input, the flow-against-sign-off comparison on small made-up cases among them; the bench at a `clk` of 0.833 ns (short form) and the 1.5 `hclk` formula failing the bench's clock check; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
+| `make ci` | The test command (16 minutes, 945 s, from a fresh clone at 940184a with an empty HOME, beside the release run of `make signoff`; 1.7: 14 minutes): model self-test, and beside the layout steps the testbench, coverage and mutants at both levels; the tile through placement (spare cells included) with its flow checks, equivalence of the placed tile with the RTL and early sign-off, and the routed tile's views; the top placed with them, its floorplan and flow checks and early sign-off; the scan shift, reset, `STALL_WRAP` and read hold simulations, the read hold bench failing on the acknowledge's old reset, the empty ECO patch of the current RTL, and every check on its bad input, the flow-against-sign-off comparison on small made-up cases among them; the bench at a `clk` of 0.833 ns (short form) and the 1.5 `hclk` formula failing the bench's clock check; 21 flag mutants against the wrap testbench and the spare-cell check on a small case |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS with spare cells, hold repair on the routed top and Vt recovery, builds the hand-off views (`make handoff`, checked by `make check-views` and `make check-abstract`) and the pictures, runs `signoff` on the tile and then the top, and the project's own checks on the final layouts: `check-all`, `check-spare-cells`, `check-hold-buffers`, the `STALL_WRAP` bench on the top's netlist, the read hold bench on the RTL, the 31 flag mutants, `hold-breakdown` and `hold-margin`, `check-correlation` (the flow's final timing against sign-off's, both levels), `check-hold-cases` (the review cases) and `bench-fast-clock` (every test on the RTL at a `clk` of 0.833 ns) |
 | `make eco` | For a change named by `ECO_PATCH`: maps the change of the current RTL onto the base's spare cells and makes it in metal on the routed top (doc/plan.rst, Metal-only change). With no change named, `make eco-patch` checks that the current RTL gives an empty patch |
 | `make flag-mutants` | The 31 mutants of the flag and ID logic of releases 1.2 and 1.4 (two of them, of the clear priority, added in 1.6) against the wrap testbench and the main testbench |
